@@ -14,7 +14,8 @@ set_layers
 # legalizer still keeps others out. The channels between the tile
 # columns, where the far tiles' pin wires turn towards the spine, get
 # placement blockages level with the tile rows, 2 um clear of the tiles and
-# so of the taps.
+# so of the taps, except beside the far tiles' two pin groups, where their
+# row muxes and weight buffers stand (regions far_r*_c*).
 set block [ord::get_db_block]
 foreach group [$block getGroups] {
     [$group getRegion] setRegionType SUGGESTED
@@ -23,8 +24,8 @@ set tap_clearance [dbu 2.0]
 foreach {west east} {0 1 2 3} {
     for {set row 0} {$row < 4} {incr row} {
         set box [[tile_at $row $west] getBBox]
-        odb::dbBlockage_create $block [expr {[$box xMax] + $tap_clearance}] [$box yMin] \
-            [expr {[[[tile_at $row $east] getBBox] xMin] - $tap_clearance}] [$box yMax]
+        odb::dbBlockage_create $block [expr {[$box xMax] + $tap_clearance}] [expr {[$box yMin] + [dbu $::env(FAR_SOUTH_REACH)]}] \
+            [expr {[[[tile_at $row $east] getBBox] xMin] - $tap_clearance}] [expr {[$box yMax] - [dbu $::env(FAR_NORTH_REACH)]}]
     }
 }
 

@@ -1,7 +1,8 @@
-# Fill, final database and netlist of the top, extraction and timing at both corners
+# Fill, final database and netlist of the top. Extraction and timing are a
+# stage of their own (report.tcl), so that a layout that extraction refuses
+# still reaches its GDS and the sign-off command, which reports it.
 
 source [file dirname [info script]]/setup.tcl
-source [file dirname [info script]]/../common/reports.tcl
 read_layout 6_2_route
 
 # Every row is filled, and the taps stay where they are.
@@ -12,13 +13,3 @@ save_layout 6_final
 
 # The hand-off netlist leaves out the cells that have no logic.
 write_verilog -remove_cells [concat $::env(TAP_CELL) $::env(FILL_CELLS)] $results/$design.v
-
-# extraction with the platform's rules
-define_scenes
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $results/$design.spef
-read_spef $results/$design.spef
-set ::clock_tree_built 1
-read_mode_constraints
-write_timing_summary $reports/6_final.txt
-write_clock_summary $reports/6_final_clock.txt

@@ -50,6 +50,32 @@ for {set row 0} {$row < 4} {incr row} {
     set group(spine_row_r$row) [make_region spine_row_r$row $boxes]
 }
 
+# Far tiles' feeders. A far tile (column 0 or 3) takes only its own 64-bit
+# chunk of each operand and the weight path, so its row muxes and weight
+# buffers stand in the column channel beside its pins, where those buses
+# come down from M7 over its own column, and only its partial sums and a few
+# controls cross the row channels to the spine. Each region has two boxes
+# level with the tile's two pin groups: operands and partial sums near its
+# south end, weights near its north end.
+set far_south [dbu $::env(FAR_SOUTH_REACH)]
+set far_north [dbu $::env(FAR_NORTH_REACH)]
+foreach {column near} {0 1 3 2} {
+    for {set row 0} {$row < 4} {incr row} {
+        set far [box_of $row $column]
+        set beside [box_of $row $near]
+        if {$column == 0} {
+            set x1 [expr {[$far xMax] + $keep_x}]
+            set x2 [expr {[$beside xMin] - $keep_x}]
+        } else {
+            set x1 [expr {[$beside xMax] + $keep_x}]
+            set x2 [expr {[$far xMin] - $keep_x}]
+        }
+        set group(far_r${row}_c$column) [make_region far_r${row}_c$column [list \
+            [list $x1 [$far yMin] $x2 [expr {[$far yMin] + $far_south}]] \
+            [list $x1 [expr {[$far yMax] - $far_north}] $x2 [$far yMax]]]]
+    }
+}
+
 # South margin: port registers, issue logic, weight port, counters and the
 # core side of the bridge, 100 um each way from the spine's centre, which is
 # twice the span of the port pins
@@ -99,8 +125,12 @@ set unnamed {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} {
-        regexp {^u_tile_r(\d)} [$inst getName] -> row
-        dict set home $inst spine_row_r$row
+        regexp {^u_tile_r(\d)_c(\d)} [$inst getName] -> row column
+        if {$column == 0 || $column == 3} {
+            dict set home $inst far_r${row}_c$column
+        } else {
+            dict set home $inst spine_row_r$row
+        }
         continue
     }
     if {[$master getType] ne "CORE"} continue

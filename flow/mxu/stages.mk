@@ -29,9 +29,14 @@ endef
 # up to M7 and leaves M8 and M9 to the supply mesh.
 TOP_MAX_ROUTING_LAYER = M7
 TOP_PLACE_PADDING = 1
+# A far tile's row muxes and weight buffers stand in the column channel
+# beside it, this far (um) from its south and north ends.
+TOP_FAR_SOUTH_REACH = 16
+TOP_FAR_NORTH_REACH = 14
 TOP_ENV = DESIGN=$(TOP) RESULTS=$(TOP_RESULTS) LIB_FILES="$(TOP_LIBS)" CELL_LEFS="$(TOP_LEFS)" \
-    MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) PLACE_PADDING=$(TOP_PLACE_PADDING)
-TOP_LAYOUT_SETTINGS = $(LAYOUT_SETTINGS) $(TOP_MAX_ROUTING_LAYER) $(TOP_PLACE_PADDING)
+    MAX_ROUTING_LAYER=$(TOP_MAX_ROUTING_LAYER) PLACE_PADDING=$(TOP_PLACE_PADDING) \
+    FAR_SOUTH_REACH=$(TOP_FAR_SOUTH_REACH) FAR_NORTH_REACH=$(TOP_FAR_NORTH_REACH)
+TOP_LAYOUT_SETTINGS = $(LAYOUT_SETTINGS) $(TOP_MAX_ROUTING_LAYER) $(TOP_PLACE_PADDING) $(TOP_FAR_SOUTH_REACH) $(TOP_FAR_NORTH_REACH)
 
 # Synthesis, with the tile as a cell of its Liberty. It gets 170 ps of setup
 # margin on clk beyond the 30 ps of uncertainty, for the wires across the
@@ -208,15 +213,23 @@ $(TOP_RESULTS)/6_2_route.odb: $(TOP_RESULTS)/6_2_route.sha
 	$(call top_logged,env $(TOP_STAGE_ENV) $(PNR_RUN_WITH) $(ROUTE_THREADS) $(TOP_STAGES)/detail_route.tcl,6_2_route)
 	@grep -E 'Total number of violations|DRC' $(TOP_LOGS)/6_2_route.log | tail -2
 
-# Fill, final database, netlist and SPEF, timing on extracted wires
+# Fill, final database and netlist
 TOP_FINAL = $(TOP_RESULTS)/6_final.odb
 top-final: $(TOP_FINAL)
 $(TOP_RESULTS)/6_final.sha: FORCE $(TOP_RESULTS)/6_2_route.odb
-	$(call stamp,$(TOP_RESULTS)/6_2_route.odb $(TOP_MODE_FILES) $(TOP_STAGES)/final.tcl $(RCX_RULES),$(TOP_LAYOUT_SETTINGS) $(FILL_CELLS))
+	$(call stamp,$(TOP_RESULTS)/6_2_route.odb $(TOP_SETUP) $(TOP_STAGES)/final.tcl,$(TOP_LAYOUT_SETTINGS) $(FILL_CELLS))
 $(TOP_FINAL): $(TOP_RESULTS)/6_final.sha
 	$(call top_logged,env $(TOP_STAGE_ENV) $(PNR_RUN) $(TOP_STAGES)/final.tcl,6_final)
+$(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/$(TOP).v: $(TOP_FINAL)
+
+# SPEF and timing on extracted wires
+TOP_SPEF = $(TOP_RESULTS)/$(TOP).spef
+top-report: $(TOP_SPEF)
+$(TOP_RESULTS)/6_report.sha: FORCE $(TOP_FINAL)
+	$(call stamp,$(TOP_FINAL) $(TOP_MODE_FILES) $(TOP_STAGES)/report.tcl $(RCX_RULES),$(TOP_LAYOUT_SETTINGS))
+$(TOP_SPEF): $(TOP_RESULTS)/6_report.sha
+	$(call top_logged,env $(TOP_STAGE_ENV) $(PNR_RUN) $(TOP_STAGES)/report.tcl,6_report)
 	@grep -E 'func_(ss|ff) (setup|hold)_wns|utilization' $(TOP_RESULTS)/reports/6_final.txt
-$(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/$(TOP).v $(TOP_RESULTS)/$(TOP).spef: $(TOP_FINAL)
 
 # GDS of the top with the tile's layout merged in place of its abstract
 TOP_GDS = $(TOP_RESULTS)/$(TOP).gds
@@ -254,12 +267,14 @@ $(TOP_ROUTED_PICTURE): $(TOP_RESULTS)/6_final.def $(TOP_STAGES)/picture.tcl
 	$(call top_logged,env QT_QPA_PLATFORM=offscreen CELL_LEFS="$(TOP_LEFS)" PICTURE_DEF=$< PICTURE=$@ \
 	    $(OPENROAD) -exit -no_splash $(TOP_STAGES)/picture.tcl,7_picture)
 
-.PHONY: top-cts top-repair top-groute top-route top-final top-gds top-views signoff-mxu signoff
+.PHONY: top-cts top-repair top-groute top-route top-final top-report top-gds top-views signoff-mxu signoff
 top: top-gds top-views $(TOP_ROUTED_PICTURE)
 
-# Sign-off of the top, which needs the tile's own whole run on the same GDS,
-# and of both levels with the project's own checks
-signoff-mxu: top
+# Sign-off of the top reads its synthesized netlist, final DEF and GDS, and
+# the tile's whole run for the levels check, so it follows signoff-tile.
+# Both levels are then held to the project's own checks, which read the
+# netlists and parasitics that the sign-off runs write.
+signoff-mxu: $(TOP_GDS) $(TOP_FINAL)
 	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) -j $(SIGNOFF_JOBS)
 
-signoff: signoff-tile signoff-mxu checks
+signoff: signoff-tile signoff-mxu top checks
