@@ -25,8 +25,12 @@ EQUIV_RUN = tools/equiv.sh
 CTS_TOOL_ARGS = -max_skew 45
 REPAIR_TOOL_ARGS =
 
+# The router's own mending of markers and repair on extracted wires, for
+# the top's ECO stage
+export ROUTE_MEND_TCL = tools/route_mend.tcl
+
 # simulation of a gate netlist from a file list, in four states without cell delays
-GATE_SIM_RUN = $(SIM) sim -nospecify --seed 1 -f
+GATE_SIM_RUN = $(SIM) sim --threads $(THREADS) -nospecify --seed 1 -f
 
 # simulation of a file list with the named top, four-state, cell timing off
 SIM_RUN = $(SIM) sim --threads $(THREADS) --timescale 1ns/1ps -nospecify -f $(1) --top $(2)
