@@ -1,7 +1,9 @@
 # Nephrite-MXU implementation flow
 
 DESIGN  ?= mxu_tile
-THREADS ?= 4
+# Every stage runs on this many threads. It is part of each stage's
+# settings, because placement and routing results depend on it.
+THREADS ?= 8
 RESULTS ?= build/$(DESIGN)
 LOGS     = $(RESULTS)/logs
 
@@ -276,6 +278,8 @@ scan-shift-broken: $(RESULTS)/$(DESIGN).v $(CHAINS) scripts/scan_shift.py
 	python3 scripts/scan_shift.py $(SCAN_SHIFT_ARGS) $(SCAN_SHIFT_DIR)_broken --swap 0:100 1:200
 	@if $(GATE_SIM_RUN) $(SCAN_SHIFT_DIR)_broken/files.f --top scan_shift_tb > $(LOGS)/scan_shift_broken.log 2>&1; then \
 	    echo "FAIL: the shift test passed on a broken chain"; exit 1; fi
+	@grep -q 'scan_shift: FAIL' $(LOGS)/scan_shift_broken.log || { \
+	    tail -20 $(LOGS)/scan_shift_broken.log; echo "FAIL: the broken run ended before its checks"; exit 1; }
 	@grep '^scan_shift' $(LOGS)/scan_shift_broken.log
 	@echo "PASS: the shift test fails on the broken chain"
 

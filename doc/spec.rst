@@ -416,8 +416,19 @@ north-south signals at row 3, so the long buses (operands, weights, results)
 run on M7 over the near-tile columns, which the tiles leave free because they
 route on M1 to M6 and have their supply pins on M6. A 44 um column gives about
 680 M7 tracks. The buses drop into the spine through the horizontal channels
-at each row. A far tile reaches the spine through the horizontal channels
-only.
+at each row.
+
+A far tile (column 0 or 3) takes only its own 64-bit chunk of each operand
+bus and the weight path, so its feeders are placed in the column channel
+beside its pins rather than in the spine. Its 64 row muxes stand level with
+its south pin group and one weight buffer a bit stands level with its north
+pin group. Those buses come down from M7 over the tile's own column, and only
+the far tile's partial sums and a few controls cross the horizontal channels
+to the spine. The near tiles get their row muxes and their weight buffers in
+the spine. A first layout with every row mux and weight buffer in the spine
+ended detailed routing with 2,225 violations and missed setup by 141 ps at
+global route, because the spine carried all 512 operand bits and every weight
+bit past each row.
 
 .. list-table::
    :header-rows: 1

@@ -3,7 +3,7 @@
 # still reaches its GDS and the sign-off command, which reports it.
 
 source [file dirname [info script]]/setup.tcl
-read_layout 6_2_route
+read_layout 6_3_eco
 
 # Every row is filled, and the taps stay where they are.
 filler_placement $::env(FILL_CELLS)

@@ -213,11 +213,20 @@ $(TOP_RESULTS)/6_2_route.odb: $(TOP_RESULTS)/6_2_route.sha
 	$(call top_logged,env $(TOP_STAGE_ENV) $(PNR_RUN_WITH) $(ROUTE_THREADS) $(TOP_STAGES)/detail_route.tcl,6_2_route)
 	@grep -E 'Total number of violations|DRC' $(TOP_LOGS)/6_2_route.log | tail -2
 
+# Scripted ECO on the routed top: markers mended, timing repaired on
+# extracted wires. Its marker count is in reports/6_3_eco_markers.txt.
+top-eco: $(TOP_RESULTS)/6_3_eco.odb
+$(TOP_RESULTS)/6_3_eco.sha: FORCE $(TOP_RESULTS)/6_2_route.odb
+	$(call stamp,$(TOP_RESULTS)/6_2_route.odb $(TOP_MODE_FILES) $(TOP_STAGES)/eco.tcl $(ROUTE_MEND_TCL) $(RCX_RULES),$(ROUTE_SETTINGS) $(TOP_MAX_ROUTING_LAYER) $(SETUP_MARGIN) $(HOLD_MARGIN))
+$(TOP_RESULTS)/6_3_eco.odb: $(TOP_RESULTS)/6_3_eco.sha
+	$(call top_logged,env $(TOP_STAGE_ENV) $(PNR_RUN_WITH) $(ROUTE_THREADS) $(TOP_STAGES)/eco.tcl,6_3_eco)
+	@grep -E '^eco:' $(TOP_LOGS)/6_3_eco.log
+
 # Fill, final database and netlist
 TOP_FINAL = $(TOP_RESULTS)/6_final.odb
 top-final: $(TOP_FINAL)
-$(TOP_RESULTS)/6_final.sha: FORCE $(TOP_RESULTS)/6_2_route.odb
-	$(call stamp,$(TOP_RESULTS)/6_2_route.odb $(TOP_SETUP) $(TOP_STAGES)/final.tcl,$(TOP_LAYOUT_SETTINGS) $(FILL_CELLS))
+$(TOP_RESULTS)/6_final.sha: FORCE $(TOP_RESULTS)/6_3_eco.odb
+	$(call stamp,$(TOP_RESULTS)/6_3_eco.odb $(TOP_SETUP) $(TOP_STAGES)/final.tcl,$(TOP_LAYOUT_SETTINGS) $(FILL_CELLS))
 $(TOP_FINAL): $(TOP_RESULTS)/6_final.sha
 	$(call top_logged,env $(TOP_STAGE_ENV) $(PNR_RUN) $(TOP_STAGES)/final.tcl,6_final)
 $(TOP_RESULTS)/6_final.def $(TOP_RESULTS)/$(TOP).v: $(TOP_FINAL)
@@ -261,14 +270,40 @@ $(TOP_BLOCK_CHAINS): $(TOP_RESULTS)/7_views.sha
 	    $(PNR_RUN) $(TOP_STAGES)/chains.tcl,7_chains)
 	@grep '^block chain' $(TOP_LOGS)/7_chains.log | cut -c1-60
 
+# Scan shift through the block's four chains: the top's final netlist with
+# the tile's in all sixteen places, in test mode. The broken run exchanges the
+# scan inputs of a top flop and a tile flop and must fail at its checks.
+TOP_SCAN_SHIFT_DIR = $(TOP_RESULTS)/scan_shift
+TOP_SCAN_SHIFT_INPUTS = $(TOP_RESULTS)/$(TOP).v build/mxu_tile/mxu_tile.v $(TOP_BLOCK_CHAINS)
+TOP_SCAN_SHIFT_ARGS = $(TOP_SCAN_SHIFT_INPUTS) --top $(TOP) --models $(CELL_MODELS) \
+    --tie test_mode=1 --tie rst_n=1 --tie ring_rst_n=1
+
+.PHONY: top-scan-shift top-scan-shift-broken
+top-scan-shift: $(TOP_SCAN_SHIFT_DIR)/passed
+$(TOP_SCAN_SHIFT_DIR)/passed: $(TOP_SCAN_SHIFT_INPUTS) scripts/scan_shift.py
+	python3 scripts/scan_shift.py $(TOP_SCAN_SHIFT_ARGS) $(TOP_SCAN_SHIFT_DIR)
+	$(call top_logged,$(GATE_SIM_RUN) $(TOP_SCAN_SHIFT_DIR)/files.f --top scan_shift_tb,scan_shift)
+	@grep '^scan_shift' $(TOP_LOGS)/scan_shift.log
+	@touch $@
+
+top-scan-shift-broken: $(TOP_SCAN_SHIFT_INPUTS) scripts/scan_shift.py
+	@mkdir -p $(TOP_LOGS)
+	python3 scripts/scan_shift.py $(TOP_SCAN_SHIFT_ARGS) $(TOP_SCAN_SHIFT_DIR)_broken --swap 0:500 1:3000
+	@if $(GATE_SIM_RUN) $(TOP_SCAN_SHIFT_DIR)_broken/files.f --top scan_shift_tb > $(TOP_LOGS)/scan_shift_broken.log 2>&1; then \
+	    echo "FAIL: the block shift test passed on a broken chain"; exit 1; fi
+	@grep -q 'scan_shift: FAIL' $(TOP_LOGS)/scan_shift_broken.log || { \
+	    tail -20 $(TOP_LOGS)/scan_shift_broken.log; echo "FAIL: the broken run ended before its checks"; exit 1; }
+	@grep '^scan_shift' $(TOP_LOGS)/scan_shift_broken.log
+	@echo "PASS: the block shift test fails on the broken chain"
+
 # Picture of the routed top
 TOP_ROUTED_PICTURE = $(TOP_RESULTS)/routed.png
 $(TOP_ROUTED_PICTURE): $(TOP_RESULTS)/6_final.def $(TOP_STAGES)/picture.tcl
 	$(call top_logged,env QT_QPA_PLATFORM=offscreen CELL_LEFS="$(TOP_LEFS)" PICTURE_DEF=$< PICTURE=$@ \
 	    $(OPENROAD) -exit -no_splash $(TOP_STAGES)/picture.tcl,7_picture)
 
-.PHONY: top-cts top-repair top-groute top-route top-final top-report top-gds top-views signoff-mxu signoff
-top: top-gds top-views $(TOP_ROUTED_PICTURE)
+.PHONY: top-cts top-repair top-groute top-route top-eco top-final top-report top-gds top-views signoff-mxu signoff
+top: top-gds top-views top-scan-shift $(TOP_ROUTED_PICTURE)
 
 # Sign-off of the top reads its synthesized netlist, final DEF and GDS, and
 # the tile's whole run for the levels check, so it follows signoff-tile.

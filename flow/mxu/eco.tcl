@@ -1,0 +1,33 @@
+# Scripted repair of the routed top: the markers that detailed routing left
+# are mended, setup and hold are repaired on extracted wires with their
+# routes redone, and the markers are mended once more. The router's own
+# commands for these steps come from ROUTE_MEND_TCL, a file of the tool
+# include, which defines mend_markers and repair_extracted.
+
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/../common/reports.tcl
+read_layout 6_2_route
+set_layers
+define_scenes
+set ::clock_tree_built 1
+read_mode_constraints
+source $::env(ROUTE_MEND_TCL)
+
+set left [mend_markers]
+puts "eco: $left markers after the first mending"
+repair_extracted $::env(RCX_RULES) $::env(SETUP_MARGIN) $::env(HOLD_MARGIN)
+set left [mend_markers]
+puts "eco: $left markers after the timing repair"
+save_layout 6_3_eco
+
+# The stage is judged by its report, like global route: markers that are
+# left go on to the final layout, where sign-off's own checks count them.
+# Extraction refuses a layout with shorts, so timing is reported only on a
+# clean one.
+set report [open $reports/6_3_eco_markers.txt w]
+puts $report "markers $left"
+close $report
+if {$left == 0} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_timing_summary $reports/6_3_eco.txt
+}
