@@ -14,6 +14,11 @@ set bus_master [[ord::get_db] findMaster $::env(BUS_BUFFER)]
 set spine_x [expr {([[[tile_at 0 1] getBBox] xMax] + [[[tile_at 0 2] getBBox] xMin]) / 2}]
 set bus_buffers 0
 set channel_offset [dbu 2.0]
+set west_foot [expr {([[[tile_at 0 0] getBBox] xMax] + [[[tile_at 0 1] getBBox] xMin]) / 2}]
+set east_foot [expr {([[[tile_at 0 2] getBBox] xMax] + [[[tile_at 0 3] getBBox] xMin]) / 2}]
+set foot_y [expr {[[[tile_at 0 0] getBBox] yMin] - [dbu 4.0]}]
+set far_inputs {}
+set protected {}
 foreach net [[ord::get_db_block] getNets] {
     set loads {}
     foreach iterm [$net getITerms] {
@@ -50,7 +55,33 @@ foreach net [[ord::get_db_block] getNets] {
         $buffer setLocation $x [expr {$y - [$bus_master getHeight] / 2}]
         $buffer setPlacementStatus PLACED
         join_region $buffer
-        set_dont_touch [get_cells $name]
+        lappend protected $name
+        if {$side ne "spine"} {
+            dict lappend far_inputs $side [$buffer findITerm A]
+        }
     }
+
+    # Each column channel's four row buffers hang off a root buffer of
+    # their own, at the channel's foot in the south margin. Left to repair,
+    # they were fed from the spine's trunk at row 0, and most far weight
+    # wires crossed the row channel that the far tiles' partial sums need.
+    dict for {side inputs} $far_inputs {
+        set name "weight_bus_root_${side}_[incr bus_buffers]"
+        set root [odb::dbInst_create [ord::get_db_block] $bus_master $name]
+        [$root findITerm A] connect $net
+        set output [odb::dbNet_create [ord::get_db_block] $name]
+        [$root findITerm Y] connect $output
+        foreach iterm $inputs {
+            $iterm disconnect
+            $iterm connect $output
+        }
+        set x [expr {$side eq "west" ? $west_foot : $east_foot}]
+        $root setLocation [expr {$x - [$bus_master getWidth] / 2}] $foot_y
+        $root setPlacementStatus PLACED
+        join_region $root
+        lappend protected $name
+    }
+    set far_inputs {}
 }
-puts "weight bus: $bus_buffers row buffers"
+set_dont_touch [get_cells $protected]
+puts "weight bus: $bus_buffers row and root buffers"
