@@ -3,7 +3,9 @@ Design review
 
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. A second reading of the plan added the
-cases S1 to S5. Each row gives the failing case as found, its severity, the fix that
+cases S1 to S5. The far tiles' feeders, moved from the spine into the column
+channels after the first detailed route of the top, were reviewed the same
+way and added F1 to F4. Each row gives the failing case as found, its severity, the fix that
 the specification now carries, and the bench run or layout run that covers it.
 Bench runs are named by their ``+test=`` plusarg.
 
@@ -142,3 +144,37 @@ Bench runs are named by their ``+test=`` plusarg.
      - After ``rst_n`` the weight sets are undefined and software must reload
        and swap them. The reference model treats them as unknown.
      - ``resets`` (reload after every core reset)
+   * - F1
+     - Only the last weight buffer stood beside each far tile. Repair fed the
+       four of a column from the spine's trunk at row 0, so about 100 of the
+       128 far weight bits of each side crossed row channel 0-1 beside the
+       near tiles, which the far tiles' partial sums need.
+     - serious
+     - A root buffer for each bit and column channel, placed at the
+       channel's foot in the south margin, drives that column's four row
+       buffers.
+     - top layout runs (global route and the router's first-pass estimate)
+   * - F2
+     - With the trunk and both far branches on it, 26 half-bus mux nets of
+       the weight path broke the 320 ps slew limit at global route.
+     - minor
+     - The root buffers of F1 take the far branches off those nets.
+     - sign-off electrical check
+   * - F3
+     - At global route the top delivered some tile inputs later than the
+       tile's 600 ps input budget (``wt_data`` of tile r3 c0 at 797 ps from
+       the mean register clock), which flat timing still passes because the
+       tile's input paths are short. A tile that used its whole budget would
+       fail at the top.
+     - minor
+     - None in the layout. The tile's views, not its budget, decide at the
+       top, and flat timing across both levels is the check.
+     - flat timing check on final views
+   * - F4
+     - The specification said that a far tile's buses come down from M7 over
+       its own column, but 96% of their vertical wire runs in the column
+       channel on M3, M5 and M7.
+     - minor
+     - The specification now says that they run up the column channel.
+     - top detailed route (no marker in a column channel)
+

@@ -422,9 +422,10 @@ A far tile (column 0 or 3) takes only its own 64-bit chunk of each operand
 bus and the weight path, so its feeders are placed in the column channel
 beside its pins rather than in the spine. Its 64 row muxes stand level with
 its south pin group and one weight buffer a bit stands level with its north
-pin group. Those buses come down from M7 over the tile's own column, and only
-the far tile's partial sums and a few controls cross the horizontal channels
-to the spine. The near tiles get their row muxes and their weight buffers in
+pin group. Those buses run up the column channel from the south margin, where
+each weight bit gets a root buffer for the channel at its foot, and only the
+far tile's partial sums and a few controls cross the horizontal channels to
+the spine. The near tiles get their row muxes and their weight buffers in
 the spine. A first layout with every row mux and weight buffer in the spine
 ended detailed routing with 2,225 violations and missed setup by 141 ps at
 global route, because the spine carried all 512 operand bits and every weight
