@@ -309,7 +309,10 @@ top: top-gds top-views top-scan-shift $(TOP_ROUTED_PICTURE)
 # the tile's whole run for the levels check, so it follows signoff-tile.
 # Both levels are then held to the project's own checks, which read the
 # netlists and parasitics that the sign-off runs write.
+# Four jobs, because the layout checks of the whole block take much more
+# memory than the tile's.
+TOP_SIGNOFF_JOBS = 4
 signoff-mxu: $(TOP_GDS) $(TOP_FINAL)
-	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) -j $(TOP_SIGNOFF_JOBS)
 
 signoff: signoff-tile signoff-mxu top checks
