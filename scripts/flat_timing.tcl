@@ -44,9 +44,22 @@ result [format "%s blocks %d with %d cells, registers in all %d" $mode [llength 
     [llength [all_registers -edge_triggered]]]
 
 # Clock insertion and skew
-# The latency report gives the latest late arrival at any register clock pin,
-# derates included. The skew reports add the uncertainty to their figures,
-# which is taken off again here, because the skew limit is on arrivals alone.
+# Insertion is the latest late arrival at any register clock pin, derates
+# included. Skew is the spread of the rising arrivals at the register clock
+# pins with the derates taken off, as the limit is on nominal arrivals. The
+# skew report of the timer is not used for it: it pairs launch and capture
+# of each check, clock-gating checks included, whose gate pins sit upstream
+# of the gated trees, and so reads far more than the registers' spread.
+proc rise_latency {clock corner} {
+    set latency [captured {report_clock_latency -clock $clock -corner $corner -digits 2}]
+    puts $::report $latency
+    set rise [string range $latency [string first "rise -> rise" $latency] [string first "fall -> fall" $latency]]
+    if {![regexp -line {^ *(-?[0-9.]+) +(-?[0-9.]+) latency$} $rise -> earliest latest]} {
+        error "no rise latency for $clock at $corner in the report"
+    }
+    return [list $earliest $latest]
+}
+
 set clock $::env(INSERTION_CLOCK)
 if {$clock eq ""} {
     result "$mode clock insertion: not asked for in this mode"
@@ -54,28 +67,20 @@ if {$clock eq ""} {
     result "$mode clock insertion: not measured, clocks are ideal"
 } else {
     foreach corner $corners {
-        set latency [captured {report_clock_latency -clock $clock -corner $corner -digits 2}]
-        puts $report $latency
-        set rise [string range $latency [string first "rise -> rise" $latency] [string first "fall -> fall" $latency]]
-        if {![regexp -line {^ *(-?[0-9.]+) +(-?[0-9.]+) latency$} $rise -> earliest latest]} {
-            error "no rise latency for $clock at $corner in the report"
-        }
-
-        set skew 0
-        foreach check {setup hold} {
-            set skew_text [captured {report_clock_skew -$check -clock $clock -corner $corner -digits 2}]
-            puts $report $skew_text
-            if {![regexp -line {^ *(-?[0-9.]+) clock uncertainty$} $skew_text -> uncertainty]
-                || ![regexp -line "^ *(-?\[0-9.\]+) $check skew\$" $skew_text -> with_uncertainty]} {
-                error "no $check skew for $clock at $corner in the report"
-            }
-            set skew [expr {max($skew, abs($with_uncertainty - $uncertainty))}]
-        }
-
+        lassign [rise_latency $clock $corner] earliest latest
+        set insertion($corner) $latest
+        set first($corner) $earliest
+    }
+    set_timing_derate -early 1.0
+    set_timing_derate -late 1.0
+    foreach corner $corners {
+        lassign [rise_latency $clock $corner] earliest latest
+        set skew [expr {$latest - $earliest}]
         result [format "%s insertion %s %s %.1f ps (earliest %.1f ps), limit %s ps" \
-            $mode $clock $corner $latest $earliest $::env(INSERTION_LIMIT)]
-        result [format "%s skew %s %s %.1f ps, limit %s ps" $mode $clock $corner $skew $::env(SKEW_LIMIT)]
-        if {$latest > $::env(INSERTION_LIMIT)} {
+            $mode $clock $corner $insertion($corner) $first($corner) $::env(INSERTION_LIMIT)]
+        result [format "%s skew %s %s %.1f ps (nominal arrivals %.1f to %.1f ps), limit %s ps" \
+            $mode $clock $corner $skew $earliest $latest $::env(SKEW_LIMIT)]
+        if {$insertion($corner) > $::env(INSERTION_LIMIT)} {
             lappend failures "insertion at $corner"
         }
         if {$skew > $::env(SKEW_LIMIT)} {
