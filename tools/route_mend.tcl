@@ -3,6 +3,7 @@
 # left and returns how many remain; repair_routed_timing repairs setup,
 # hold and the slew and capacitance limits on extracted wires, reroutes and
 # extracts again, and takes back a round that made things worse.
+# save_snapshot and restore_snapshot keep and restore the design in memory.
 
 # Mending runs again while it gains, at most three times.
 proc mend_markers {} {
@@ -23,3 +24,13 @@ proc repair_extracted {rules setup_margin hold_margin} {
     repair_routed_timing -rounds 3 -more_rounds -setup_margin $setup_margin -hold_margin $hold_margin \
         -extract_args [list -ext_model_file $rules] -route_args [list -droute_time_limit 2400]
 }
+
+# A copy of the design from before the repair, to go back to
+proc keep_layout {} {
+    save_snapshot -replace before_repair
+}
+
+proc restore_layout {} {
+    restore_snapshot before_repair
+}
+
