@@ -2,7 +2,8 @@
 # are mended, setup and hold are repaired on extracted wires with their
 # routes redone, and the markers are mended once more. The router's own
 # commands for these steps come from ROUTE_MEND_TCL, a file of the tool
-# include, which defines mend_markers and repair_extracted.
+# include, which defines mend_markers, repair_extracted, keep_layout and
+# restore_layout.
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../common/reports.tcl
@@ -13,11 +14,20 @@ set ::clock_tree_built 1
 read_mode_constraints
 source $::env(ROUTE_MEND_TCL)
 
-set left [mend_markers]
-puts "eco: $left markers after the first mending"
+set before [mend_markers]
+puts "eco: $before markers after the first mending"
+
+# A repair that leaves more markers than it found is taken back, because a
+# clean route counts for more than the slack that it won.
+keep_layout
 repair_extracted $::env(RCX_RULES) $::env(SETUP_MARGIN) $::env(HOLD_MARGIN)
 set left [mend_markers]
 puts "eco: $left markers after the timing repair"
+if {$left > $before} {
+    restore_layout
+    set left [mend_markers]
+    puts "eco: repair taken back, $left markers"
+}
 save_layout 6_3_eco
 
 # The stage is judged by its report, like global route: markers that are
