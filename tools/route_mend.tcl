@@ -18,11 +18,13 @@ proc mend_markers {} {
     return $left
 }
 
-# The extra rounds include turns on the limits. Routing in all rounds
-# together is held to 40 minutes.
+# The extra rounds include turns on the limits, which keep a 10% margin,
+# since sign-off's extraction read three pins over the slew limit that the
+# flow had met. Routing in all rounds together is held to 40 minutes.
 proc repair_extracted {rules setup_margin hold_margin} {
     repair_routed_timing -rounds 3 -more_rounds -setup_margin $setup_margin -hold_margin $hold_margin \
-        -extract_args [list -ext_model_file $rules] -route_args [list -droute_time_limit 2400]
+        -extract_args [list -ext_model_file $rules] -route_args [list -droute_time_limit 2400] \
+        -design_args [list -slew_margin 10 -cap_margin 10]
 }
 
 # A copy of the design from before the repair, to go back to
