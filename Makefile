@@ -334,14 +334,14 @@ ci:
 # Small pictures of the latest layouts of both levels for runs/
 PICTURE_WIDTH = 640
 TILE_PICTURE_DEF = build/mxu_tile/6_final.def
-TOP_PICTURE_DEF ?= build/mxu/4_3_place.def
+TOP_PICTURE_DEF ?= build/mxu/6_final.def
 pictures:
 	env PICTURE_DEF=$(TILE_PICTURE_DEF) PICTURE=runs/mxu_tile.png PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_LEFS= \
 	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/picture.tcl > build/picture_tile.log 2>&1
 	env PICTURE_DEF=$(TOP_PICTURE_DEF) PICTURE=runs/mxu.png PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_LEFS=$(TILE_LEF) \
 	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/picture.tcl > build/picture_top.log 2>&1
 
-# The top's routed layout, while it still has router violations
+# The top's layout after detailed route, before its ECO
 picture-routed: build/mxu/6_2_route.def
 	env PICTURE_DEF=build/mxu/6_2_route.def PICTURE=runs/mxu_routed.png PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_LEFS=$(TILE_LEF) \
 	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/picture.tcl > build/picture_routed.log 2>&1

@@ -41,7 +41,7 @@ foreach net [[ord::get_db_block] getNets] {
         set name "weight_bus_r${row}_${side}_[incr bus_buffers]"
         set buffer [odb::dbInst_create [ord::get_db_block] $bus_master $name]
         [$buffer findITerm A] connect $net
-        set output [odb::dbNet_create [ord::get_db_block] $name]
+        set output [odb::dbNet_create [ord::get_db_block] ${name}_out]
         [$buffer findITerm Y] connect $output
         foreach iterm $iterms {
             $iterm disconnect
@@ -69,7 +69,7 @@ foreach net [[ord::get_db_block] getNets] {
         set name "weight_bus_root_${side}_[incr bus_buffers]"
         set root [odb::dbInst_create [ord::get_db_block] $bus_master $name]
         [$root findITerm A] connect $net
-        set output [odb::dbNet_create [ord::get_db_block] $name]
+        set output [odb::dbNet_create [ord::get_db_block] ${name}_out]
         [$root findITerm Y] connect $output
         foreach iterm $inputs {
             $iterm disconnect

@@ -11,12 +11,12 @@ set block [ord::get_db_block]
 set trunk_master [$db findMaster $::env(CTS_ROOT_BUFFER)]
 set branch_master [$db findMaster $::env(CLOCK_BRANCH_BUFFER)]
 
-# A buffer at (x, y) um on the net `input`, driving a new net of its own name
+# A buffer at (x, y) um on the net `input`, driving a new net named after it
 proc add_buffer {name master x y input} {
     set block [ord::get_db_block]
     set inst [odb::dbInst_create $block $master $name]
     [$inst findITerm A] connect $input
-    set output [odb::dbNet_create $block $name]
+    set output [odb::dbNet_create $block ${name}_out]
     $output setSigType CLOCK
     [$inst findITerm Y] connect $output
     $inst setLocation [expr {[dbu $x] - [$master getWidth] / 2}] [expr {[dbu $y] - [$master getHeight] / 2}]

@@ -71,6 +71,11 @@ set_wire_rc -signal -layers $::env(LONG_WIRE_LAYERS)
 # It is freed here so that it gets a buffer tree.
 unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
 
+# a buffer at every port, test_mode among them, which is freed for it
+unset_case_analysis [get_ports test_mode]
+buffer_ports -buffer_cell $::env(PORT_BUFFER_CELL)
+set_case_analysis 0 [get_ports test_mode]
+
 estimate_parasitics -placement
 repair_design
 legalize

@@ -20,7 +20,7 @@ puts "eco: $before markers after the first mending"
 # A repair that leaves more markers than it found is taken back, because a
 # clean route counts for more than the slack that it won.
 keep_layout
-repair_extracted $::env(RCX_RULES) $::env(SETUP_MARGIN) $::env(HOLD_MARGIN)
+repair_extracted $::env(RCX_RULES) $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)
 set left [mend_markers]
 puts "eco: $left markers after the timing repair"
 if {$left > $before} {

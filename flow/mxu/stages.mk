@@ -110,7 +110,7 @@ top-place: $(TOP_RESULTS)/4_3_place.odb
 TOP_BUS_BUFFER = BUFx6f_ASAP7_75t_L
 TOP_LONG_WIRE_LAYERS = M6 M7
 $(TOP_RESULTS)/4_3_place.sha: FORCE $(TOP_RESULTS)/4_2_scan.odb
-	$(call stamp,$(TOP_RESULTS)/4_2_scan.odb $(TOP_FUNC_SDC) $(TOP_SETUP) $(TOP_STAGES)/detail_place.tcl $(TOP_STAGES)/buses.tcl $(TOP_LIBS),$(TOP_PLACE_SETTINGS) $(SCAN_ENABLE) $(TOP_BUS_BUFFER) $(TOP_LONG_WIRE_LAYERS) $(TAP_CELL))
+	$(call stamp,$(TOP_RESULTS)/4_2_scan.odb $(TOP_FUNC_SDC) $(TOP_SETUP) $(TOP_STAGES)/detail_place.tcl $(TOP_STAGES)/buses.tcl $(TOP_LIBS),$(TOP_PLACE_SETTINGS) $(SCAN_ENABLE) $(TOP_BUS_BUFFER) $(TOP_LONG_WIRE_LAYERS) $(TAP_CELL) $(PORT_BUFFER_CELL))
 $(TOP_RESULTS)/4_3_place.odb: $(TOP_RESULTS)/4_3_place.sha
 	$(call top_logged,env $(TOP_ENV) SDC_FILE=$(TOP_FUNC_SDC) BUS_BUFFER=$(TOP_BUS_BUFFER) \
 	    LONG_WIRE_LAYERS="$(TOP_LONG_WIRE_LAYERS)" $(PNR_RUN) $(TOP_STAGES)/detail_place.tcl,4_3_place)
@@ -214,12 +214,17 @@ $(TOP_RESULTS)/6_2_route.odb: $(TOP_RESULTS)/6_2_route.sha
 	@grep -E 'Total number of violations|DRC' $(TOP_LOGS)/6_2_route.log | tail -2
 
 # Scripted ECO on the routed top: markers mended, timing repaired on
-# extracted wires. Its marker count is in reports/6_3_eco_markers.txt.
+# extracted wires. Its marker count is in reports/6_3_eco_markers.txt. The
+# hold margin is 20 ps: with 10, sign-off's own extraction read one scan
+# path 9 ps worse than the flow and failed hold by 2 ps at FF.
+TOP_ECO_SETUP_MARGIN = 10
+TOP_ECO_HOLD_MARGIN = 20
 top-eco: $(TOP_RESULTS)/6_3_eco.odb
 $(TOP_RESULTS)/6_3_eco.sha: FORCE $(TOP_RESULTS)/6_2_route.odb
-	$(call stamp,$(TOP_RESULTS)/6_2_route.odb $(TOP_MODE_FILES) $(TOP_STAGES)/eco.tcl $(ROUTE_MEND_TCL) $(RCX_RULES),$(ROUTE_SETTINGS) $(TOP_MAX_ROUTING_LAYER) $(SETUP_MARGIN) $(HOLD_MARGIN))
+	$(call stamp,$(TOP_RESULTS)/6_2_route.odb $(TOP_MODE_FILES) $(TOP_STAGES)/eco.tcl $(ROUTE_MEND_TCL) $(RCX_RULES),$(ROUTE_SETTINGS) $(TOP_MAX_ROUTING_LAYER) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN))
 $(TOP_RESULTS)/6_3_eco.odb: $(TOP_RESULTS)/6_3_eco.sha
-	$(call top_logged,env $(TOP_STAGE_ENV) $(PNR_RUN_WITH) $(ROUTE_THREADS) $(TOP_STAGES)/eco.tcl,6_3_eco)
+	$(call top_logged,env $(TOP_STAGE_ENV) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
+	    $(PNR_RUN_WITH) $(ROUTE_THREADS) $(TOP_STAGES)/eco.tcl,6_3_eco)
 	@grep -E '^eco:' $(TOP_LOGS)/6_3_eco.log
 
 # Fill, final database and netlist
