@@ -3,53 +3,16 @@
 source [file dirname [info script]]/setup.tcl
 read_layout $::env(STAGE)
 
-# Rectangles of one layer section of a LEF text, as {layer x1 y1 x2 y2}
-proc lef_rects {text} {
-    set rects {}
-    set layer ""
-    foreach line [split $text \n] {
-        if {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
-            continue
-        }
-        if {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2]} {
-            lappend rects [list $layer $x1 $y1 $x2 $y2]
-        }
-    }
-    return $rects
-}
-
-# Parts of rectangle {x1 y1 x2 y2} outside the rectangle cut
-proc subtract_rect {rect cut} {
-    lassign $rect x1 y1 x2 y2
-    lassign $cut a1 b1 a2 b2
-    if {$a1 >= $x2 || $a2 <= $x1 || $b1 >= $y2 || $b2 <= $y1} {
-        return [list $rect]
-    }
-    set parts {}
-    if {$b1 > $y1} {
-        lappend parts [list $x1 $y1 $x2 $b1]
-    }
-    if {$b2 < $y2} {
-        lappend parts [list $x1 $b2 $x2 $y2]
-    }
-    set low [expr {max($y1, $b1)}]
-    set high [expr {min($y2, $b2)}]
-    if {$a1 > $x1} {
-        lappend parts [list $x1 $low $a1 $high]
-    }
-    if {$a2 < $x2} {
-        lappend parts [list $a2 $low $x2 $high]
-    }
-    return $parts
-}
-
 if {$::env(VIEW) eq "lef"} {
     # Shapes are kept as drawn within EDGE_DETAIL of the outline, where the
     # top's wires reach the pins, and each layer is closed over the rest.
     write_abstract_lef -bloat_factor 0 -edge_detail $::env(EDGE_DETAIL) $::env(OUTPUT)
 
-    # The writer merges each pin with its own wire into the obstructions,
-    # which would cover the pin. The pin shapes are cut out of them again.
+    # The writer merges each pin with its own wire into the obstructions.
+    # Within the edge band, shapes on a pin's layer that overlap or touch the
+    # pin, directly or through one another, are that pin's own wire: they
+    # move from the obstructions into the pin, so that the top's wire, which
+    # ends on the pin, does not see its own net as a foreign shape at its end.
     set file [open $::env(OUTPUT)]
     set lines [split [read $file] \n]
     close $file
@@ -57,35 +20,120 @@ if {$::env(VIEW) eq "lef"} {
     if {$obstruction_start < 0} {
         error "abstract: the LEF has no obstructions"
     }
-    set pins {}
-    foreach rect [lef_rects [join [lrange $lines 0 $obstruction_start] \n]] {
-        dict lappend pins [lindex $rect 0] [lrange $rect 1 end]
+    if {![regexp {SIZE\s+(\S+)\s+BY\s+(\S+)} [join $lines \n] -> width height]} {
+        error "abstract: the LEF has no SIZE"
     }
-    set kept [lrange $lines 0 $obstruction_start]
+    set band [expr {$::env(EDGE_DETAIL) + 0.001}]
+    proc in_band {rect width height band} {
+        lassign $rect x1 y1 x2 y2
+        expr {$x2 <= $band || $x1 >= $width - $band || $y2 <= $band || $y1 >= $height - $band}
+    }
+    proc touching {a b} {
+        lassign $a a1 b1 a2 b2
+        lassign $b x1 y1 x2 y2
+        expr {$a1 <= $x2 && $a2 >= $x1 && $b1 <= $y2 && $b2 >= $y1}
+    }
+
+    # pins: name, layer and rectangle, and the line of that rectangle
+    set pins {}
+    set pin ""
     set layer ""
-    set cut 0
-    foreach line [lrange $lines $obstruction_start+1 end] {
-        regexp {^\s*LAYER\s+(\S+)} $line -> layer
-        if {![regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> indent x1 y1 x2 y2]
-            || ![dict exists $pins $layer]} {
-            lappend kept $line
+    for {set index 0} {$index < $obstruction_start} {incr index} {
+        set line [lindex $lines $index]
+        if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} continue
+        if {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
+            set pin ""
             continue
         }
-        set parts [list [list $x1 $y1 $x2 $y2]]
-        foreach pin [dict get $pins $layer] {
-            set parts [concat {*}[lmap part $parts {subtract_rect $part $pin}]]
+        regexp {^\s*LAYER\s+(\S+)} $line -> layer
+        if {$pin ne "" && [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2]} {
+            lappend pins [list $pin $layer [list $x1 $y1 $x2 $y2] $index]
         }
-        if {$parts ne [list [list $x1 $y1 $x2 $y2]]} {
-            incr cut
+    }
+
+    # obstruction rectangles by layer
+    set obstructions {}
+    set layer ""
+    foreach line [lrange $lines $obstruction_start+1 end] {
+        regexp {^\s*LAYER\s+(\S+)} $line -> layer
+        if {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)} $line -> x1 y1 x2 y2]} {
+            lappend obstructions [list $layer [list $x1 $y1 $x2 $y2]]
         }
-        foreach part $parts {
-            lappend kept [format "%sRECT  %.3f %.3f %.3f %.3f ;" $indent {*}$part]
+    }
+
+    # each pin's own wire, grown through touching shapes in the band
+    set owner [lrepeat [llength $obstructions] -1]
+    set in_band_shapes {}
+    set index 0
+    foreach shape $obstructions {
+        if {[in_band [lindex $shape 1] $width $height $band]} {
+            dict lappend in_band_shapes [lindex $shape 0] $index
         }
+        incr index
+    }
+    set pin_index 0
+    foreach pin $pins {
+        lassign $pin name layer rect
+        set candidates [expr {[dict exists $in_band_shapes $layer] ? [dict get $in_band_shapes $layer] : {}}]
+        set frontier [list $rect]
+        while {[llength $frontier]} {
+            set grown {}
+            foreach index $candidates {
+                if {[lindex $owner $index] >= 0} continue
+                set shape_rect [lindex $obstructions $index 1]
+                foreach edge $frontier {
+                    if {[touching $shape_rect $edge]} {
+                        lset owner $index $pin_index
+                        lappend grown $shape_rect
+                        break
+                    }
+                }
+            }
+            set frontier $grown
+        }
+        incr pin_index
+    }
+
+    # pins with their wires, then the obstructions that are left
+    set additions {}
+    set moved 0
+    set index 0
+    foreach shape $obstructions {
+        set pin_of [lindex $owner $index]
+        if {$pin_of >= 0} {
+            dict lappend additions [lindex [lindex $pins $pin_of] 3] [lindex $shape 1]
+            incr moved
+        }
+        incr index
+    }
+    set kept {}
+    for {set index 0} {$index < $obstruction_start} {incr index} {
+        set line [lindex $lines $index]
+        lappend kept $line
+        if {[dict exists $additions $index]} {
+            regexp {^(\s*)} $line -> indent
+            foreach rect [dict get $additions $index] {
+                lappend kept [format "%sRECT  %.3f %.3f %.3f %.3f ;" $indent {*}$rect]
+            }
+        }
+    }
+    lappend kept [lindex $lines $obstruction_start]
+    set layer ""
+    set index 0
+    foreach line [lrange $lines $obstruction_start+1 end] {
+        if {[regexp {^\s*RECT\s} $line]} {
+            if {[lindex $owner $index] < 0} {
+                lappend kept $line
+            }
+            incr index
+            continue
+        }
+        lappend kept $line
     }
     set file [open $::env(OUTPUT) w]
     puts -nonewline $file [join $kept \n]
     close $file
-    puts "abstract: [llength [lef_rects [join [lrange $kept $obstruction_start end] \n]]] obstruction shapes, $cut of them cut clear of pins"
+    puts "abstract: [expr {[llength $obstructions] - $moved}] obstruction shapes, $moved moved into [dict size $additions] pins as their own wire"
     exit
 }
 
