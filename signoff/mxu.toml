@@ -26,10 +26,47 @@ sources.VSS = [["M9", 4.585, 42.985], ["M9", 44.585, 42.985], ["M9", 84.585, 42.
 # The top's own flops join the chains after the first global placement,
 # between scan_in and the first tile, and scan_en then reaches them too.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_tile_r0_c1/scan_in" = 0 }
 ports = ["scan_in*", "scan_out*", "scan_en"]
 stage = "layout"
-reason = "the top's scan flops are stitched into the placed netlist ahead of the tiles' chains"
+reason = "the top's scan flops are stitched into the placed netlist ahead of the tiles' chains, so the first tile's scan_in, which the RTL takes from the scan_in port, comes from the top's last lockup latch; with scan_en low no scan input is read"
+
+# Clock-domain crossings of the ring bridge and the two resets, as the
+# specification's sections on configuration transfer, counters and resets
+# describe them
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_bridge.acknowledge_toggle_q", "u_ring_bridge.mirror_toggle_q", "u_ring_bridge.request_level_q", "u_ring_bridge.request_toggle_q", "u_ring_bridge.snapshot_toggle_q"]
+reason = "the bridge's handshake toggles and request level, each into a two-stage synchroniser of the other clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.u_sync.stage_first"]
+reason = "asynchronous ring reset into the ring clock's reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.u_sync.stage_first"]
+reason = "asynchronous core reset into the core clock's reset synchroniser"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ring_reset_sync.delayed_n"]
+reason = "the ring side's synchronised reset reaches the core side of the bridge through a synchroniser of the core clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_bridge.transfer_data_q"]
+to = ["u_ring_bridge.staged_config_q"]
+reason = "the transfer register holds still until the core acknowledges, and the core stages it only on a new synchronised request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_bridge.counter_snapshot_q"]
+to = ["u_ring_bridge.mirror_a", "u_ring_bridge.mirror_b", "u_ring_bridge.mirror_conflict", "u_ring_bridge.mirror_weight"]
+reason = "the counter snapshot holds still after its toggle, and the ring side loads its mirrors only on a new synchronised snapshot toggle"
 
 [[allow]]
 what = "latch"

@@ -320,4 +320,8 @@ TOP_SIGNOFF_JOBS = 4
 signoff-mxu: $(TOP_GDS) $(TOP_FINAL)
 	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) -j $(TOP_SIGNOFF_JOBS)
 
-signoff: signoff-tile signoff-mxu top checks
+# A failing sign-off run still leaves its views and reports, so every step
+# runs, and the target fails at the end if any of them failed.
+signoff:
+	@status=0; for target in signoff-tile signoff-mxu top checks; do \
+	    $(MAKE) $$target || status=1; done; exit $$status
