@@ -563,3 +563,22 @@ The weight beat is 256 bits, sent as two halves of 128, the partial sums are
 76 bits per tile and the result bus 672 bits. The block comes to far fewer
 cells than the estimate (a tile synthesizes to 6,067 cells), and no logic is
 added to close that gap.
+
+RTL changes called for by the layout
+------------------------------------
+
+The RTL has not changed since commit 29e4188 (four columns a tile), and it
+is not frozen yet, because the top's layout calls for one change. Sign-off of
+the top reported::
+
+   fail setup/func/SS: -0.096194 ns (at least 0), u_spine_row_r0.captured[234]$_DFF_P_/QN
+        to u_spine_row_r0.west_sum[18]$_DFF_P_/D; 161 of 12043 endpoints miss
+
+Every failing endpoint is a spine row's sum register, behind the 21-bit sums
+of four partial sums that a row forms in one cycle (pipeline stage 6). Over
+four placements of the same floorplan this path ranged from -43 to -204 ps at
+global route, because its wires detour round the crowded spine. The change is
+to form the half-row sums in stage 6 and the whole-row sums in a new stage 7,
+which takes one of the three spare cycles and makes the latency 8. Once it is
+in and the top has been signed off, the RTL will be frozen, and any later
+change will need a reason from a report, a review or a failing test.

@@ -99,6 +99,33 @@ Area is the die area. A dash means the stage was not reached.
      - 2 edges
      - 2,225 (router)
      - 60,501
+   * - top-7
+     - 9e835c6
+     - detailed route, not clean
+     - -43.4 (global route)
+     - -70
+     - +0.1 (FF) at global route
+     - 8 edges at first route
+     - 1,506 (router)
+     - 60,501
+   * - top-8 (scratch build)
+     - 4e618db
+     - ECO, clean route
+     - +13.4 (ECO, extracted)
+     - 0
+     - +7.2 (FF, ECO)
+     - 0
+     - 0 (router); 11,197 end-of-line markers at tile pins in sign-off's routing check
+     - 60,501
+   * - top-9 (clean checkout, ``make signoff``)
+     - 352f5f4
+     - routed, GDS, whole sign-off (FAIL)
+     - -96 (sign-off, SS)
+     - -6,338
+     - -12 (sign-off, FF)
+     - 6 edges at first route; 86 markers at detailed route
+     - 53 (router, after the ECO); 14 shorts in LVS
+     - 60,501
 
 Rows tile-1, tile-2 and top-1 to top-4 were built at ``COLUMNS`` = 6.
 
@@ -110,11 +137,14 @@ Records
 - ``top_route.rst``: the top's clock tree, repair and global route at six
   columns, the move back to four, and the first detailed route of the top
   (top-4 to top-6, tile-3).
+- ``top_closure.rst``: the far tiles' feeders, the root buffers, the trials
+  that were not kept, the ECO stage and the sign-off runs of the top
+  (top-7 to top-9).
 - ``mutants.rst``: the survivors of the first mutant run and the tests that
   answered them.
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run, written by
-``signoff run --record``. ``mxu.png`` (placed top) and ``mxu_tile.png`` (routed
-tile) are drawn by ``make pictures``, and ``mxu_routed.png`` (the top's
-detailed route with its violations) by ``make picture-routed``, all with
-``scripts/picture.tcl``.
+``signoff run --record``. ``mxu.png`` (the final top) and ``mxu_tile.png``
+(the routed tile) are drawn by ``make pictures``, and ``mxu_routed.png`` (the
+detailed route of top-6 with its violations) by ``make picture-routed``, all
+with ``scripts/picture.tcl``.
