@@ -105,17 +105,19 @@ which also says which tool runs each step.
 |---|---|
 | `make ci` | the test command: model tests, lock, design, bench and mutants at both levels, the tile flow through global placement with its checks, equivalence, early sign-off checks, floorplan and scan check |
 | `make` | the tile from RTL to GDS, views and scan shift simulation |
-| `make top` | the top to GDS, views, extraction, block scan shift simulation and picture |
+| `make top` | the top to GDS, views, extraction (refused while the route has shorts), block scan shift simulation and picture |
 | `make signoff` | both levels from RTL to GDS, their whole sign-off runs and the own checks (`scripts/checks.mk`) |
 | `make signoff-tile`, `make signoff-mxu` | the whole sign-off run of one level |
 | `make checks-placed` | the own checks on the placed design |
 
 `make signoff` in a clean checkout of commit 352f5f4 took 140 minutes on 8
-threads (both flows, both whole sign-off runs with 8 and 4 jobs,
-and the own checks). It gave SIGNOFF PASS for the tile and SIGNOFF FAIL for
+threads for both flows and both whole sign-off runs (with 8 and 4 jobs). It
+gave SIGNOFF PASS for the tile and SIGNOFF FAIL for
 the top with the misses listed above; its step order then stopped before the
 top's views and the own checks, which were run with `make -k top checks` in
-the same checkout (commit a535730 makes `make signoff` run every step).
+the same checkout in under a minute, apart from the top's own extraction,
+which refuses a layout with shorts (commit a535730 makes `make signoff` run
+every step).
 
 `build/` is a scratch folder and is never committed.
 
