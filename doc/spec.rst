@@ -95,7 +95,7 @@ no result. An empty mask is legal.
 
 Example: with all rows as half-row segments and the identity map, A with mask
 ``0x03`` and B with mask ``0x0C`` are both accepted in one cycle, and slots 0,
-1 (from A) and 2, 3 (from B) report with their tags seven cycles later. If B's
+1 (from A) and 2, 3 (from B) report with their tags eight cycles later. If B's
 mask is ``0x06`` instead, B's ready is low in that cycle and B is accepted in
 the next cycle in which A does not collide with it.
 
@@ -103,8 +103,8 @@ Pipeline and latency
 --------------------
 
 Edges are counted from the acceptance edge, which is edge 1. A beat accepted at
-edge n has its sums on ``res_*`` in the cycle that follows edge n + 6, and the
-accumulator samples them at edge n + 7, so the latency is 7 cycles against the
+edge n has its sums on ``res_*`` in the cycle that follows edge n + 7, and the
+accumulator samples them at edge n + 8, so the latency is 8 cycles against the
 limit of 10. The latency is the same for both ports and every slot, and does
 not depend on traffic.
 
@@ -131,13 +131,17 @@ not depend on traffic.
      - partial-sum capture, disabled tiles forced to zero
    * - 6
      - top, spine at the row
-     - half-row sums, then whole-row sums
+     - half-row sums, each of two side-by-side tiles
    * - 7
+     - top, spine at the row
+     - slot sums, the two halves added for a whole-row segment
+   * - 8
      - top, north
      - result registers, driving ``res_*``
 
-The three cycles of margin under the limit are kept for long paths that
-placement may show. A stage added ahead of the multipliers must be added to the
+Stage 7 was added after layout, as described under RTL changes called for by
+the layout. The two cycles of margin left under the limit are kept for long
+paths that later layouts may show. A stage added ahead of the multipliers must be added to the
 weight path as well, so that the swap boundary below does not move. Every stage
 used is recorded in this table.
 
@@ -235,7 +239,9 @@ two-flop synchronisers:
    transfer register into a staging register and clears ``run``. Both token
    readies and the weight ready fall after that edge.
 3. The core waits seven cycles, so that every beat accepted before ``run``
-   fell has left the pipeline, including a weight swap.
+   fell has passed the last stage that reads the configuration (the slot sums
+   of stage 7, which read the row's whole-row bit from a copy one edge old),
+   including a weight swap. The result registers of stage 8 read none.
 4. The core loads the staged values into its configuration, flips its
    acknowledge toggle and sets ``run`` again, unless another request has
    arrived meanwhile, in which case it stages that one and waits again.
@@ -567,18 +573,18 @@ added to close that gap.
 RTL changes called for by the layout
 ------------------------------------
 
-The RTL has not changed since commit 29e4188 (four columns a tile), and it
-is not frozen yet, because the top's layout calls for one change. Sign-off of
-the top reported::
+After commit 29e4188 (four columns a tile) the RTL changed once, because
+sign-off of the top (run top-9) reported::
 
    fail setup/func/SS: -0.096194 ns (at least 0), u_spine_row_r0.captured[234]$_DFF_P_/QN
         to u_spine_row_r0.west_sum[18]$_DFF_P_/D; 161 of 12043 endpoints miss
 
-Every failing endpoint is a spine row's sum register, behind the 21-bit sums
-of four partial sums that a row forms in one cycle (pipeline stage 6). Over
-four placements of the same floorplan this path ranged from -43 to -204 ps at
-global route, because its wires detour round the crowded spine. The change is
-to form the half-row sums in stage 6 and the whole-row sums in a new stage 7,
-which takes one of the three spare cycles and makes the latency 8. Once it is
-in and the top has been signed off, the RTL will be frozen, and any later
-change will need a reason from a report, a review or a failing test.
+Every failing endpoint was a spine row's sum register, behind the 21-bit sums
+of four partial sums that a row formed in one cycle. Over four placements of
+the same floorplan this path ranged from -43 to -204 ps at global route,
+because its wires detour round the crowded spine. The half-row sums now form
+stage 6 and the slot sums a new stage 7, which took one of the three spare
+cycles and made the latency 8. Each adder then takes the partial sums of two
+neighbouring tiles, or the two halves of one row, and no longer spans the row
+in one cycle. The configuration drain stays at seven cycles, because stage 8
+reads no configuration.

@@ -77,7 +77,8 @@ class HandComputed(unittest.TestCase):
         trace = model.run(a_beats, b_beats, weights)
         self.assertEqual(b_beats[0].accepted, 40)
         self.assertEqual(b_beats[1].accepted, 42)
-        first = [(result.slot, result.tag) for result in trace.results if result.cycle == 47]
+        # the example reports eight cycles after acceptance
+        first = [(result.slot, result.tag) for result in trace.results if result.cycle == 48]
         self.assertEqual(first, [(0, 1), (1, 1), (2, 2), (3, 2)])
         # slot 1 holds tiles 2 and 3: 8 x (2 + j) + 8 x (3 + j)
         self.assertEqual(trace.results[1].sums, tuple(40 + 16 * column for column in range(COLUMNS)))
@@ -128,7 +129,7 @@ class Rules(unittest.TestCase):
         a_beats = [TokenBeat(40, ones, 0x01, 1)]
         b_beats = [TokenBeat(40, ones, 0x01, 2), TokenBeat(41, ones, 0xFE, 3)]
         trace = model.run(a_beats, b_beats, weights)
-        self.assertEqual([result.slot for result in trace.results if result.cycle == 47], list(range(8)))
+        self.assertEqual([result.slot for result in trace.results if result.cycle == 40 + LATENCY], list(range(8)))
         self.assertEqual(b_beats[0].accepted, 41)
         self.assertEqual(b_beats[1].accepted, 42)
         self.assertEqual(model.counters.b, 2)

@@ -168,6 +168,7 @@ module mxu #(
     wire [15:0] tile_select_b;
     wire [15:0] tile_valid;
     wire [3:0]  capture_enable;
+    wire [3:0]  half_enable;
     wire [3:0]  sum_enable;
     wire [7:0]  slot_valid;
     wire [7:0]  slot_source;
@@ -197,6 +198,7 @@ module mxu #(
         .tile_select_b      (tile_select_b),
         .tile_valid         (tile_valid),
         .capture_enable     (capture_enable),
+        .half_enable        (half_enable),
         .sum_enable         (sum_enable),
         .slot_valid         (slot_valid),
         .slot_source        (slot_source),
@@ -271,6 +273,7 @@ module mxu #(
         .act_data       (act_r0),
         .psum           (psum_r0),
         .capture_enable (capture_enable[0]),
+        .half_enable    (half_enable[0]),
         .sum_enable     (sum_enable[0]),
         .west_sum       (slot_sum[SLOT_BITS*0 +: SLOT_BITS]),
         .east_sum       (slot_sum[SLOT_BITS*1 +: SLOT_BITS])
@@ -289,6 +292,7 @@ module mxu #(
         .act_data       (act_r1),
         .psum           (psum_r1),
         .capture_enable (capture_enable[1]),
+        .half_enable    (half_enable[1]),
         .sum_enable     (sum_enable[1]),
         .west_sum       (slot_sum[SLOT_BITS*2 +: SLOT_BITS]),
         .east_sum       (slot_sum[SLOT_BITS*3 +: SLOT_BITS])
@@ -307,6 +311,7 @@ module mxu #(
         .act_data       (act_r2),
         .psum           (psum_r2),
         .capture_enable (capture_enable[2]),
+        .half_enable    (half_enable[2]),
         .sum_enable     (sum_enable[2]),
         .west_sum       (slot_sum[SLOT_BITS*4 +: SLOT_BITS]),
         .east_sum       (slot_sum[SLOT_BITS*5 +: SLOT_BITS])
@@ -325,6 +330,7 @@ module mxu #(
         .act_data       (act_r3),
         .psum           (psum_r3),
         .capture_enable (capture_enable[3]),
+        .half_enable    (half_enable[3]),
         .sum_enable     (sum_enable[3]),
         .west_sum       (slot_sum[SLOT_BITS*6 +: SLOT_BITS]),
         .east_sum       (slot_sum[SLOT_BITS*7 +: SLOT_BITS])

@@ -23,6 +23,7 @@ module mxu_issue (
     output reg  [15:0] tile_select_b,
     output reg  [15:0] tile_valid,
     output wire [3:0]  capture_enable,
+    output wire [3:0]  half_enable,
     output wire [3:0]  sum_enable,
     output wire [7:0]  slot_valid,
     output wire [7:0]  slot_source,
@@ -33,7 +34,7 @@ module mxu_issue (
     output reg         count_conflict_inc
 );
 
-    localparam STAGES = 6;
+    localparam STAGES = 7;
 
     wire [63:0] half_name;
     wire [7:0]  take_a;
@@ -149,7 +150,8 @@ module mxu_issue (
     generate
         for (row = 0; row < 4; row = row + 1) begin : g_row
             assign capture_enable[row] = |valid_stage[4][2*row +: 2];
-            assign sum_enable[row] = |valid_stage[5][2*row +: 2];
+            assign half_enable[row] = |valid_stage[5][2*row +: 2];
+            assign sum_enable[row] = |valid_stage[6][2*row +: 2];
         end
     endgenerate
 

@@ -1,7 +1,9 @@
 // One row of the spine. Each of the row's four tiles takes its 64-bit chunk of
 // port A or port B through a 2:1 mux, by the select registered at issue. The
 // tiles' partial sums come back into capture registers, with disabled tiles
-// forced to zero, and one edge later the row's two slot sums are registered.
+// forced to zero. One edge later each half-row's sum is registered, and one
+// edge after that the row's two slot sums, where a whole-row segment adds the
+// two halves.
 
 module mxu_spine_row #(
     parameter COLUMNS = 4
@@ -16,6 +18,7 @@ module mxu_spine_row #(
     output wire [255:0]            act_data,
     input  wire [4*19*COLUMNS-1:0] psum,
     input  wire                    capture_enable,
+    input  wire                    half_enable,
     input  wire                    sum_enable,
     output reg  [21*COLUMNS-1:0]   west_sum,
     output reg  [21*COLUMNS-1:0]   east_sum
@@ -65,30 +68,52 @@ module mxu_spine_row #(
         captured <= capture_next;
     end
 
-    // Segment sums
-    wire                  sum_clock;
-    wire [21*COLUMNS-1:0] west_next;
-    wire [21*COLUMNS-1:0] east_next;
+    // Half-row sums
+    // Each half adds the partial sums of its own two tiles, which stand side
+    // by side, so no adder spans the row.
+    wire                  half_clock;
+    wire [21*COLUMNS-1:0] west_half_next;
+    wire [21*COLUMNS-1:0] east_half_next;
+    reg  [21*COLUMNS-1:0] west_half;
+    reg  [21*COLUMNS-1:0] east_half;
 
     genvar column;
     generate
-        for (column = 0; column < COLUMNS; column = column + 1) begin : g_column
+        for (column = 0; column < COLUMNS; column = column + 1) begin : g_half
             wire [18:0] term0 = captured[PSUM_BITS*0 + 19*column +: 19];
             wire [18:0] term1 = captured[PSUM_BITS*1 + 19*column +: 19];
             wire [18:0] term2 = captured[PSUM_BITS*2 + 19*column +: 19];
             wire [18:0] term3 = captured[PSUM_BITS*3 + 19*column +: 19];
 
-            wire [20:0] wide0 = {{2{term0[18]}}, term0};
-            wire [20:0] wide1 = {{2{term1[18]}}, term1};
-            wire [20:0] wide2 = {{2{term2[18]}}, term2};
-            wire [20:0] wide3 = {{2{term3[18]}}, term3};
+            assign west_half_next[21*column +: 21] = {{2{term0[18]}}, term0} + {{2{term1[18]}}, term1};
+            assign east_half_next[21*column +: 21] = {{2{term2[18]}}, term2} + {{2{term3[18]}}, term3};
+        end
+    endgenerate
 
-            wire [20:0] west_half = wide0 + wide1;
-            wire [20:0] east_half = wide2 + wide3;
-            wire [20:0] row_total = wide0 + wide1 + wide2 + wide3;
+    cell_clock_gate u_gate_half (
+        .clk         (clk),
+        .enable      (half_enable),
+        .test_enable (scan_en),
+        .gated_clk   (half_clock)
+    );
 
-            assign west_next[21*column +: 21] = whole_row_q ? row_total : west_half;
-            assign east_next[21*column +: 21] = east_half;
+    always @(posedge half_clock) begin
+        west_half <= west_half_next;
+        east_half <= east_half_next;
+    end
+
+    // Segment sums
+    // A whole-row segment reports the sum of both halves in its west slot.
+    // Each half sum fits 21 bits, and so does their total, as the partial
+    // sums are 19 bits wide.
+    wire                  sum_clock;
+    wire [21*COLUMNS-1:0] west_next;
+
+    generate
+        for (column = 0; column < COLUMNS; column = column + 1) begin : g_column
+            wire [20:0] row_total = west_half[21*column +: 21] + east_half[21*column +: 21];
+
+            assign west_next[21*column +: 21] = whole_row_q ? row_total : west_half[21*column +: 21];
         end
     endgenerate
 
@@ -101,7 +126,7 @@ module mxu_spine_row #(
 
     always @(posedge sum_clock) begin
         west_sum <= west_next;
-        east_sum <= east_next;
+        east_sum <= east_half;
     end
 
 endmodule

@@ -7,7 +7,7 @@ module mxu_tb;
   localparam int TILES = 16;
   localparam int SLOTS = 8;
   localparam int LANES = 8;
-  localparam int LATENCY = 7;
+  localparam int LATENCY = 8;
   localparam int SUM_BITS = 21;
   localparam int WEIGHTS = LANES * COLUMNS;
   localparam int HALF_WEIGHTS = WEIGHTS / 2;
@@ -2046,7 +2046,7 @@ module mxu_tb;
   endfunction
 
   // One write per transfer after the configuration is pinned, so the beats
-  // accepted opened the readies fall have a single configuration to match in
+  // accepted before the readies fall have a single configuration to match in
   // every stage: slots, sums and the zero of a disabled tile.
   task automatic single_write_transfers();
     logic [31:0] values [6];

@@ -4,7 +4,7 @@ Nephrite-MXU is an expert-segmented INT8 matrix engine for an MoE inference
 accelerator, hardened in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C). Two token
 ports feed 16 tiles of 8 K-lanes by 4 columns through an operand crossbar,
 weights stay in the tiles, and a segmented reduction adds the partial sums of
-2-tile or 4-tile segments into eight result slots, at a fixed latency of 7
+2-tile or 4-tile segments into eight result slots, at a fixed latency of 8
 cycles. The block is one tile (`mxu_tile`) placed sixteen times and a top
 level (`mxu`) that holds the crossbar, the reduction, the ports and a register
 ring on its own clock.
@@ -31,7 +31,7 @@ failures that did not need a new layout (see Open) and change documents.
 | Core clock | 1.0 GHz, SS, 5% OCV, 30 ps setup uncertainty | tile: setup +36.6 ps (sign-off); top: -96 ps at SS in 161 spine-row adder paths (sign-off) | top-9 |
 | Hold, SS, TT and FF | 10 ps uncertainty | tile: +10.4 ps at FF (sign-off); top: -12 ps at FF on 6 scan inputs (sign-off) | top-9 |
 | Throughput, non-colliding masks | 512 MACs per cycle | 512 MACs per cycle (bench, at the ports) | top-9 sign-off bench |
-| Latency, acceptance to segment sums | at most 10 cycles | 7 cycles, fixed | top-9 sign-off bench |
+| Latency, acceptance to segment sums | at most 10 cycles | 8 cycles, fixed | bench of the sign-off run after the row-sum split |
 | Clock insertion, pin to any flop | 590 ps | tile alone 160 ps mean at SS; block pin to any flop of both levels 607 ps at SS, 374 ps at FF (flat timing) | top-9 |
 | Clock skew, nominal | 100 ps | tile alone 14 ps; both levels 201 ps at SS, 134 ps at FF (flat timing, spread of nominal arrivals) | top-9 |
 | Clock slew at the registers, TT | 60 ps (sign-off) | tile met; top 199 ps, 2,591 of 4,400 pins over | top-9 |
