@@ -10,18 +10,132 @@ def = "build/mxu/6_final.def"
 gds = "build/mxu/mxu.gds"
 
 # Feed pads of the integration notes: 16 um squares on a 40 um grid centred on
-# the die, VDD and VSS alternating by row. Each point is an M9 strap of the
-# pad's net under the pad's centre line. The mesh has a VDD and VSS pair every
-# 20 um centred on each pad column, so all 49 pads feed the grid. The outer
-# ring of pads overhangs the 246 um die by 5 um and still covers both straps.
+# the die, VDD and VSS alternating by row. The mesh has a VDD and VSS pair of
+# 2 um M9 straps every 8 um, so two straps of each net pass under every pad.
+# Each pad feeds its net's straps at points 1.75 um apart along the length
+# that it covers, inside the die. The outer ring of pads overhangs the 246 um
+# die by 5 um. The list below is written by scripts/feed_points.py.
 [power]
-sources.VDD = [["M9", 1.385, 2.985], ["M9", 41.385, 2.985], ["M9", 81.385, 2.985], ["M9", 121.385, 2.985], ["M9", 161.385, 2.985], ["M9", 201.385, 2.985], ["M9", 241.385, 2.985],
-               ["M9", 1.385, 82.985], ["M9", 41.385, 82.985], ["M9", 81.385, 82.985], ["M9", 121.385, 82.985], ["M9", 161.385, 82.985], ["M9", 201.385, 82.985], ["M9", 241.385, 82.985],
-               ["M9", 1.385, 162.985], ["M9", 41.385, 162.985], ["M9", 81.385, 162.985], ["M9", 121.385, 162.985], ["M9", 161.385, 162.985], ["M9", 201.385, 162.985], ["M9", 241.385, 162.985],
-               ["M9", 1.385, 242.985], ["M9", 41.385, 242.985], ["M9", 81.385, 242.985], ["M9", 121.385, 242.985], ["M9", 161.385, 242.985], ["M9", 201.385, 242.985], ["M9", 241.385, 242.985]]
-sources.VSS = [["M9", 4.585, 42.985], ["M9", 44.585, 42.985], ["M9", 84.585, 42.985], ["M9", 124.585, 42.985], ["M9", 164.585, 42.985], ["M9", 204.585, 42.985], ["M9", 244.585, 42.985],
-               ["M9", 4.585, 122.985], ["M9", 44.585, 122.985], ["M9", 84.585, 122.985], ["M9", 124.585, 122.985], ["M9", 164.585, 122.985], ["M9", 204.585, 122.985], ["M9", 244.585, 122.985],
-               ["M9", 4.585, 202.985], ["M9", 44.585, 202.985], ["M9", 84.585, 202.985], ["M9", 124.585, 202.985], ["M9", 164.585, 202.985], ["M9", 204.585, 202.985], ["M9", 244.585, 202.985]]
+sources.VDD = [["M9", 1.185, 2.985], ["M9", 1.185, 4.735], ["M9", 1.185, 6.485], ["M9", 1.185, 8.235], ["M9", 1.185, 9.985], ["M9", 9.185, 2.985],
+               ["M9", 9.185, 4.735], ["M9", 9.185, 6.485], ["M9", 9.185, 8.235], ["M9", 9.185, 9.985], ["M9", 41.185, 2.985], ["M9", 41.185, 4.735],
+               ["M9", 41.185, 6.485], ["M9", 41.185, 8.235], ["M9", 41.185, 9.985], ["M9", 49.185, 2.985], ["M9", 49.185, 4.735], ["M9", 49.185, 6.485],
+               ["M9", 49.185, 8.235], ["M9", 49.185, 9.985], ["M9", 81.185, 2.985], ["M9", 81.185, 4.735], ["M9", 81.185, 6.485], ["M9", 81.185, 8.235],
+               ["M9", 81.185, 9.985], ["M9", 89.185, 2.985], ["M9", 89.185, 4.735], ["M9", 89.185, 6.485], ["M9", 89.185, 8.235], ["M9", 89.185, 9.985],
+               ["M9", 121.185, 2.985], ["M9", 121.185, 4.735], ["M9", 121.185, 6.485], ["M9", 121.185, 8.235], ["M9", 121.185, 9.985], ["M9", 129.185, 2.985],
+               ["M9", 129.185, 4.735], ["M9", 129.185, 6.485], ["M9", 129.185, 8.235], ["M9", 129.185, 9.985], ["M9", 161.185, 2.985], ["M9", 161.185, 4.735],
+               ["M9", 161.185, 6.485], ["M9", 161.185, 8.235], ["M9", 161.185, 9.985], ["M9", 169.185, 2.985], ["M9", 169.185, 4.735], ["M9", 169.185, 6.485],
+               ["M9", 169.185, 8.235], ["M9", 169.185, 9.985], ["M9", 201.185, 2.985], ["M9", 201.185, 4.735], ["M9", 201.185, 6.485], ["M9", 201.185, 8.235],
+               ["M9", 201.185, 9.985], ["M9", 209.185, 2.985], ["M9", 209.185, 4.735], ["M9", 209.185, 6.485], ["M9", 209.185, 8.235], ["M9", 209.185, 9.985],
+               ["M9", 241.185, 2.985], ["M9", 241.185, 4.735], ["M9", 241.185, 6.485], ["M9", 241.185, 8.235], ["M9", 241.185, 9.985], ["M9", 1.185, 75.985],
+               ["M9", 1.185, 77.735], ["M9", 1.185, 79.485], ["M9", 1.185, 81.235], ["M9", 1.185, 82.985], ["M9", 1.185, 84.735], ["M9", 1.185, 86.485],
+               ["M9", 1.185, 88.235], ["M9", 1.185, 89.985], ["M9", 9.185, 75.985], ["M9", 9.185, 77.735], ["M9", 9.185, 79.485], ["M9", 9.185, 81.235],
+               ["M9", 9.185, 82.985], ["M9", 9.185, 84.735], ["M9", 9.185, 86.485], ["M9", 9.185, 88.235], ["M9", 9.185, 89.985], ["M9", 41.185, 75.985],
+               ["M9", 41.185, 77.735], ["M9", 41.185, 79.485], ["M9", 41.185, 81.235], ["M9", 41.185, 82.985], ["M9", 41.185, 84.735], ["M9", 41.185, 86.485],
+               ["M9", 41.185, 88.235], ["M9", 41.185, 89.985], ["M9", 49.185, 75.985], ["M9", 49.185, 77.735], ["M9", 49.185, 79.485], ["M9", 49.185, 81.235],
+               ["M9", 49.185, 82.985], ["M9", 49.185, 84.735], ["M9", 49.185, 86.485], ["M9", 49.185, 88.235], ["M9", 49.185, 89.985], ["M9", 81.185, 75.985],
+               ["M9", 81.185, 77.735], ["M9", 81.185, 79.485], ["M9", 81.185, 81.235], ["M9", 81.185, 82.985], ["M9", 81.185, 84.735], ["M9", 81.185, 86.485],
+               ["M9", 81.185, 88.235], ["M9", 81.185, 89.985], ["M9", 89.185, 75.985], ["M9", 89.185, 77.735], ["M9", 89.185, 79.485], ["M9", 89.185, 81.235],
+               ["M9", 89.185, 82.985], ["M9", 89.185, 84.735], ["M9", 89.185, 86.485], ["M9", 89.185, 88.235], ["M9", 89.185, 89.985], ["M9", 121.185, 75.985],
+               ["M9", 121.185, 77.735], ["M9", 121.185, 79.485], ["M9", 121.185, 81.235], ["M9", 121.185, 82.985], ["M9", 121.185, 84.735], ["M9", 121.185, 86.485],
+               ["M9", 121.185, 88.235], ["M9", 121.185, 89.985], ["M9", 129.185, 75.985], ["M9", 129.185, 77.735], ["M9", 129.185, 79.485], ["M9", 129.185, 81.235],
+               ["M9", 129.185, 82.985], ["M9", 129.185, 84.735], ["M9", 129.185, 86.485], ["M9", 129.185, 88.235], ["M9", 129.185, 89.985], ["M9", 161.185, 75.985],
+               ["M9", 161.185, 77.735], ["M9", 161.185, 79.485], ["M9", 161.185, 81.235], ["M9", 161.185, 82.985], ["M9", 161.185, 84.735], ["M9", 161.185, 86.485],
+               ["M9", 161.185, 88.235], ["M9", 161.185, 89.985], ["M9", 169.185, 75.985], ["M9", 169.185, 77.735], ["M9", 169.185, 79.485], ["M9", 169.185, 81.235],
+               ["M9", 169.185, 82.985], ["M9", 169.185, 84.735], ["M9", 169.185, 86.485], ["M9", 169.185, 88.235], ["M9", 169.185, 89.985], ["M9", 201.185, 75.985],
+               ["M9", 201.185, 77.735], ["M9", 201.185, 79.485], ["M9", 201.185, 81.235], ["M9", 201.185, 82.985], ["M9", 201.185, 84.735], ["M9", 201.185, 86.485],
+               ["M9", 201.185, 88.235], ["M9", 201.185, 89.985], ["M9", 209.185, 75.985], ["M9", 209.185, 77.735], ["M9", 209.185, 79.485], ["M9", 209.185, 81.235],
+               ["M9", 209.185, 82.985], ["M9", 209.185, 84.735], ["M9", 209.185, 86.485], ["M9", 209.185, 88.235], ["M9", 209.185, 89.985], ["M9", 241.185, 75.985],
+               ["M9", 241.185, 77.735], ["M9", 241.185, 79.485], ["M9", 241.185, 81.235], ["M9", 241.185, 82.985], ["M9", 241.185, 84.735], ["M9", 241.185, 86.485],
+               ["M9", 241.185, 88.235], ["M9", 241.185, 89.985], ["M9", 1.185, 155.985], ["M9", 1.185, 157.735], ["M9", 1.185, 159.485], ["M9", 1.185, 161.235],
+               ["M9", 1.185, 162.985], ["M9", 1.185, 164.735], ["M9", 1.185, 166.485], ["M9", 1.185, 168.235], ["M9", 1.185, 169.985], ["M9", 9.185, 155.985],
+               ["M9", 9.185, 157.735], ["M9", 9.185, 159.485], ["M9", 9.185, 161.235], ["M9", 9.185, 162.985], ["M9", 9.185, 164.735], ["M9", 9.185, 166.485],
+               ["M9", 9.185, 168.235], ["M9", 9.185, 169.985], ["M9", 41.185, 155.985], ["M9", 41.185, 157.735], ["M9", 41.185, 159.485], ["M9", 41.185, 161.235],
+               ["M9", 41.185, 162.985], ["M9", 41.185, 164.735], ["M9", 41.185, 166.485], ["M9", 41.185, 168.235], ["M9", 41.185, 169.985], ["M9", 49.185, 155.985],
+               ["M9", 49.185, 157.735], ["M9", 49.185, 159.485], ["M9", 49.185, 161.235], ["M9", 49.185, 162.985], ["M9", 49.185, 164.735], ["M9", 49.185, 166.485],
+               ["M9", 49.185, 168.235], ["M9", 49.185, 169.985], ["M9", 81.185, 155.985], ["M9", 81.185, 157.735], ["M9", 81.185, 159.485], ["M9", 81.185, 161.235],
+               ["M9", 81.185, 162.985], ["M9", 81.185, 164.735], ["M9", 81.185, 166.485], ["M9", 81.185, 168.235], ["M9", 81.185, 169.985], ["M9", 89.185, 155.985],
+               ["M9", 89.185, 157.735], ["M9", 89.185, 159.485], ["M9", 89.185, 161.235], ["M9", 89.185, 162.985], ["M9", 89.185, 164.735], ["M9", 89.185, 166.485],
+               ["M9", 89.185, 168.235], ["M9", 89.185, 169.985], ["M9", 121.185, 155.985], ["M9", 121.185, 157.735], ["M9", 121.185, 159.485], ["M9", 121.185, 161.235],
+               ["M9", 121.185, 162.985], ["M9", 121.185, 164.735], ["M9", 121.185, 166.485], ["M9", 121.185, 168.235], ["M9", 121.185, 169.985], ["M9", 129.185, 155.985],
+               ["M9", 129.185, 157.735], ["M9", 129.185, 159.485], ["M9", 129.185, 161.235], ["M9", 129.185, 162.985], ["M9", 129.185, 164.735], ["M9", 129.185, 166.485],
+               ["M9", 129.185, 168.235], ["M9", 129.185, 169.985], ["M9", 161.185, 155.985], ["M9", 161.185, 157.735], ["M9", 161.185, 159.485], ["M9", 161.185, 161.235],
+               ["M9", 161.185, 162.985], ["M9", 161.185, 164.735], ["M9", 161.185, 166.485], ["M9", 161.185, 168.235], ["M9", 161.185, 169.985], ["M9", 169.185, 155.985],
+               ["M9", 169.185, 157.735], ["M9", 169.185, 159.485], ["M9", 169.185, 161.235], ["M9", 169.185, 162.985], ["M9", 169.185, 164.735], ["M9", 169.185, 166.485],
+               ["M9", 169.185, 168.235], ["M9", 169.185, 169.985], ["M9", 201.185, 155.985], ["M9", 201.185, 157.735], ["M9", 201.185, 159.485], ["M9", 201.185, 161.235],
+               ["M9", 201.185, 162.985], ["M9", 201.185, 164.735], ["M9", 201.185, 166.485], ["M9", 201.185, 168.235], ["M9", 201.185, 169.985], ["M9", 209.185, 155.985],
+               ["M9", 209.185, 157.735], ["M9", 209.185, 159.485], ["M9", 209.185, 161.235], ["M9", 209.185, 162.985], ["M9", 209.185, 164.735], ["M9", 209.185, 166.485],
+               ["M9", 209.185, 168.235], ["M9", 209.185, 169.985], ["M9", 241.185, 155.985], ["M9", 241.185, 157.735], ["M9", 241.185, 159.485], ["M9", 241.185, 161.235],
+               ["M9", 241.185, 162.985], ["M9", 241.185, 164.735], ["M9", 241.185, 166.485], ["M9", 241.185, 168.235], ["M9", 241.185, 169.985], ["M9", 1.185, 235.985],
+               ["M9", 1.185, 237.735], ["M9", 1.185, 239.485], ["M9", 1.185, 241.235], ["M9", 1.185, 242.985], ["M9", 9.185, 235.985], ["M9", 9.185, 237.735],
+               ["M9", 9.185, 239.485], ["M9", 9.185, 241.235], ["M9", 9.185, 242.985], ["M9", 41.185, 235.985], ["M9", 41.185, 237.735], ["M9", 41.185, 239.485],
+               ["M9", 41.185, 241.235], ["M9", 41.185, 242.985], ["M9", 49.185, 235.985], ["M9", 49.185, 237.735], ["M9", 49.185, 239.485], ["M9", 49.185, 241.235],
+               ["M9", 49.185, 242.985], ["M9", 81.185, 235.985], ["M9", 81.185, 237.735], ["M9", 81.185, 239.485], ["M9", 81.185, 241.235], ["M9", 81.185, 242.985],
+               ["M9", 89.185, 235.985], ["M9", 89.185, 237.735], ["M9", 89.185, 239.485], ["M9", 89.185, 241.235], ["M9", 89.185, 242.985], ["M9", 121.185, 235.985],
+               ["M9", 121.185, 237.735], ["M9", 121.185, 239.485], ["M9", 121.185, 241.235], ["M9", 121.185, 242.985], ["M9", 129.185, 235.985], ["M9", 129.185, 237.735],
+               ["M9", 129.185, 239.485], ["M9", 129.185, 241.235], ["M9", 129.185, 242.985], ["M9", 161.185, 235.985], ["M9", 161.185, 237.735], ["M9", 161.185, 239.485],
+               ["M9", 161.185, 241.235], ["M9", 161.185, 242.985], ["M9", 169.185, 235.985], ["M9", 169.185, 237.735], ["M9", 169.185, 239.485], ["M9", 169.185, 241.235],
+               ["M9", 169.185, 242.985], ["M9", 201.185, 235.985], ["M9", 201.185, 237.735], ["M9", 201.185, 239.485], ["M9", 201.185, 241.235], ["M9", 201.185, 242.985],
+               ["M9", 209.185, 235.985], ["M9", 209.185, 237.735], ["M9", 209.185, 239.485], ["M9", 209.185, 241.235], ["M9", 209.185, 242.985], ["M9", 241.185, 235.985],
+               ["M9", 241.185, 237.735], ["M9", 241.185, 239.485], ["M9", 241.185, 241.235], ["M9", 241.185, 242.985]]
+sources.VSS = [["M9", 4.785, 35.985], ["M9", 4.785, 37.735], ["M9", 4.785, 39.485], ["M9", 4.785, 41.235], ["M9", 4.785, 42.985], ["M9", 4.785, 44.735],
+               ["M9", 4.785, 46.485], ["M9", 4.785, 48.235], ["M9", 4.785, 49.985], ["M9", 36.785, 35.985], ["M9", 36.785, 37.735], ["M9", 36.785, 39.485],
+               ["M9", 36.785, 41.235], ["M9", 36.785, 42.985], ["M9", 36.785, 44.735], ["M9", 36.785, 46.485], ["M9", 36.785, 48.235], ["M9", 36.785, 49.985],
+               ["M9", 44.785, 35.985], ["M9", 44.785, 37.735], ["M9", 44.785, 39.485], ["M9", 44.785, 41.235], ["M9", 44.785, 42.985], ["M9", 44.785, 44.735],
+               ["M9", 44.785, 46.485], ["M9", 44.785, 48.235], ["M9", 44.785, 49.985], ["M9", 76.785, 35.985], ["M9", 76.785, 37.735], ["M9", 76.785, 39.485],
+               ["M9", 76.785, 41.235], ["M9", 76.785, 42.985], ["M9", 76.785, 44.735], ["M9", 76.785, 46.485], ["M9", 76.785, 48.235], ["M9", 76.785, 49.985],
+               ["M9", 84.785, 35.985], ["M9", 84.785, 37.735], ["M9", 84.785, 39.485], ["M9", 84.785, 41.235], ["M9", 84.785, 42.985], ["M9", 84.785, 44.735],
+               ["M9", 84.785, 46.485], ["M9", 84.785, 48.235], ["M9", 84.785, 49.985], ["M9", 116.785, 35.985], ["M9", 116.785, 37.735], ["M9", 116.785, 39.485],
+               ["M9", 116.785, 41.235], ["M9", 116.785, 42.985], ["M9", 116.785, 44.735], ["M9", 116.785, 46.485], ["M9", 116.785, 48.235], ["M9", 116.785, 49.985],
+               ["M9", 124.785, 35.985], ["M9", 124.785, 37.735], ["M9", 124.785, 39.485], ["M9", 124.785, 41.235], ["M9", 124.785, 42.985], ["M9", 124.785, 44.735],
+               ["M9", 124.785, 46.485], ["M9", 124.785, 48.235], ["M9", 124.785, 49.985], ["M9", 156.785, 35.985], ["M9", 156.785, 37.735], ["M9", 156.785, 39.485],
+               ["M9", 156.785, 41.235], ["M9", 156.785, 42.985], ["M9", 156.785, 44.735], ["M9", 156.785, 46.485], ["M9", 156.785, 48.235], ["M9", 156.785, 49.985],
+               ["M9", 164.785, 35.985], ["M9", 164.785, 37.735], ["M9", 164.785, 39.485], ["M9", 164.785, 41.235], ["M9", 164.785, 42.985], ["M9", 164.785, 44.735],
+               ["M9", 164.785, 46.485], ["M9", 164.785, 48.235], ["M9", 164.785, 49.985], ["M9", 196.785, 35.985], ["M9", 196.785, 37.735], ["M9", 196.785, 39.485],
+               ["M9", 196.785, 41.235], ["M9", 196.785, 42.985], ["M9", 196.785, 44.735], ["M9", 196.785, 46.485], ["M9", 196.785, 48.235], ["M9", 196.785, 49.985],
+               ["M9", 204.785, 35.985], ["M9", 204.785, 37.735], ["M9", 204.785, 39.485], ["M9", 204.785, 41.235], ["M9", 204.785, 42.985], ["M9", 204.785, 44.735],
+               ["M9", 204.785, 46.485], ["M9", 204.785, 48.235], ["M9", 204.785, 49.985], ["M9", 236.785, 35.985], ["M9", 236.785, 37.735], ["M9", 236.785, 39.485],
+               ["M9", 236.785, 41.235], ["M9", 236.785, 42.985], ["M9", 236.785, 44.735], ["M9", 236.785, 46.485], ["M9", 236.785, 48.235], ["M9", 236.785, 49.985],
+               ["M9", 244.785, 35.985], ["M9", 244.785, 37.735], ["M9", 244.785, 39.485], ["M9", 244.785, 41.235], ["M9", 244.785, 42.985], ["M9", 244.785, 44.735],
+               ["M9", 244.785, 46.485], ["M9", 244.785, 48.235], ["M9", 244.785, 49.985], ["M9", 4.785, 115.985], ["M9", 4.785, 117.735], ["M9", 4.785, 119.485],
+               ["M9", 4.785, 121.235], ["M9", 4.785, 122.985], ["M9", 4.785, 124.735], ["M9", 4.785, 126.485], ["M9", 4.785, 128.235], ["M9", 4.785, 129.985],
+               ["M9", 36.785, 115.985], ["M9", 36.785, 117.735], ["M9", 36.785, 119.485], ["M9", 36.785, 121.235], ["M9", 36.785, 122.985], ["M9", 36.785, 124.735],
+               ["M9", 36.785, 126.485], ["M9", 36.785, 128.235], ["M9", 36.785, 129.985], ["M9", 44.785, 115.985], ["M9", 44.785, 117.735], ["M9", 44.785, 119.485],
+               ["M9", 44.785, 121.235], ["M9", 44.785, 122.985], ["M9", 44.785, 124.735], ["M9", 44.785, 126.485], ["M9", 44.785, 128.235], ["M9", 44.785, 129.985],
+               ["M9", 76.785, 115.985], ["M9", 76.785, 117.735], ["M9", 76.785, 119.485], ["M9", 76.785, 121.235], ["M9", 76.785, 122.985], ["M9", 76.785, 124.735],
+               ["M9", 76.785, 126.485], ["M9", 76.785, 128.235], ["M9", 76.785, 129.985], ["M9", 84.785, 115.985], ["M9", 84.785, 117.735], ["M9", 84.785, 119.485],
+               ["M9", 84.785, 121.235], ["M9", 84.785, 122.985], ["M9", 84.785, 124.735], ["M9", 84.785, 126.485], ["M9", 84.785, 128.235], ["M9", 84.785, 129.985],
+               ["M9", 116.785, 115.985], ["M9", 116.785, 117.735], ["M9", 116.785, 119.485], ["M9", 116.785, 121.235], ["M9", 116.785, 122.985], ["M9", 116.785, 124.735],
+               ["M9", 116.785, 126.485], ["M9", 116.785, 128.235], ["M9", 116.785, 129.985], ["M9", 124.785, 115.985], ["M9", 124.785, 117.735], ["M9", 124.785, 119.485],
+               ["M9", 124.785, 121.235], ["M9", 124.785, 122.985], ["M9", 124.785, 124.735], ["M9", 124.785, 126.485], ["M9", 124.785, 128.235], ["M9", 124.785, 129.985],
+               ["M9", 156.785, 115.985], ["M9", 156.785, 117.735], ["M9", 156.785, 119.485], ["M9", 156.785, 121.235], ["M9", 156.785, 122.985], ["M9", 156.785, 124.735],
+               ["M9", 156.785, 126.485], ["M9", 156.785, 128.235], ["M9", 156.785, 129.985], ["M9", 164.785, 115.985], ["M9", 164.785, 117.735], ["M9", 164.785, 119.485],
+               ["M9", 164.785, 121.235], ["M9", 164.785, 122.985], ["M9", 164.785, 124.735], ["M9", 164.785, 126.485], ["M9", 164.785, 128.235], ["M9", 164.785, 129.985],
+               ["M9", 196.785, 115.985], ["M9", 196.785, 117.735], ["M9", 196.785, 119.485], ["M9", 196.785, 121.235], ["M9", 196.785, 122.985], ["M9", 196.785, 124.735],
+               ["M9", 196.785, 126.485], ["M9", 196.785, 128.235], ["M9", 196.785, 129.985], ["M9", 204.785, 115.985], ["M9", 204.785, 117.735], ["M9", 204.785, 119.485],
+               ["M9", 204.785, 121.235], ["M9", 204.785, 122.985], ["M9", 204.785, 124.735], ["M9", 204.785, 126.485], ["M9", 204.785, 128.235], ["M9", 204.785, 129.985],
+               ["M9", 236.785, 115.985], ["M9", 236.785, 117.735], ["M9", 236.785, 119.485], ["M9", 236.785, 121.235], ["M9", 236.785, 122.985], ["M9", 236.785, 124.735],
+               ["M9", 236.785, 126.485], ["M9", 236.785, 128.235], ["M9", 236.785, 129.985], ["M9", 244.785, 115.985], ["M9", 244.785, 117.735], ["M9", 244.785, 119.485],
+               ["M9", 244.785, 121.235], ["M9", 244.785, 122.985], ["M9", 244.785, 124.735], ["M9", 244.785, 126.485], ["M9", 244.785, 128.235], ["M9", 244.785, 129.985],
+               ["M9", 4.785, 195.985], ["M9", 4.785, 197.735], ["M9", 4.785, 199.485], ["M9", 4.785, 201.235], ["M9", 4.785, 202.985], ["M9", 4.785, 204.735],
+               ["M9", 4.785, 206.485], ["M9", 4.785, 208.235], ["M9", 4.785, 209.985], ["M9", 36.785, 195.985], ["M9", 36.785, 197.735], ["M9", 36.785, 199.485],
+               ["M9", 36.785, 201.235], ["M9", 36.785, 202.985], ["M9", 36.785, 204.735], ["M9", 36.785, 206.485], ["M9", 36.785, 208.235], ["M9", 36.785, 209.985],
+               ["M9", 44.785, 195.985], ["M9", 44.785, 197.735], ["M9", 44.785, 199.485], ["M9", 44.785, 201.235], ["M9", 44.785, 202.985], ["M9", 44.785, 204.735],
+               ["M9", 44.785, 206.485], ["M9", 44.785, 208.235], ["M9", 44.785, 209.985], ["M9", 76.785, 195.985], ["M9", 76.785, 197.735], ["M9", 76.785, 199.485],
+               ["M9", 76.785, 201.235], ["M9", 76.785, 202.985], ["M9", 76.785, 204.735], ["M9", 76.785, 206.485], ["M9", 76.785, 208.235], ["M9", 76.785, 209.985],
+               ["M9", 84.785, 195.985], ["M9", 84.785, 197.735], ["M9", 84.785, 199.485], ["M9", 84.785, 201.235], ["M9", 84.785, 202.985], ["M9", 84.785, 204.735],
+               ["M9", 84.785, 206.485], ["M9", 84.785, 208.235], ["M9", 84.785, 209.985], ["M9", 116.785, 195.985], ["M9", 116.785, 197.735], ["M9", 116.785, 199.485],
+               ["M9", 116.785, 201.235], ["M9", 116.785, 202.985], ["M9", 116.785, 204.735], ["M9", 116.785, 206.485], ["M9", 116.785, 208.235], ["M9", 116.785, 209.985],
+               ["M9", 124.785, 195.985], ["M9", 124.785, 197.735], ["M9", 124.785, 199.485], ["M9", 124.785, 201.235], ["M9", 124.785, 202.985], ["M9", 124.785, 204.735],
+               ["M9", 124.785, 206.485], ["M9", 124.785, 208.235], ["M9", 124.785, 209.985], ["M9", 156.785, 195.985], ["M9", 156.785, 197.735], ["M9", 156.785, 199.485],
+               ["M9", 156.785, 201.235], ["M9", 156.785, 202.985], ["M9", 156.785, 204.735], ["M9", 156.785, 206.485], ["M9", 156.785, 208.235], ["M9", 156.785, 209.985],
+               ["M9", 164.785, 195.985], ["M9", 164.785, 197.735], ["M9", 164.785, 199.485], ["M9", 164.785, 201.235], ["M9", 164.785, 202.985], ["M9", 164.785, 204.735],
+               ["M9", 164.785, 206.485], ["M9", 164.785, 208.235], ["M9", 164.785, 209.985], ["M9", 196.785, 195.985], ["M9", 196.785, 197.735], ["M9", 196.785, 199.485],
+               ["M9", 196.785, 201.235], ["M9", 196.785, 202.985], ["M9", 196.785, 204.735], ["M9", 196.785, 206.485], ["M9", 196.785, 208.235], ["M9", 196.785, 209.985],
+               ["M9", 204.785, 195.985], ["M9", 204.785, 197.735], ["M9", 204.785, 199.485], ["M9", 204.785, 201.235], ["M9", 204.785, 202.985], ["M9", 204.785, 204.735],
+               ["M9", 204.785, 206.485], ["M9", 204.785, 208.235], ["M9", 204.785, 209.985], ["M9", 236.785, 195.985], ["M9", 236.785, 197.735], ["M9", 236.785, 199.485],
+               ["M9", 236.785, 201.235], ["M9", 236.785, 202.985], ["M9", 236.785, 204.735], ["M9", 236.785, 206.485], ["M9", 236.785, 208.235], ["M9", 236.785, 209.985],
+               ["M9", 244.785, 195.985], ["M9", 244.785, 197.735], ["M9", 244.785, 199.485], ["M9", 244.785, 201.235], ["M9", 244.785, 202.985], ["M9", 244.785, 204.735],
+               ["M9", 244.785, 206.485], ["M9", 244.785, 208.235], ["M9", 244.785, 209.985]]
 
 # The top's own flops join the chains after the first global placement,
 # between scan_in and the first tile, and scan_en then reaches them too.
