@@ -17,6 +17,22 @@ source $::env(ROUTE_MEND_TCL)
 set before [mend_markers]
 puts "eco: $before markers after the first mending"
 
+# Every mode holds scan_en by case analysis, so the repair left the long
+# wires of its buffer tree alone, and sign-off still read 1.2 ns of slew
+# there. It is freed for the repair. With no input delay on it, its paths
+# stay untimed, and only its slew and load are repaired.
+proc scan_enable_case {action} {
+    foreach mode $::env(MODES) {
+        set_mode $mode
+        if {$action eq "free"} {
+            unset_case_analysis [get_ports $::env(SCAN_ENABLE)]
+        } else {
+            set_case_analysis [expr {$mode eq "shift"}] [get_ports $::env(SCAN_ENABLE)]
+        }
+    }
+}
+scan_enable_case free
+
 # A repair that leaves more markers than it found is taken back, because a
 # clean route counts for more than the slack that it won.
 keep_layout
@@ -28,6 +44,7 @@ if {$left > $before} {
     set left [mend_markers]
     puts "eco: repair taken back, $left markers"
 }
+scan_enable_case hold
 save_layout 6_3_eco
 
 # The stage is judged by its report, like global route: markers that are
