@@ -58,8 +58,10 @@ The block's grid ends in an M8 and M9 mesh over the whole die. The chip
 connects to it only at feed pads on M9, and the block's static IR drop of 2%
 in the top grid is computed with power entering there alone. The pads are
 16 um squares on a 40 um grid, VDD and VSS alternating by row, so each rail
-has a pad every 40 um along a row and every 80 um across rows. A denser
-pattern only lowers the drop. Inside each tile a further 1% is allowed, so the
+has a pad every 40 um along a row and every 80 um across rows. The M9 mesh
+puts two straps of each net under every pad, and the pad is taken to contact
+them along the whole length that it covers. A denser pattern only lowers the
+drop. Inside each tile a further 1% is allowed, so the
 whole block stays within 3% at the sustained-workload activity.
 
 Hand-off views

@@ -1,6 +1,6 @@
 name,figure,value
 mxu_tile,bench_cycles,4393
-mxu_tile,bench_latency_cycles,7
+mxu_tile,bench_latency_cycles,8
 mxu_tile,bench_macs_per_cycle,512
 mxu_tile,bench_window_end_ns,4194.5
 mxu_tile,bench_window_start_ns,194.5
