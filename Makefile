@@ -310,8 +310,11 @@ check-floorplan: $(RESULTS)/4_3_place.odb
 
 # Sign-off of the tile, and its early check on the placed layout
 SIGNOFF_JOBS = 8
+# SIGNOFF_ARGS=--record makes the whole runs write their figures to
+# runs/signoff.csv, which is committed only from a run that passes.
+SIGNOFF_ARGS =
 signoff-tile: gds views scan-shift
-	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 early-tile: $(RESULTS)/4_3_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(RESULTS)/4_3_place.def --out build/signoff/$(DESIGN).early

@@ -490,10 +490,9 @@ Power grid
 Tiles carry M1 and M2 rails with straps on M5 and M6, and supply pins on M6.
 The top carries an M8 and M9 mesh over the whole die, whose M8 straps lie above
 the tiles' M6 straps and reach them through short M7 via stacks. The spine and
-channels get M7 straps for the top's own cells, a pair every 4.6 um in the
-column channels and margins and one pair in the spine, whose M7 tracks carry
-the buses. The top's rails reach M7 through single-cut stacks, so the
-channels' feeders and clock buffers need the closer pitch. M9 is a pair of
+channels get M7 straps for the top's own cells, a pair every 4.6 um. The
+top's rails reach M7 through single-cut stacks, so the spine rows, the
+channels' feeders and the clock buffers need that pitch. M9 is a pair of
 2 um straps every 8 um, the widest that the deck allows, so that two straps
 of each net pass under every feed pad. The 3% static drop is shared,
 1% inside the tile and 2% in the top's grid, at the activity of the sustained

@@ -44,9 +44,9 @@ set row_channel [microns [expr {([[[tile_at 0 0] getBBox] yMax] + [[[tile_at 1 0
 # Core grid: rails for the top's cells, M7 straps in the spine and channels
 # (a pair at each channel's centre and at the same pitch over the margins),
 # and the M8 and M9 mesh over the whole die. M7 is laid at twice that
-# density, and the extra straps are taken out again over the spine and the
-# tiles below. The rails reach M7 through single-cut stacks, and the column
-# channels' feeders and clock buffers drew 25 mV through one stack a rail.
+# density. The rails reach M7 through single-cut stacks, and with one pair a
+# channel the column channels' feeders and clock buffers drew 25 mV through
+# one stack a rail, and the spine rows 18 mV.
 set m7_width 0.288
 set m7_spacing 0.288
 set m7_pitch [expr {$column_pitch / 12}]
@@ -101,91 +101,20 @@ add_pdn_connect -grid tiles -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
 
-# Extra M7 straps out over the spine and the tiles
-# A strap of the core grid lies on the channels' own pitch when it is an
-# even number of straps from a channel's centre pair. The others go, over the spine and the
-# tiles, with every via and pad of their stacks, so that the spine keeps its
-# routing tracks and the tiles their stacks as before.
-set block [ord::get_db_block]
-set spine_min [[[tile_at 0 1] getBBox] xMax]
-set spine_max [[[tile_at 0 2] getBBox] xMin]
-set centre_pair(VDD) [expr {[dbu [expr {$column_channel - ($m7_width + $m7_spacing) / 2}]] + [$core xMin]}]
-set centre_pair(VSS) [expr {[dbu [expr {$column_channel + ($m7_width + $m7_spacing) / 2}]] + [$core xMin]}]
-
-proc over_tile {box} {
-    foreach tile [tiles] {
-        set outline [$tile getBBox]
-        if {[$box xMin] >= [$outline xMin] && [$box xMax] <= [$outline xMax]
-            && [$box yMin] >= [$outline yMin] && [$box yMax] <= [$outline yMax]} {
-            return 1
-        }
-    }
-    return 0
-}
-
-set extra_removed 0
-foreach net {VDD VSS} {
-    set straps {}
-    set others {}
-    foreach wire [[$block findNet $net] getSWires] {
-        foreach box [$wire getWires] {
-            if {![$box isVia] && [[$box getTechLayer] getName] eq "M7"} {
-                lappend straps $box
-            } else {
-                lappend others $box
-            }
-        }
-    }
-    set doomed {}
-    foreach box $straps {
-        set centre [expr {([$box xMin] + [$box xMax]) / 2}]
-        set step [expr {round(double($centre - $centre_pair($net)) / [dbu $m7_pitch])}]
-        set off_grid [expr {abs($centre - $centre_pair($net) - $step * [dbu $m7_pitch])}]
-        if {$step % 2 == 0 || $off_grid > 20} continue
-        set in_spine [expr {[$box xMin] >= $spine_min && [$box xMax] <= $spine_max}]
-        if {$in_spine || [over_tile $box]} {
-            lappend doomed $box
-        }
-    }
-    set by_column {}
-    foreach doomed_strap $doomed {
-        dict lappend by_column [expr {([$doomed_strap xMin] + [$doomed_strap xMax]) / 2000}] $doomed_strap
-    }
-    foreach box $others {
-        if {![$box isVia] && [[$box getTechLayer] getName] in {M1 M2 M8 M9}} continue
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-        set column [expr {$x / 1000}]
-        set nearby {}
-        foreach key [list [expr {$column - 1}] $column [expr {$column + 1}]] {
-            if {[dict exists $by_column $key]} {
-                lappend nearby {*}[dict get $by_column $key]
-            }
-        }
-        foreach doomed_strap $nearby {
-            if {[$box getDX] <= [$doomed_strap getDX] && $x >= [$doomed_strap xMin] && $x <= [$doomed_strap xMax]
-                && $y >= [$doomed_strap yMin] && $y <= [$doomed_strap yMax]} {
-                odb::dbSBox_destroy $box
-                break
-            }
-        }
-    }
-    foreach doomed_strap $doomed {
-        odb::dbSBox_destroy $doomed_strap
-        incr extra_removed
-    }
-}
-puts "extra M7 straps taken out over the spine and tiles: $extra_removed"
-
 # M7 straps over the tiles out, their vias kept
 set removed 0
 foreach net {VDD VSS} {
-    foreach wire [[$block findNet $net] getSWires] {
+    foreach wire [[[ord::get_db_block] findNet $net] getSWires] {
         foreach box [$wire getWires] {
             if {[$box isVia] || [[$box getTechLayer] getName] ne "M7"} continue
-            if {[over_tile $box]} {
-                odb::dbSBox_destroy $box
-                incr removed
+            foreach tile [tiles] {
+                set outline [$tile getBBox]
+                if {[$box xMin] >= [$outline xMin] && [$box xMax] <= [$outline xMax]
+                    && [$box yMin] >= [$outline yMin] && [$box yMax] <= [$outline yMax]} {
+                    odb::dbSBox_destroy $box
+                    incr removed
+                    break
+                }
             }
         }
     }

@@ -318,7 +318,7 @@ top: top-gds top-views top-scan-shift $(TOP_ROUTED_PICTURE)
 # memory than the tile's.
 TOP_SIGNOFF_JOBS = 4
 signoff-mxu: $(TOP_GDS) $(TOP_FINAL)
-	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) -j $(TOP_SIGNOFF_JOBS)
+	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # A failing sign-off run still leaves its views and reports, so every step
 # runs, and the target fails at the end if any of them failed.
