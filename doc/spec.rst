@@ -592,3 +592,7 @@ cycles and made the latency 8. Each adder then takes the partial sums of two
 neighbouring tiles, or the two halves of one row, and no longer spans the row
 in one cycle. The configuration drain stays at seven cycles, because stage 8
 reads no configuration.
+
+With this change both levels gave SIGNOFF PASS (run top-11, commit c7d60d1),
+and the RTL is frozen from that commit on. Any later change needs a reason
+from a report, a review or a failing test.

@@ -126,6 +126,24 @@ Area is the die area. A dash means the stage was not reached.
      - 6 edges at first route; 86 markers at detailed route
      - 53 (router, after the ECO); 14 shorts in LVS
      - 60,501
+   * - top-10 (clean checkout of top-9, tile kept)
+     - 6c215b0
+     - routed, GDS, whole sign-off (FAIL: IR 2.64%)
+     - +26.3 (sign-off, SS)
+     - 0
+     - +17.4 (sign-off, FF)
+     - 1 edge at first route; 0 at detailed route
+     - 0 (router, sign-off's deck)
+     - 60,501
+   * - top-11 (clean checkout, ``make signoff``)
+     - c7d60d1
+     - routed, GDS, whole sign-off (PASS)
+     - +18.4 (sign-off, SS)
+     - 0
+     - +0.8 (sign-off, FF)
+     - 4 edges at first route; 0 at detailed route
+     - 0 (router, sign-off's deck)
+     - 60,501
 
 Rows tile-1, tile-2 and top-1 to top-4 were built at ``COLUMNS`` = 6.
 
@@ -139,7 +157,7 @@ Records
   (top-4 to top-6, tile-3).
 - ``top_closure.rst``: the far tiles' feeders, the root buffers, the trials
   that were not kept, the ECO stage and the sign-off runs of the top
-  (top-7 to top-9).
+  (top-7 to top-11).
 - ``mutants.rst``: the survivors of the first mutant run and the tests that
   answered them.
 

@@ -1,4 +1,22 @@
 name,figure,value
+mxu,bench_cycles,4393
+mxu,bench_latency_cycles,8
+mxu,bench_macs_per_cycle,512
+mxu,bench_window_end_ns,4194.5
+mxu,bench_window_start_ns,194.5
+mxu,cell_area_um2,5094.65
+mxu,core_area_um2,59971.1
+mxu,die_area_um2,60501.2
+mxu,excepted_endpoints,360
+mxu,exceptions,20
+mxu,hold_slack_ns,0.000792
+mxu,max_delays_ns,6
+mxu,period_ns,1
+mxu,power_mw,89.2261
+mxu,setup_slack_ns,0.018398
+mxu,synth_cells,14965
+mxu,timed_endpoints,42768
+mxu,wire_length_um,591599
 mxu_tile,bench_cycles,4393
 mxu_tile,bench_latency_cycles,8
 mxu_tile,bench_macs_per_cycle,512

@@ -228,3 +228,105 @@ row sums over one of them is the change that these runs call for in the
 RTL; it was not made in this pass. The slow clock leaves and the hold
 misses sit in the same crowded spine rows, and the IR drop in the column
 channels, whose grid was planned for routing alone.
+
+Run top-10: the row-sum split and the tree buffers
+---------------------------------------------------
+
+Run top-10 is commit 6c215b0, built in the clean checkout of top-9 with its
+tile kept (the tile's layout had not changed) and signed off whole. Four
+changes went into it, each from a line of top-9's reports:
+
+- The spine rows' sums split over two stages (latency 8), for the setup
+  miss of -96 ps on ``captured`` to ``west_sum``.
+- The tree builder's buffers moved to the centre of their loads. The
+  builder keeps new cells out of the regions, and every register of the top
+  stands in one, so leaves had stood up to 55 um from their registers, in
+  clusters at the channel corners. One 10 um row segment in column channel
+  0-1 held thirteen clock buffers that drew 0.37 mA, which was top-9's worst
+  IR point (45 mV), and its leaves gave the 199 ps clock slews at TT.
+- M7 straps twice as dense in the column channels and margins, M9 as a 2 um
+  pair every 8 um (the deck's M9.W.5 allows 2 um at most), and feed points
+  along both straps of each net under every pad (``scripts/feed_points.py``).
+  Trials on top-9's routed database, with top-9's power figures, read 3 to
+  3.7% of drop for these against 6.44% as built.
+- scan_en freed from case analysis in the ECO's repair. Every mode holds it
+  constant, so the routed repair had never seen its buffer tree, whose long
+  wires gave the 561 slew misses (1.24 ns at a scan_en buffer).
+
+The clock tree's report before and after the move of its buffers, on the
+same placement, with slews estimated at SS:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the tree
+     - Leaves where the builder put them
+     - Leaves at their loads
+   * - Register clock pins over 85 ps at SS
+     - 1,788 of 5,120
+     - 0 (the 16 tile pins read 83 to 113 ps)
+   * - Latest derated arrival at SS
+     - 509 ps
+     - 416 ps
+
+The detailed route then ended with no violation after 35 s (top-9: 86
+markers after 40 minutes), and the ECO with no marker. Sign-off:
+
+.. code-block:: text
+
+   PASS  slack        setup/func/SS 0.026302 ns ... u_issue.tag_b_stage[7][0]$_DFF_P_/QN to u_result.g_slot[0].tag[0]$_DFF_P_/D
+                      hold/func/FF 0.017404 ns ... to u_spine_row_r0.east_half[80]$_DFF_P_/SI
+   PASS  electrical   slew/func/SS: 0 pins over; worst load_slew59810/A 0.3058 ns (at most 0.32)
+   PASS  clocks       slew/func/TT 31.31 ps (at most 60), 0 of 5104 pins over
+                      port_skew/func/SS/clk 0.023542 ns (at most 0.05)
+   PASS  routing, drc (0 violations), lvs
+   OPEN  ir           drop/VDD: 2.6421 % (at most 2), 18.5 mV at load_slew60766 (127.224, 30.51)
+                      drop/VSS: 2.2693 % (at most 2), 15.9 mV at _17240_ (118.53, 30.78)
+   FAIL  levels       mxu_tile: build/signoff/mxu_tile/report.json says PASS, but changed since: rtl/mxu_issue.v, rtl/mxu_spine_row.v, rtl/mxu.v
+   SIGNOFF FAIL mxu (not signed off): 21 passed; failed: routing, drc, lvs, slack, clocks, electrical, levels; open: ir, record
+
+Routing, DRC, LVS, slack, clocks and electrical failed only on their
+pending rows, which nothing failed any more. The levels failure is the
+tile's run, made before the RTL change. The own checks on its views
+passed: flat timing setup +23.0 ps at SS and hold +10.4 ps at FF across
+both levels, insertion 480 ps at SS (limit 590), nominal skew 72 ps at SS
+and 49 ps at FF (limit 100), SLVT 6.2% of the block's cells.
+
+Every point over 14 mV of drop lay in the spine, which had kept one M7
+pair so that its tracks stayed free. On top-10's routed database the two
+pairs on either side read 1.33% (VDD) and 1.21% (VSS), and the detailed
+route had room to spare, so the spine got them too (commit c7d60d1). That
+changes the grid under the placement, so the layout was rebuilt whole for
+run top-11.
+
+Run top-11: sign-off pass
+-------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` in a clean checkout of commit
+c7d60d1 rebuilt both levels from RTL to GDS and ran both whole sign-off
+runs and the own checks in 5,710 s (95 minutes) on 8 threads:
+
+.. code-block:: text
+
+   SIGNOFF PASS mxu_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+   PASS  ir           drop/VDD 1.378 % (at most 2), 9.65 mV at _17314_ (123.984, 30.51)
+                      drop/VSS 1.268 % (at most 2), 8.88 mV
+   PASS  slack        setup 0.018398 ns at SS, hold 0.000792 ns at FF
+   PASS  clocks       clock slew 35.5 ps at TT, port skew 21 ps
+   SIGNOFF PASS mxu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Record was not compared because the run wrote its figures to
+``runs/signoff.csv``, which is committed from this run. The own checks:
+
+.. code-block:: text
+
+   scan_shift: 4 chains, 47608 bits checked, 0 wrong
+   XCHECK PASS (RTL and final netlists)
+   total 141553 9054 33744 98755 0.0640 pass   (SLVT share)
+   func insertion clk ss 461.1 ps (earliest 347.4 ps), limit 590 ps
+   func skew clk ss 73.5 ps (nominal arrivals 365.6 to 439.2 ps), limit 100 ps
+   func insertion clk ff 275.5 ps, skew 48.6 ps
+   PASS flat timing func, PASS flat timing shift, PASS tile record, 32 paths
+
+Hold at FF passes by 0.8 ps, the thinnest margin of the run; the ECO's own
+extraction read +2.4 ps against its aim of 20.

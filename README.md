@@ -13,35 +13,30 @@ ring on its own clock.
 
 ## Status
 
-The design is **not signed off**. The tile gives SIGNOFF PASS at its own
-level. The top is routed to GDS and its whole sign-off run has been made, in
-all three modes, and gives SIGNOFF FAIL: its route keeps 53 router markers in
-the spine (14 shorts in LVS, 14 spacing faults in DRC), setup misses by 96 ps
-in the spine rows' adders and hold by 12 ps at FF, slew limits break on data
-nets and clock leaves, and the IR drop is 6.44% against 2%. Every miss has a
-row with its figure in `signoff/pending`.
+Both levels give **SIGNOFF PASS** in every mode and corner. Figures come
+from `make signoff SIGNOFF_ARGS=--record` in a clean checkout of commit
+c7d60d1 (run top-11 in `runs/`), which rebuilt both levels from RTL to GDS,
+ran both whole sign-off runs and the own checks, and wrote
+`runs/signoff.csv`. The RTL is frozen from that commit on: a change needs a
+reason from a report, a review or a failing test.
 
-Figures come from `make signoff` in a clean checkout of commit 352f5f4 (run
-top-9 in `runs/`), which rebuilt both levels from RTL to GDS and ran both
-sign-off runs and the own checks. Later commits fix three of the top's
-failures that did not need a new layout (see Open) and change documents.
-
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Core clock | 1.0 GHz, SS, 5% OCV, 30 ps setup uncertainty | tile: setup +36.6 ps (sign-off); top: -96 ps at SS in 161 spine-row adder paths (sign-off) | top-9 |
-| Hold, SS, TT and FF | 10 ps uncertainty | tile: +10.4 ps at FF (sign-off); top: -12 ps at FF on 6 scan inputs (sign-off) | top-9 |
-| Throughput, non-colliding masks | 512 MACs per cycle | 512 MACs per cycle (bench, at the ports) | top-9 sign-off bench |
-| Latency, acceptance to segment sums | at most 10 cycles | 8 cycles, fixed | bench of the sign-off run after the row-sum split |
-| Clock insertion, pin to any flop | 590 ps | tile alone 160 ps mean at SS; block pin to any flop of both levels 607 ps at SS, 374 ps at FF (flat timing) | top-9 |
-| Clock skew, nominal | 100 ps | tile alone 14 ps; both levels 201 ps at SS, 134 ps at FF (flat timing, spread of nominal arrivals) | top-9 |
-| Clock slew at the registers, TT | 60 ps (sign-off) | tile met; top 199 ps, 2,591 of 4,400 pins over | top-9 |
-| SLVT share | at most 32% of cells | tile 7.5%, top 7.0%, block 7.4% | top-9 |
-| Static IR drop | 3% in all: 1% tile, 2% top | tile 0.26%; top 6.44% VDD, 4.97% VSS at the feed pads | top-9 |
-| Tile utilization | 58% | 59.6% routed | top-9 |
-| Channels between tiles | at most 12 um | 11.99 um between columns, 11.94 um between rows | top-9 |
-| Scan | 4 chains a tile and 4 in the top, within 10% | tile 291 to 292 flops a chain, top 1,097 to 1,099, block chains 5,753 to 5,771 through all 16 tiles; shift simulation of the routed netlists passes | top-9 |
-| Routing, DRC and LVS | clean | tile clean; top 53 router markers, 14 spacing faults in DRC, 14 shorts in LVS | top-9 |
-| Cells | about 22,000 a tile, 370,000 in all (estimates) | tile 6,067 synthesized, 6,725 placed; top 14,529 synthesized, 42,929 after global route | top-9 |
+| Target | Limit | Measured (run top-11) |
+|---|---|---|
+| Core clock | 1.0 GHz, SS, 5% OCV, 30 ps setup uncertainty | tile +36.6 ps; top +18.4 ps at SS (sign-off) |
+| Hold, SS, TT and FF | 10 ps uncertainty | tile +10.4 ps; top +0.8 ps at FF (sign-off) |
+| Throughput, non-colliding masks | 512 MACs per cycle | 512 MACs per cycle (bench, at the ports) |
+| Latency, acceptance to segment sums | at most 10 cycles | 8 cycles, fixed (bench) |
+| Clock insertion, pin to any flop | 590 ps | 461 ps at SS, 276 ps at FF (flat timing over both levels) |
+| Clock skew, nominal | 100 ps | 73.5 ps at SS, 48.6 ps at FF (flat timing) |
+| Clock slew at the registers, TT | 60 ps | 35.5 ps (sign-off) |
+| SLVT share | at most 32% of cells | 6.4% of the block's cells |
+| Static IR drop | 1% tile, 2% top | tile 0.26%; top 1.38% VDD, 1.27% VSS at the feed pads |
+| Tile utilization | 58% | 59.6% routed |
+| Channels between tiles | at most 12 um | 11.99 um between columns, 11.94 um between rows |
+| Scan | 4 chains a tile and 4 in the top, within 10% | block chains through all 16 tiles; shift simulation of the routed netlists passes (47,608 bits) |
+| Routing, DRC and LVS | clean | both levels clean |
+| Die | square outline at 58% tile utilization | 245.97 x 245.97 um = 60,501 um2 |
+| Cells | about 22,000 a tile, 370,000 in all (estimates) | tile 6,067 synthesized; top 14,965 synthesized, 33,953 placed |
 
 ## What is closed and what is open
 
@@ -51,49 +46,46 @@ Closed:
   feeders) and integration notes (`doc/`).
 - RTL of both levels at full size, a reference model, and a self-checking
   testbench of eleven runs that pass in the sign-off bench check at both
-  levels, with 100% line and branch coverage and the mutant bars met.
+  levels, with 100% line and branch coverage and the mutant bars met (29 of
+  30 caught over all modules, 17 of 20 in control logic).
 - The tile: SIGNOFF PASS in every mode and corner, rebuilt from a clean
   checkout, and a scan shift simulation through its four routed chains.
 - The top's floorplan with the far tiles' feeders in the column channels,
   root buffers for their weight bits, constraints in three modes, scan,
-  clock tree, routing to GDS and an ECO stage on the routed layout.
-- The top passes, in its whole sign-off run, the checks lock, design, size,
-  structure, placement, grid, macros, parasitics, corners, bench, coverage,
-  power, constrained, exceptions, sdc, gatesim, mutants, levels and goals,
-  and crossings, rtl and equiv after the configuration fix of commit
-  a535730, re-run on the same layout. Its block scan shift simulation
-  (46,200 bits through the four chains of about 5,760 flops that run through
-  the top and all sixteen tiles), four-state reset check, tile-position
-  record and SLVT share pass too.
+  clock tree, power grid fed at the feed pads, routing to GDS and an ECO
+  stage on the routed layout.
+- The RTL change that the layout called for: the spine rows' sums over two
+  stages, which made the latency 8 (specification, section RTL changes
+  called for by the layout).
+- The own checks: block scan shift simulation through the four chains that
+  run through the top and all sixteen tiles, four-state reset check of the
+  RTL and netlists, flat timing across both levels with insertion and skew,
+  the tile-position record and the SLVT share.
 
 Open:
 
-- The spine rows' adders (captured to west_sum and east_sum) miss setup by
-  up to 96 ps, and by 43 to 204 ps at global route from one placement to the
-  next, because their wires detour round the crowded spine. The plan keeps
-  three spare pipeline cycles for such paths; splitting the row sums over one
-  of them is the RTL change that these runs call for (specification, section
-  RTL changes called for by the layout). It was not made in this pass, so the
-  RTL is not yet frozen.
-- The top's detailed route keeps markers in the spine (53 after the ECO),
-  which give 14 shorts in LVS and 14 spacing faults in DRC, and slew breaks
-  on 561 pins at SS.
-- Clock slew at TT (199 ps against 60) on the leaf nets below the spine
-  rows' clock gates, and the result registers' clock 75 ps after the mean
-  (limit 50).
-- The top's IR drop, 6.44% on VDD against 2%, worst in the column channels,
-  whose grid was planned for routing only and now feeds the far tiles'
-  feeders.
-- Fixed after run top-9, without a new layout of the top: the tile's abstract
-  (end-of-line markers at every tile pin in sign-off's routing check; the
-  same routed top passes that check with the new abstract), the
-  clock-domain crossings of the ring bridge and the resets (entries added to
-  `signoff/mxu.toml`), and the first tile's rewired scan input (held low in
-  the equivalence checks). A whole run of the top at the latest commit has
-  not been made.
-- Flat timing across both levels repeats the top's setup and hold misses,
-  and reads 607 ps of insertion (limit 590) and 201 ps of nominal skew
-  (limit 100) from the same slow clock leaves.
+- Nothing that sign-off or the own checks fail. The margins that are thin:
+  hold at FF at the top (+0.8 ps) and IR drop at 1.38% of 2%.
+
+Known weaknesses:
+
+- Four mutants survive at the top. Three change nothing that the ports can
+  show (a tile's valid gate stuck enabled from a start of all ones, the
+  early hold tap of the core reset synchroniser, and the core copy of the
+  configuration loaded outside the drain end, which is read only while
+  `run` is high). The fourth, bit 21 of the weight counter, needs 2^21
+  weight beats, far beyond a short bench run.
+- The bench's `testmode` run fails in the simulator's four-state mode
+  ("counter 0 read 0, expected 12 to 55"), at this commit and before the
+  latency change, while it passes in the two-state run that sign-off uses.
+  The counter snapshot handshake is a loop of flops of which only one has a
+  reset, and the run's 40 ns reset, four edges at the 10 ns test clock, does
+  not flush the unknown values out of it. With an 80 ns reset the run
+  passes. The specification gives no reset length for test mode.
+- After the tree of run top-10 the flow estimated 83 to 113 ps of slew at
+  SS on the tiles' clock pins, each row's four tiles being driven by one
+  buffer. Sign-off's clock slew check counted no pin over its limit, and
+  which pins it counts beyond the registers was not looked into.
 
 ## Building and testing
 
@@ -110,14 +102,9 @@ which also says which tool runs each step.
 | `make signoff-tile`, `make signoff-mxu` | the whole sign-off run of one level |
 | `make checks-placed` | the own checks on the placed design |
 
-`make signoff` in a clean checkout of commit 352f5f4 took 140 minutes on 8
-threads for both flows and both whole sign-off runs (with 8 and 4 jobs). It
-gave SIGNOFF PASS for the tile and SIGNOFF FAIL for
-the top with the misses listed above; its step order then stopped before the
-top's views and the own checks, which were run with `make -k top checks` in
-the same checkout in under a minute, apart from the top's own extraction,
-which refuses a layout with shorts (commit a535730 makes `make signoff` run
-every step).
+`make signoff` in a clean checkout of commit c7d60d1 took 5,710 s (95
+minutes) on 8 threads, with 8 and 4 sign-off jobs, and gave SIGNOFF PASS for
+both levels and a pass of every own check.
 
 `build/` is a scratch folder and is never committed.
 
