@@ -27,12 +27,13 @@ step() {
 # Reference model
 step model bash -c 'cd model && python3 -m unittest -v test_mxu_model'
 
-# Function of both levels: lock, design, bench and mutants. The two runs
-# share the machine, so they go side by side with half the cores each.
+# Function of both levels: lock, design, bench, mutants and, since the RTL
+# freeze, coverage. The two runs share the machine, so they go side by side
+# with half the cores each.
 function_level() {
     local name=$1
     mkdir -p build/ci
-    signoff run "signoff/$name.toml" --only lock,design,bench,mutants \
+    signoff run "signoff/$name.toml" --only lock,design,bench,coverage,mutants \
         --out "build/signoff/ci_$name" -j "$JOBS" > "build/ci/function_$name.log" 2>&1
     echo $? > "build/ci/function_$name.status"
 }
