@@ -80,8 +80,20 @@ Hand-off views
      - ``make views``
    * - SDC of each level and mode
      - ``constraints/``
-   * - GDS, LEF, netlist, SPEF and chain definitions of ``mxu``
-     - the top's flow, once the top routes (not built yet)
+   * - GDS of ``mxu``, with the tile's layout in all sixteen places
+     - ``make top-gds``
+   * - LEF, netlist, SPEF and block chain definitions of ``mxu``
+     - ``make top-views``
+   * - Liberty of ``mxu`` at SS, TT and FF
+     - ``make top-libs``
+
+Each Liberty view is written in a session of its own with one corner's cell
+and tile libraries, from the functional constraints without the port drivers.
+The ring crossings inside the block are bounded by path exceptions, which a
+timing model does not carry, and they do not reach a port. The reset inputs
+get plain setup arcs to the clocks that they reach, in place of the 1 ns
+bounds of the block's own constraints, so those bounds should be kept in the
+chip's constraints.
 
 Scan
 ----

@@ -275,6 +275,24 @@ $(TOP_BLOCK_CHAINS): $(TOP_RESULTS)/7_views.sha
 	    $(PNR_RUN) $(TOP_STAGES)/chains.tcl,7_chains)
 	@grep '^block chain' $(TOP_LOGS)/7_chains.log | cut -c1-60
 
+# Liberty of the top at SS, TT and FF for chip integration, each corner in a
+# session of its own with the tile's view of that corner. With several
+# corners loaded, the fast view would get the slow clock-to-output.
+TILE_TT_LIB = build/mxu_tile/mxu_tile_tt.lib
+TOP_LIB_VIEWS = $(TOP_RESULTS)/$(TOP)_ss.lib $(TOP_RESULTS)/$(TOP)_tt.lib $(TOP_RESULTS)/$(TOP)_ff.lib
+TOP_LIB_ENV = $(TOP_VIEW_ENV) SDC_FILE=$(TOP_FUNC_SDC) SPEF=$(TOP_SPEF) VIEW=lib
+
+top-libs: $(TOP_LIB_VIEWS)
+$(TOP_RESULTS)/7_libs.sha: FORCE $(TOP_FINAL) $(TOP_SPEF) $(TILE_SS_LIB) $(TILE_TT_LIB) $(TILE_FF_LIB)
+	$(call stamp,$(TOP_FINAL) $(TOP_SPEF) $(TOP_SETUP) $(TOP_FUNC_SDC) flow/common/abstract.tcl $(SS_LIBS) $(TT_LIBS) $(FF_LIBS) \
+	    $(TILE_SS_LIB) $(TILE_TT_LIB) $(TILE_FF_LIB),$(TOP_LAYOUT_SETTINGS))
+$(TOP_RESULTS)/$(TOP)_ss.lib: $(TOP_RESULTS)/7_libs.sha
+	$(call top_logged,env $(TOP_LIB_ENV) LIB_FILES="$(SS_LIBS) $(TILE_SS_LIB)" OUTPUT=$@ $(PNR_RUN) flow/common/abstract.tcl,7_lib_ss)
+$(TOP_RESULTS)/$(TOP)_tt.lib: $(TOP_RESULTS)/7_libs.sha
+	$(call top_logged,env $(TOP_LIB_ENV) LIB_FILES="$(TT_LIBS) $(TILE_TT_LIB)" OUTPUT=$@ $(PNR_RUN) flow/common/abstract.tcl,7_lib_tt)
+$(TOP_RESULTS)/$(TOP)_ff.lib: $(TOP_RESULTS)/7_libs.sha
+	$(call top_logged,env $(TOP_LIB_ENV) LIB_FILES="$(FF_LIBS) $(TILE_FF_LIB)" OUTPUT=$@ $(PNR_RUN) flow/common/abstract.tcl,7_lib_ff)
+
 # Scan shift through the block's four chains: the top's final netlist with
 # the tile's in all sixteen places, in test mode. The broken run exchanges the
 # scan inputs of a top flop and a tile flop and must fail at its checks.
@@ -307,8 +325,8 @@ $(TOP_ROUTED_PICTURE): $(TOP_RESULTS)/6_final.def $(TOP_STAGES)/picture.tcl
 	$(call top_logged,env QT_QPA_PLATFORM=offscreen CELL_LEFS="$(TOP_LEFS)" PICTURE_DEF=$< PICTURE=$@ \
 	    $(OPENROAD) -exit -no_splash $(TOP_STAGES)/picture.tcl,7_picture)
 
-.PHONY: top-cts top-repair top-groute top-route top-eco top-final top-report top-gds top-views signoff-mxu signoff
-top: top-gds top-views top-scan-shift $(TOP_ROUTED_PICTURE)
+.PHONY: top-cts top-repair top-groute top-route top-eco top-final top-report top-gds top-views top-libs signoff-mxu signoff
+top: top-gds top-views top-libs top-scan-shift $(TOP_ROUTED_PICTURE)
 
 # Sign-off of the top reads its synthesized netlist, final DEF and GDS, and
 # the tile's whole run for the levels check, so it follows signoff-tile.

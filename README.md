@@ -95,9 +95,9 @@ which also says which tool runs each step.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: model tests, lock, design, bench and mutants at both levels, the tile flow through global placement with its checks, equivalence, early sign-off checks, floorplan and scan check |
+| `make ci` | the test command: model tests, lock, design, bench, coverage and mutants at both levels, the tile flow through global placement with its checks, equivalence, early sign-off checks, floorplan and scan check |
 | `make` | the tile from RTL to GDS, views and scan shift simulation |
-| `make top` | the top to GDS, views, extraction (refused while the route has shorts), block scan shift simulation and picture |
+| `make top` | the top to GDS, views, Liberty at SS, TT and FF, extraction (refused while the route has shorts), block scan shift simulation and picture |
 | `make signoff` | both levels from RTL to GDS, their whole sign-off runs and the own checks (`scripts/checks.mk`) |
 | `make signoff-tile`, `make signoff-mxu` | the whole sign-off run of one level |
 | `make checks-placed` | the own checks on the placed design |
