@@ -330,3 +330,20 @@ Record was not compared because the run wrote its figures to
 
 Hold at FF passes by 0.8 ps, the thinnest margin of the run; the ECO's own
 extraction read +2.4 ps against its aim of 20.
+
+Clock slew through the hierarchy
+--------------------------------
+
+The tiles were signed off with a buffer driving their clock pin, while in
+the block one buffer drives each row's four tiles. The flat clock slew check
+(``make check-clock-slew``), added after run top-11, read that run's final
+netlists and TT parasitics of both levels:
+
+.. code-block:: text
+
+   func clock slew tt: 23824 register clock pins, worst 35.4 ps at u_spine_row_r1.captured[9]$_DFF_P_/CLK, 0 over 60 ps
+   PASS flat clock slew func
+
+The tiles' clock pins see 56.6 to 84.7 ps, and each tile's root buffer
+sharpens the edge again. With a 90 ps edge annotated at one register inside
+``u_tile_r3_c3`` (``make check-clock-slew-bad``) the check fails at that pin.

@@ -4,9 +4,10 @@ CHECKS = build/checks
 CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 
 .PHONY: checks checks-placed check-xcheck check-xcheck-netlist check-xcheck-bad check-slvt check-slvt-placed \
-    check-slvt-bad check-flat check-flat-placed check-flat-bad check-record check-record-placed check-record-bad
+    check-slvt-bad check-flat check-flat-placed check-flat-bad check-clock-slew check-clock-slew-bad \
+    check-record check-record-placed check-record-bad
 
-checks: check-xcheck check-xcheck-netlist check-slvt check-flat check-record
+checks: check-xcheck check-xcheck-netlist check-slvt check-flat check-clock-slew check-record
 checks-placed: check-xcheck check-slvt-placed check-flat-placed check-record-placed
 
 # Views of both levels
@@ -19,6 +20,8 @@ TILE_SPEF_SS ?= $(SIGNOFF_OUT)/mxu_tile/parasitics/SS.spef
 TILE_SPEF_FF ?= $(SIGNOFF_OUT)/mxu_tile/parasitics/FF.spef
 TOP_SPEF_SS ?= $(SIGNOFF_OUT)/mxu/parasitics/SS.spef
 TOP_SPEF_FF ?= $(SIGNOFF_OUT)/mxu/parasitics/FF.spef
+TILE_SPEF_TT ?= $(SIGNOFF_OUT)/mxu_tile/parasitics/TT.spef
+TOP_SPEF_TT ?= $(SIGNOFF_OUT)/mxu/parasitics/TT.spef
 TILE_FINAL_DEF ?= build/mxu_tile/6_final.def
 TOP_FINAL_DEF ?= build/mxu/6_final.def
 TILE_PLACED_DEF ?= build/mxu_tile/4_3_place.def
@@ -141,6 +144,31 @@ check-flat-bad:
 	    INSERTION_CLOCK=clk REPORT=$(FLAT_DIR)/bad_func.txt $(PNR_RUN) scripts/flat_timing.tcl > $(FLAT_DIR)/bad_func.log 2>&1
 	@grep -h -E '^(func |FAIL)' $(FLAT_DIR)/bad_func.log
 	@grep -q '^FAIL.*insertion at ss' $(FLAT_DIR)/bad_func.log
+
+# Clock slew at the registers of both levels through the hierarchy, at TT
+# Each level's sign-off run measures it with that level's own port drivers.
+# Here the tiles' clock pins carry the top's tree, as in the block.
+CLOCK_SLEW_LIMIT = 60
+SLEW_ENV = FLAT_TOP=mxu FLAT_BLOCK=mxu_tile FLAT_CORNERS=tt TT_LIBS="$(TT_LIBS)" CLOCKS=propagated \
+    FLAT_NETLISTS="$(TOP_FINAL_NETLIST) $(TILE_FINAL_NETLIST)" PARASITICS="tt block $(TILE_SPEF_TT) tt top $(TOP_SPEF_TT)" \
+    CLOCK_SLEW_LIMIT=$(CLOCK_SLEW_LIMIT) MODE=func
+SLEW_LINES = '^(func clock slew|PASS|FAIL|Error)'
+
+check-clock-slew:
+	@mkdir -p $(FLAT_DIR)
+	@echo "flat clock slew tt"
+	@env $(SLEW_ENV) SDC_FILE=$(TOP_CONSTRAINTS)/func.sdc $(PNR_RUN) scripts/flat_clock_slew.tcl > $(FLAT_DIR)/clock_slew.log 2>&1 || \
+	    { grep -E $(SLEW_LINES) $(FLAT_DIR)/clock_slew.log; exit 1; }
+	@grep -E $(SLEW_LINES) $(FLAT_DIR)/clock_slew.log
+
+# Final views with a 90 ps edge annotated at one register inside a tile
+check-clock-slew-bad:
+	@mkdir -p $(FLAT_DIR)
+	@echo "flat clock slew with a slow edge"
+	@! env $(SLEW_ENV) BASE_SDC=$(TOP_CONSTRAINTS)/func.sdc SDC_FILE=tests/cases/flat_slow_clock_edge.sdc \
+	    $(PNR_RUN) scripts/flat_clock_slew.tcl > $(FLAT_DIR)/clock_slew_bad.log 2>&1
+	@grep -E $(SLEW_LINES) $(FLAT_DIR)/clock_slew_bad.log
+	@grep -q '^func clock slew tt: .* at u_tile_r3_c3/active_weight\[0\]\$$_DFF_P_/CLK, 1 over' $(FLAT_DIR)/clock_slew_bad.log
 
 # Tile-position record
 RECORD_DIR = $(CHECKS)/record

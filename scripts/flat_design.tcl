@@ -1,17 +1,19 @@
-# Both levels linked flat, with their parasitics and one mode's constraints, at SS and FF
+# Both levels linked flat, with their parasitics and one mode's constraints, at SS and FF or the corners of FLAT_CORNERS
 
 set top $::env(FLAT_TOP)
 set block $::env(FLAT_BLOCK)
 set mode $::env(MODE)
 set corners {ss ff}
+if {[info exists ::env(FLAT_CORNERS)]} {
+    set corners $::env(FLAT_CORNERS)
+}
 
 # libraries by corner
 define_corners {*}$corners
-foreach lib $::env(SS_LIBS) {
-    read_liberty -corner ss $lib
-}
-foreach lib $::env(FF_LIBS) {
-    read_liberty -corner ff $lib
+foreach corner $corners {
+    foreach lib $::env([string toupper $corner]_LIBS) {
+        read_liberty -corner $corner $lib
+    }
 }
 
 # netlists

@@ -28,7 +28,7 @@ reason from a report, a review or a failing test.
 | Latency, acceptance to segment sums | at most 10 cycles | 8 cycles, fixed (bench) |
 | Clock insertion, pin to any flop | 590 ps | 461 ps at SS, 276 ps at FF (flat timing over both levels) |
 | Clock skew, nominal | 100 ps | 73.5 ps at SS, 48.6 ps at FF (flat timing) |
-| Clock slew at the registers, TT | 60 ps | 35.5 ps (sign-off) |
+| Clock slew at the registers, TT | 60 ps | 35.5 ps (sign-off); 35.4 ps through the hierarchy (flat timing, run top-11's views) |
 | SLVT share | at most 32% of cells | 6.4% of the block's cells |
 | Static IR drop | 1% tile, 2% top | tile 0.26%; top 1.38% VDD, 1.27% VSS at the feed pads |
 | Tile utilization | 58% | 59.6% routed |
@@ -60,7 +60,8 @@ Closed:
 - The own checks: block scan shift simulation through the four chains that
   run through the top and all sixteen tiles, four-state reset check of the
   RTL and netlists, flat timing across both levels with insertion and skew,
-  the tile-position record and the SLVT share.
+  the tile-position record, the SLVT share, and the clock slew at every
+  register of both levels at TT.
 
 Open:
 
@@ -82,10 +83,13 @@ Known weaknesses:
   reset, and the run's 40 ns reset, four edges at the 10 ns test clock, does
   not flush the unknown values out of it. With an 80 ns reset the run
   passes. The specification gives no reset length for test mode.
-- After the tree of run top-10 the flow estimated 83 to 113 ps of slew at
-  SS on the tiles' clock pins, each row's four tiles being driven by one
-  buffer. Sign-off's clock slew check counted no pin over its limit, and
-  which pins it counts beyond the registers was not looked into.
+- The tiles' clock pins are driven by one buffer for each row's four tiles
+  and see 57 to 85 ps of slew at TT (flat timing over the final views of run
+  top-11). Each tile's own tree sharpens the edge again, and the flat clock
+  slew check reads at most 35.4 ps at the 23,824 register clock pins of both
+  levels, against the 60 ps limit. The tiles were signed off with a buffer
+  driving their clock pin, so the extra insertion that the slower edge gives
+  inside a tile is seen only in flat timing, which passes.
 
 ## Building and testing
 
