@@ -144,6 +144,15 @@ Area is the die area. A dash means the stage was not reached.
      - 4 edges at first route; 0 at detailed route
      - 0 (router, sign-off's deck)
      - 60,501
+   * - top-12 (clean checkout, ``make signoff``, record compared)
+     - 0783ae5
+     - routed, GDS, views, whole sign-off (PASS)
+     - +18.4 (sign-off, SS)
+     - 0
+     - +0.8 (sign-off, FF)
+     - 4 edges at first route; 0 at detailed route
+     - 0 (router, sign-off's deck)
+     - 60,501
 
 Rows tile-1, tile-2 and top-1 to top-4 were built at ``COLUMNS`` = 6.
 
@@ -157,7 +166,7 @@ Records
   (top-4 to top-6, tile-3).
 - ``top_closure.rst``: the far tiles' feeders, the root buffers, the trials
   that were not kept, the ECO stage and the sign-off runs of the top
-  (top-7 to top-11).
+  (top-7 to top-12).
 - ``mutants.rst``: the survivors of the first mutant run and the tests that
   answered them.
 

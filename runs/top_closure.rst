@@ -347,3 +347,27 @@ netlists and TT parasitics of both levels:
 The tiles' clock pins see 56.6 to 84.7 ps, and each tile's root buffer
 sharpens the edge again. With a 90 ps edge annotated at one register inside
 ``u_tile_r3_c3`` (``make check-clock-slew-bad``) the check fails at that pin.
+
+Run top-12: the rebuild repeats
+-------------------------------
+
+``make signoff`` without ``--record`` in a clean checkout of commit 0783ae5,
+which adds the top's Liberty views and the flat clock slew check to run
+top-11's flow and design, took 6,139 s (102 minutes) on 8 threads. Both
+levels rebuilt to the same figures, and sign-off's record check compared
+them with ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS mxu_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS mxu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   scan_shift: 4 chains, 47608 bits checked, 0 wrong
+   PASS flat timing func
+   PASS flat timing shift
+   func clock slew tt: 23824 register clock pins, worst 35.4 ps at u_spine_row_r1.captured[9]$_DFF_P_/CLK, 0 over 60 ps
+
+Every own check passed, with the flat figures of run top-11 to the tenth of
+a picosecond, so the flow with its pinned thread count gives the same
+layout from the same commit.

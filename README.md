@@ -17,8 +17,10 @@ Both levels give **SIGNOFF PASS** in every mode and corner. Figures come
 from `make signoff SIGNOFF_ARGS=--record` in a clean checkout of commit
 c7d60d1 (run top-11 in `runs/`), which rebuilt both levels from RTL to GDS,
 ran both whole sign-off runs and the own checks, and wrote
-`runs/signoff.csv`. The RTL is frozen from that commit on: a change needs a
-reason from a report, a review or a failing test.
+`runs/signoff.csv`. A clean `make signoff` of commit 0783ae5 (run top-12)
+rebuilt the same figures, and sign-off's record check compared them with
+that file at both levels. The RTL is frozen from commit c7d60d1 on: a change
+needs a reason from a report, a review or a failing test.
 
 | Target | Limit | Measured (run top-11) |
 |---|---|---|
@@ -28,7 +30,7 @@ reason from a report, a review or a failing test.
 | Latency, acceptance to segment sums | at most 10 cycles | 8 cycles, fixed (bench) |
 | Clock insertion, pin to any flop | 590 ps | 461 ps at SS, 276 ps at FF (flat timing over both levels) |
 | Clock skew, nominal | 100 ps | 73.5 ps at SS, 48.6 ps at FF (flat timing) |
-| Clock slew at the registers, TT | 60 ps | 35.5 ps (sign-off); 35.4 ps through the hierarchy (flat timing, run top-11's views) |
+| Clock slew at the registers, TT | 60 ps | 35.5 ps (sign-off); 35.4 ps through the hierarchy (flat, run top-12) |
 | SLVT share | at most 32% of cells | 6.4% of the block's cells |
 | Static IR drop | 1% tile, 2% top | tile 0.26%; top 1.38% VDD, 1.27% VSS at the feed pads |
 | Tile utilization | 58% | 59.6% routed |
@@ -84,12 +86,12 @@ Known weaknesses:
   not flush the unknown values out of it. With an 80 ns reset the run
   passes. The specification gives no reset length for test mode.
 - The tiles' clock pins are driven by one buffer for each row's four tiles
-  and see 57 to 85 ps of slew at TT (flat timing over the final views of run
-  top-11). Each tile's own tree sharpens the edge again, and the flat clock
-  slew check reads at most 35.4 ps at the 23,824 register clock pins of both
-  levels, against the 60 ps limit. The tiles were signed off with a buffer
-  driving their clock pin, so the extra insertion that the slower edge gives
-  inside a tile is seen only in flat timing, which passes.
+  and see 57 to 85 ps of slew at TT (flat timing over the final views of
+  runs top-11 and top-12). Each tile's own tree sharpens the edge again, and
+  the flat clock slew check reads at most 35.4 ps at the 23,824 register
+  clock pins of both levels, against the 60 ps limit. The tiles were signed
+  off with a buffer driving their clock pin, so the extra insertion that the
+  slower edge gives inside a tile is seen only in flat timing, which passes.
 
 ## Building and testing
 
@@ -106,9 +108,10 @@ which also says which tool runs each step.
 | `make signoff-tile`, `make signoff-mxu` | the whole sign-off run of one level |
 | `make checks-placed` | the own checks on the placed design |
 
-`make signoff` in a clean checkout of commit c7d60d1 took 5,710 s (95
+`make signoff` in a clean checkout of commit 0783ae5 took 6,139 s (102
 minutes) on 8 threads, with 8 and 4 sign-off jobs, and gave SIGNOFF PASS for
-both levels and a pass of every own check.
+both levels and a pass of every own check (run top-12). At commit c7d60d1,
+without the top's Liberty views and the flat clock slew check, it took 5,710 s.
 
 `build/` is a scratch folder and is never committed.
 
