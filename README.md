@@ -84,7 +84,10 @@ Known weaknesses:
   The counter snapshot handshake is a loop of flops of which only one has a
   reset, and the run's 40 ns reset, four edges at the 10 ns test clock, does
   not flush the unknown values out of it. With an 80 ns reset the run
-  passes. The specification gives no reset length for test mode.
+  passes. The specification's minimum of 40 ns names no mode, and its
+  claim that this covers the handshakes' synchronisers holds only with the
+  core clock at 1 ns, so for test mode it is too short in four-state
+  simulation. The specification and the bench are left as they are.
 - The tiles' clock pins are driven by one buffer for each row's four tiles
   and see 57 to 85 ps of slew at TT (flat timing over the final views of
   runs top-11 and top-12). Each tile's own tree sharpens the edge again, and
