@@ -81,3 +81,9 @@ min = 512
 [[goal]]
 figure = "bench_latency_cycles"
 max = 10
+
+# the square outline that 58% tile utilization, 12 um channels and the
+# port and result margins give: 245.97 um a side
+[[goal]]
+figure = "die_area_um2"
+max = 60502

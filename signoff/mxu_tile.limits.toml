@@ -24,3 +24,8 @@ ir_drop_pct = 1.0
 [routing]
 top_layer = "M6"
 top_supply_layer = "M6"
+
+# the square outline at 58% utilization: 43.74 um a side
+[[goal]]
+figure = "die_area_um2"
+max = 1914
