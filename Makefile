@@ -11,7 +11,7 @@ include tools/tools.mk
 
 export DESIGN THREADS RESULTS
 
-.PHONY: ci early-mxu pictures picture-routed all synth floorplan pdn scan place cts repair groute route final gds views scan-shift scan-shift-broken timing ci-flow ci-equiv check-floorplan signoff-tile early-tile clean FORCE
+.PHONY: ci early-mxu pictures picture-routed all synth floorplan pdn scan place cts repair groute route eco final gds views scan-shift scan-shift-broken timing ci-flow ci-equiv check-floorplan signoff-tile early-tile clean FORCE
 all: timing gds views scan-shift
 
 # Platform
@@ -38,6 +38,7 @@ FUNC_SDC  = constraints/$(DESIGN)/func.sdc
 SHIFT_SDC = constraints/$(DESIGN)/shift.sdc
 COMMON    = flow/common/setup.tcl
 STAGE_DIR = flow/$(DESIGN)
+TILE_SETUP = $(COMMON) $(STAGE_DIR)/setup.tcl
 
 # Each stage depends on a stamp that lists the sha256 of its inputs and its
 # settings. The stamp is rewritten only when that list changes, so a stage
@@ -101,7 +102,7 @@ FLOORPLAN_SETTINGS = $(LAYOUT_SETTINGS) $(SCAN_ENABLE) $(TILE_UTILIZATION) $(OUT
 
 floorplan: $(RESULTS)/2_floorplan.odb
 $(RESULTS)/2_floorplan.sha: FORCE $(NETLIST)
-	$(call stamp,$(NETLIST) $(FUNC_SDC) $(COMMON) flow/common/scan_swap.tcl $(STAGE_DIR)/floorplan.tcl $(PLATFORM_FILES),$(FLOORPLAN_SETTINGS))
+	$(call stamp,$(NETLIST) $(FUNC_SDC) $(TILE_SETUP) flow/common/scan_swap.tcl $(STAGE_DIR)/floorplan.tcl $(PLATFORM_FILES),$(FLOORPLAN_SETTINGS))
 $(RESULTS)/2_floorplan.odb: $(RESULTS)/2_floorplan.sha
 	$(call logged,env NETLIST=$(NETLIST) SDC_FILE=$(FUNC_SDC) $(PNR_RUN) $(STAGE_DIR)/floorplan.tcl,2_floorplan)
 
@@ -111,7 +112,7 @@ PDN_SETTINGS = $(LAYOUT_SETTINGS) $(SUPPLY_PIN_LAYER)
 
 pdn: $(RESULTS)/3_pdn.odb
 $(RESULTS)/3_pdn.sha: FORCE $(RESULTS)/2_floorplan.odb
-	$(call stamp,$(RESULTS)/2_floorplan.odb $(COMMON) $(STAGE_DIR)/pdn.tcl $(SS_LIBS),$(PDN_SETTINGS))
+	$(call stamp,$(RESULTS)/2_floorplan.odb $(TILE_SETUP) $(STAGE_DIR)/pdn.tcl $(SS_LIBS),$(PDN_SETTINGS))
 $(RESULTS)/3_pdn.odb: $(RESULTS)/3_pdn.sha
 	$(call logged,$(PNR_RUN) $(STAGE_DIR)/pdn.tcl,3_pdn)
 
@@ -120,7 +121,7 @@ export PLACE_DENSITY = 0.65
 PLACE_SETTINGS = $(LAYOUT_SETTINGS) $(PLACE_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 
 $(RESULTS)/4_1_global.sha: FORCE $(RESULTS)/3_pdn.odb
-	$(call stamp,$(RESULTS)/3_pdn.odb $(FUNC_SDC) $(COMMON) $(STAGE_DIR)/global_place.tcl $(PLATFORM_FILES),$(PLACE_SETTINGS))
+	$(call stamp,$(RESULTS)/3_pdn.odb $(FUNC_SDC) $(TILE_SETUP) $(STAGE_DIR)/global_place.tcl $(PLATFORM_FILES),$(PLACE_SETTINGS))
 $(RESULTS)/4_1_global.odb: $(RESULTS)/4_1_global.sha
 	$(call logged,env SDC_FILE=$(FUNC_SDC) $(PNR_RUN) $(STAGE_DIR)/global_place.tcl,4_1_global)
 
@@ -134,7 +135,7 @@ SCAN_SETTINGS = $(LAYOUT_SETTINGS) $(SCAN_CHAINS) $(SCAN_FLOPS) $(LOCKUP_CELL) $
 
 scan: $(RESULTS)/4_2_scan.odb
 $(RESULTS)/4_2_scan.sha: FORCE $(RESULTS)/4_1_global.odb
-	$(call stamp,$(RESULTS)/4_1_global.odb $(COMMON) flow/common/scan_stitch.tcl $(STAGE_DIR)/scan.tcl $(SS_LIBS),$(SCAN_SETTINGS))
+	$(call stamp,$(RESULTS)/4_1_global.odb $(TILE_SETUP) flow/common/scan_stitch.tcl $(STAGE_DIR)/scan.tcl $(SS_LIBS),$(SCAN_SETTINGS))
 $(RESULTS)/4_2_scan.odb: $(RESULTS)/4_2_scan.sha
 	$(call logged,env CHAIN_FILE=$(CHAINS) $(PNR_RUN) $(STAGE_DIR)/scan.tcl,4_2_scan)
 	@grep '^scan chain' $(LOGS)/4_2_scan.log
@@ -142,7 +143,7 @@ $(CHAINS): $(RESULTS)/4_2_scan.odb
 
 place: $(RESULTS)/4_3_place.odb
 $(RESULTS)/4_3_place.sha: FORCE $(RESULTS)/4_2_scan.odb
-	$(call stamp,$(RESULTS)/4_2_scan.odb $(FUNC_SDC) $(COMMON) $(STAGE_DIR)/detail_place.tcl $(PLATFORM_FILES),$(PLACE_SETTINGS) $(SCAN_ENABLE) $(PORT_BUFFER_CELL))
+	$(call stamp,$(RESULTS)/4_2_scan.odb $(FUNC_SDC) $(TILE_SETUP) $(STAGE_DIR)/detail_place.tcl $(PLATFORM_FILES),$(PLACE_SETTINGS) $(SCAN_ENABLE) $(PORT_BUFFER_CELL))
 $(RESULTS)/4_3_place.odb: $(RESULTS)/4_3_place.sha
 	$(call logged,env SDC_FILE=$(FUNC_SDC) $(PNR_RUN) $(STAGE_DIR)/detail_place.tcl,4_3_place)
 
@@ -150,7 +151,7 @@ $(RESULTS)/4_3_place.odb: $(RESULTS)/4_3_place.sha
 TT_LIBS = $(call corner_libs,TT)
 MODE_ENV = MODES="func shift" SDC_FUNC=$(FUNC_SDC) SDC_SHIFT=$(SHIFT_SDC) CORNERS="ss ff" \
     LIB_FILES_SS="$(SS_LIBS)" LIB_FILES_FF="$(FF_LIBS)"
-MODE_FILES = $(FUNC_SDC) $(SHIFT_SDC) $(COMMON) flow/common/reports.tcl $(SS_LIBS) $(FF_LIBS) $(PLATFORM_FILES)
+MODE_FILES = $(FUNC_SDC) $(SHIFT_SDC) $(TILE_SETUP) flow/common/reports.tcl $(SS_LIBS) $(FF_LIBS) $(PLATFORM_FILES)
 
 # Clock tree: 230 ps from the clock pin to any register at SS, 30 ps of skew
 export CLOCK_WIRE_LAYER = M5
@@ -204,6 +205,22 @@ $(RESULTS)/6_2_route.sha: FORCE $(RESULTS)/6_1_groute.odb
 $(RESULTS)/6_2_route.odb: $(RESULTS)/6_2_route.sha
 	$(call logged,env $(MODE_ENV) $(PNR_RUN_WITH) $(ROUTE_THREADS) $(STAGE_DIR)/detail_route.tcl,6_2_route)
 
+# Scripted ECO on the routed tile: markers mended, then timing and limits
+# repaired on extracted wires, kept only where they gain. The margins are
+# those of the repair after the tree, because sign-off's extraction read the
+# tile's hold within 0.3 ps of the flow's.
+ECO_SETUP_MARGIN = 10
+ECO_HOLD_MARGIN = 10
+ECO_SETTINGS = $(ROUTE_SETTINGS) $(ECO_SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(SCAN_ENABLE)
+
+eco: $(RESULTS)/6_3_eco.odb
+$(RESULTS)/6_3_eco.sha: FORCE $(RESULTS)/6_2_route.odb
+	$(call stamp,$(RESULTS)/6_2_route.odb $(MODE_FILES) flow/common/eco.tcl $(STAGE_DIR)/eco.tcl $(ROUTE_MEND_TCL) $(RCX_RULES),$(ECO_SETTINGS))
+$(RESULTS)/6_3_eco.odb: $(RESULTS)/6_3_eco.sha
+	$(call logged,env $(MODE_ENV) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+	    $(PNR_RUN_WITH) $(ROUTE_THREADS) $(STAGE_DIR)/eco.tcl,6_3_eco)
+	@grep -E '^eco:' $(LOGS)/6_3_eco.log
+
 # Fill, the final database and netlist, and timing on extracted wires
 export FILL_CELLS = $(foreach vt,$(THRESHOLDS),FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))
 export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
@@ -211,8 +228,8 @@ FINAL = $(RESULTS)/6_final.odb
 FINAL_SETTINGS = $(LAYOUT_SETTINGS) $(FILL_CELLS)
 
 final: $(FINAL)
-$(RESULTS)/6_final.sha: FORCE $(RESULTS)/6_2_route.odb
-	$(call stamp,$(RESULTS)/6_2_route.odb $(MODE_FILES) $(STAGE_DIR)/final.tcl $(RCX_RULES),$(FINAL_SETTINGS))
+$(RESULTS)/6_final.sha: FORCE $(RESULTS)/6_3_eco.odb
+	$(call stamp,$(RESULTS)/6_3_eco.odb $(MODE_FILES) $(STAGE_DIR)/final.tcl $(RCX_RULES),$(FINAL_SETTINGS))
 $(FINAL): $(RESULTS)/6_final.sha
 	$(call logged,env $(MODE_ENV) $(PNR_RUN) $(STAGE_DIR)/final.tcl,6_final)
 	@grep -E 'setup_wns|hold_wns|utilization' $(RESULTS)/reports/6_final.txt
@@ -325,7 +342,6 @@ clean:
 # The top level, and the project's own checks beside the sign-off command
 include flow/mxu/stages.mk
 include scripts/checks.mk
-
 # Early check of the top's constraints and taps on its placed layout
 early-mxu: build/mxu/4_3_place.odb $(VIEWS)
 	signoff run signoff/mxu.toml --early build/mxu/4_3_place.def --out build/signoff/mxu.early
@@ -348,3 +364,4 @@ pictures:
 picture-routed: build/mxu/6_2_route.def
 	env PICTURE_DEF=build/mxu/6_2_route.def PICTURE=runs/mxu_routed.png PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_LEFS=$(TILE_LEF) \
 	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/picture.tcl > build/picture_routed.log 2>&1
+

@@ -214,14 +214,14 @@ $(TOP_RESULTS)/6_2_route.odb: $(TOP_RESULTS)/6_2_route.sha
 	@grep -E 'Total number of violations|DRC' $(TOP_LOGS)/6_2_route.log | tail -2
 
 # Scripted ECO on the routed top: markers mended, timing repaired on
-# extracted wires. Its marker count is in reports/6_3_eco_markers.txt. The
+# extracted wires. Its markers and timing are in reports/6_3_eco.txt. The
 # hold margin is 20 ps: with 10, sign-off's own extraction read one scan
 # path 9 ps worse than the flow and failed hold by 2 ps at FF.
 TOP_ECO_SETUP_MARGIN = 10
 TOP_ECO_HOLD_MARGIN = 20
 top-eco: $(TOP_RESULTS)/6_3_eco.odb
 $(TOP_RESULTS)/6_3_eco.sha: FORCE $(TOP_RESULTS)/6_2_route.odb
-	$(call stamp,$(TOP_RESULTS)/6_2_route.odb $(TOP_MODE_FILES) $(TOP_STAGES)/eco.tcl $(ROUTE_MEND_TCL) $(RCX_RULES),$(ROUTE_SETTINGS) $(TOP_MAX_ROUTING_LAYER) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(SCAN_ENABLE))
+	$(call stamp,$(TOP_RESULTS)/6_2_route.odb $(TOP_MODE_FILES) flow/common/eco.tcl $(TOP_STAGES)/eco.tcl $(ROUTE_MEND_TCL) $(RCX_RULES),$(ROUTE_SETTINGS) $(TOP_MAX_ROUTING_LAYER) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(SCAN_ENABLE))
 $(TOP_RESULTS)/6_3_eco.odb: $(TOP_RESULTS)/6_3_eco.sha
 	$(call top_logged,env $(TOP_STAGE_ENV) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) \
 	    $(PNR_RUN_WITH) $(ROUTE_THREADS) $(TOP_STAGES)/eco.tcl,6_3_eco)

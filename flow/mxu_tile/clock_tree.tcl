@@ -1,6 +1,6 @@
 # Tile clock tree
 
-source [file dirname [info script]]/../common/setup.tcl
+source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../common/reports.tcl
 read_layout 4_3_place
 set_layers

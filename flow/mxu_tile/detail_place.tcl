@@ -1,6 +1,6 @@
 # Tile repair and legal placement
 
-source [file dirname [info script]]/../common/setup.tcl
+source [file dirname [info script]]/setup.tcl
 read_layout 4_2_scan
 read_constraints $::env(SDC_FILE)
 set_layers

@@ -1,6 +1,6 @@
 # Tile detailed route, on M1 to M6 only
 
-source [file dirname [info script]]/../common/setup.tcl
+source [file dirname [info script]]/setup.tcl
 read_layout 6_1_groute
 set_layers
 define_scenes

@@ -1,8 +1,8 @@
 # Tile fill, final database, extraction and sign-off timing at both corners
 
-source [file dirname [info script]]/../common/setup.tcl
+source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../common/reports.tcl
-read_layout 6_2_route
+read_layout 6_3_eco
 
 # Every row is filled, and the taps stay where they are.
 filler_placement $::env(FILL_CELLS)

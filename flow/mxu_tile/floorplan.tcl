@@ -1,6 +1,6 @@
 # Tile floorplan and scan flop swap
 
-source [file dirname [info script]]/../common/setup.tcl
+source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../common/scan_swap.tcl
 read_netlist $::env(NETLIST)
 read_constraints $::env(SDC_FILE)

@@ -1,6 +1,6 @@
 # Tile global placement, timing driven on the functional constraints
 
-source [file dirname [info script]]/../common/setup.tcl
+source [file dirname [info script]]/setup.tcl
 read_layout 3_pdn
 read_constraints $::env(SDC_FILE)
 set_layers

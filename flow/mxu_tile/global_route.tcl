@@ -1,6 +1,6 @@
 # Tile global route, with a last repair on its wires
 
-source [file dirname [info script]]/../common/setup.tcl
+source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../common/reports.tcl
 read_layout 5_2_repair
 set_layers

@@ -1,6 +1,6 @@
 # Tile power grid
 
-source [file dirname [info script]]/../common/setup.tcl
+source [file dirname [info script]]/setup.tcl
 read_layout 2_floorplan
 
 global_connect_supplies

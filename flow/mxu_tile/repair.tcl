@@ -1,6 +1,6 @@
 # Tile timing repair after the clock tree, in both modes at both corners
 
-source [file dirname [info script]]/../common/setup.tcl
+source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../common/reports.tcl
 read_layout 5_1_cts
 set_layers

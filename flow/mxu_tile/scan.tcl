@@ -1,6 +1,6 @@
 # Tile scan chains, stitched by the first global placement
 
-source [file dirname [info script]]/../common/setup.tcl
+source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../common/scan_stitch.tcl
 read_layout 4_1_global
 
