@@ -330,7 +330,7 @@ SIGNOFF_JOBS = 8
 # SIGNOFF_ARGS=--record makes the whole runs write their figures to
 # runs/signoff.csv, which is committed only from a run that passes.
 SIGNOFF_ARGS =
-signoff-tile: gds views scan-shift
+signoff-tile: gds views scan-shift views-tile
 	signoff run signoff/$(DESIGN).toml --out build/signoff/$(DESIGN) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 early-tile: $(RESULTS)/4_3_place.odb
@@ -342,6 +342,8 @@ clean:
 # The top level, and the project's own checks beside the sign-off command
 include flow/mxu/stages.mk
 include scripts/checks.mk
+include scripts/release.mk
+
 # Early check of the top's constraints and taps on its placed layout
 early-mxu: build/mxu/4_3_place.odb $(VIEWS)
 	signoff run signoff/mxu.toml --early build/mxu/4_3_place.def --out build/signoff/mxu.early

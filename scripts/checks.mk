@@ -5,9 +5,9 @@ CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 
 .PHONY: checks checks-placed check-xcheck check-xcheck-netlist check-xcheck-bad check-slvt check-slvt-placed \
     check-slvt-bad check-flat check-flat-placed check-flat-bad check-clock-slew check-clock-slew-bad \
-    check-record check-record-placed check-record-bad
+    check-record check-record-placed check-record-bad check-chains check-chains-bad report-block-clock-pins
 
-checks: check-xcheck check-xcheck-netlist check-slvt check-flat check-clock-slew check-record
+checks: check-xcheck check-xcheck-netlist check-slvt check-flat check-clock-slew check-record check-chains
 checks-placed: check-xcheck check-slvt-placed check-flat-placed check-record-placed
 
 # Views of both levels
@@ -27,6 +27,20 @@ TOP_FINAL_DEF ?= build/mxu/6_final.def
 TILE_PLACED_DEF ?= build/mxu_tile/4_3_place.def
 TOP_PLACED_DEF ?= build/mxu/4_3_place.def
 TOP_CONSTRAINTS ?= constraints/mxu
+
+# FINAL_VIEWS=flow reads the flow's final netlists and SPEF instead, because
+# the copies in which sign-off plants its faults leave out its out folders.
+# Sign-off extracts one SPEF for all corners, as the flow does.
+ifeq ($(FINAL_VIEWS),flow)
+TILE_FINAL_NETLIST = build/mxu_tile/mxu_tile.v
+TOP_FINAL_NETLIST = build/mxu/mxu.v
+TILE_SPEF_SS = build/mxu_tile/mxu_tile.spef
+TILE_SPEF_FF = build/mxu_tile/mxu_tile.spef
+TILE_SPEF_TT = build/mxu_tile/mxu_tile.spef
+TOP_SPEF_SS = build/mxu/mxu.spef
+TOP_SPEF_FF = build/mxu/mxu.spef
+TOP_SPEF_TT = build/mxu/mxu.spef
+endif
 
 # Four-state reset check
 XCHECK_DIR = $(CHECKS)/xcheck
@@ -195,3 +209,32 @@ check-record-bad: $(PLACED_DIR)/mxu_tile.v $(PLACED_DIR)/mxu.v
 	    LENGTH_DEFS=none RECORD=$(RECORD_DIR)/bad.csv $(PNR_RUN) scripts/tile_record.tcl > $(RECORD_DIR)/bad.log 2>&1
 	@grep -E $(RECORD_LINES) $(RECORD_DIR)/bad.log | tail -5
 	@grep -q 'negative slack' $(RECORD_DIR)/bad.log
+
+# Chain balance: the tile's chains, the top's own chains and the four block
+# chains, each set within 10% of its shortest chain
+CHAIN_BALANCE = 0.10
+CHAIN_FILES = build/mxu_tile/mxu_tile_chains.txt build/mxu/mxu_chains.txt build/mxu/mxu_block_chains.txt
+check-chains:
+	python3 scripts/chain_balance.py --chains $(SCAN_CHAINS) --balance $(CHAIN_BALANCE) $(CHAIN_FILES)
+
+# The top's chain file with 140 flops moved from chain 0 to chain 1
+check-chains-bad:
+	@mkdir -p $(CHECKS)
+	cp build/mxu/mxu_chains.txt $(CHECKS)/unbalanced_chains.txt
+	python3 tests/faults/unbalance_chains.py $(CHECKS)/unbalanced_chains.txt 140
+	! python3 scripts/chain_balance.py --chains $(SCAN_CHAINS) --balance $(CHAIN_BALANCE) $(CHECKS)/unbalanced_chains.txt
+
+# Slew and arrival at the tiles' clock pins at SS, TT and FF, reported only
+PIN_ENV = FLAT_TOP=mxu FLAT_BLOCK=mxu_tile CLOCKS=propagated MODE=func SS_LIBS="$(SS_LIBS)" TT_LIBS="$(TT_LIBS)" \
+    FF_LIBS="$(FF_LIBS)" FLAT_NETLISTS="$(TOP_FINAL_NETLIST) $(TILE_FINAL_NETLIST)"
+report-block-clock-pins:
+	@mkdir -p $(FLAT_DIR)
+	@for corner in ss tt ff; do \
+	    case $$corner in ss) spefs="$(TILE_SPEF_SS) $(TOP_SPEF_SS)";; tt) spefs="$(TILE_SPEF_TT) $(TOP_SPEF_TT)";; \
+	        ff) spefs="$(TILE_SPEF_FF) $(TOP_SPEF_FF)";; esac; \
+	    set -- $$spefs; \
+	    env $(PIN_ENV) FLAT_CORNERS=$$corner PARASITICS="$$corner block $$1 $$corner top $$2" SDC_FILE=$(TOP_CONSTRAINTS)/func.sdc \
+	        $(PNR_RUN) scripts/block_clock_pins.tcl > $(FLAT_DIR)/block_clock_pins_$$corner.log 2>&1 || \
+	        { tail -5 $(FLAT_DIR)/block_clock_pins_$$corner.log; exit 1; }; \
+	    grep 'block clock pins' $(FLAT_DIR)/block_clock_pins_$$corner.log; \
+	done

@@ -268,3 +268,75 @@ name = "ring_*"
 modes = ["shift", "capture"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+# Faults of the own checks
+# Sign-off leaves its own out folders out of a fault's copy, so the timing
+# checks there read the flow's final netlists and SPEF (FINAL_VIEWS=flow).
+# The stage rules would rebuild the routed layouts from the flow scripts in
+# the copy, so -o holds them as they are. A shift test reruns only once its
+# pass mark is removed.
+[[fault]]
+name = "slvt_over_tile"
+build = "sed 's/^DESIGN slvt_over ;/DESIGN mxu_tile ;/' tests/cases/slvt_over.def > build/mxu_tile/6_final.def"
+command = "make check-slvt"
+says = "rows over the limit"
+
+[[fault]]
+name = "xcheck_ring_valid_reset"
+patch = "tests/faults/xcheck_ring_valid_reset.patch"
+command = "make check-xcheck"
+says = "XCHECK FAIL"
+
+[[fault]]
+name = "flat_late_clock"
+patch = "tests/faults/flat_late_clock.patch"
+command = "make check-flat FINAL_VIEWS=flow"
+says = "insertion at ss"
+
+[[fault]]
+name = "flat_clock_slow_edge"
+patch = "tests/faults/clock_slow_edge.patch"
+command = "make check-clock-slew FINAL_VIEWS=flow"
+says = "FAIL flat clock slew func"
+
+[[fault]]
+name = "record_tight_clock"
+patch = "tests/faults/record_tight_clock.patch"
+command = "make check-record FINAL_VIEWS=flow"
+says = "negative slack"
+
+[[fault]]
+name = "block_scan_swap"
+build = "python3 tests/faults/swap_scan_inputs.py build/mxu/mxu.v 'u_port_a.data_q[14]$_DFF_P_' 'u_spine_row_r1.captured[261]$_DFF_P_'"
+command = "rm -f build/mxu/scan_shift/passed && make top-scan-shift -o build/mxu/6_final.odb -o build/mxu/7_views.sha -o build/mxu_tile/6_final.odb"
+says = "scan_shift: FAIL"
+
+[[fault]]
+name = "top_chain_balance"
+build = "python3 tests/faults/unbalance_chains.py build/mxu/mxu_chains.txt 140"
+command = "make check-chains"
+says = "FAIL chain balance build/mxu/mxu_chains.txt"
+
+# The committed hand-off views must equal the copies that make views-mxu
+# packaged from this build.
+[[rebuilt]]
+committed = "views/mxu/*.lef"
+built = "build/release/views/mxu/*.lef"
+
+[[rebuilt]]
+committed = "views/mxu/*.lib"
+built = "build/release/views/mxu/*.lib"
+
+[[rebuilt]]
+committed = "views/mxu/*.sdc"
+built = "build/release/views/mxu/*.sdc"
+
+[[rebuilt]]
+committed = "views/mxu/*.txt"
+built = "build/release/views/mxu/*.txt"
+
+[[fault]]
+name = "view_arc_shift"
+build = "python3 tests/cases/liberty_arc_shift.py build/mxu_tile/mxu_tile_ss.lib build/mxu_tile/mxu_tile_ss.lib act_valid setup_rising 60"
+command = "make check-views FINAL_VIEWS=flow"
+says = "FAIL: view check"

@@ -62,3 +62,37 @@ reason = "scan chains are stitched into the placed netlist"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "each chain ends in a lockup latch, open while the clock is low, that holds scan_out for half a cycle"
+
+# Faults of the own checks
+# The stage rules would rebuild the routed tile from the flow scripts in a
+# fault's copy, so -o holds its databases as they are. The shift test reruns
+# only once its pass mark is removed.
+[[fault]]
+name = "tile_scan_swap"
+build = "python3 tests/faults/swap_scan_inputs.py build/mxu_tile/mxu_tile.v 'product_data[321]$_DFF_P_' 'product_data[219]$_DFF_P_'"
+command = "rm -f build/mxu_tile/scan_shift/passed && make scan-shift -o build/mxu_tile/6_final.odb -o build/mxu_tile/4_2_scan.odb"
+says = "scan_shift: FAIL"
+
+[[fault]]
+name = "tile_chain_balance"
+build = "python3 tests/faults/unbalance_chains.py build/mxu_tile/mxu_tile_chains.txt 15"
+command = "make check-floorplan -o build/mxu_tile/4_3_place.odb -o build/mxu_tile/4_2_scan.odb"
+says = "check chain balance: FAIL"
+
+# The committed hand-off views must equal the copies that make views-tile
+# packaged from this build.
+[[rebuilt]]
+committed = "views/mxu_tile/*.lef"
+built = "build/release/views/mxu_tile/*.lef"
+
+[[rebuilt]]
+committed = "views/mxu_tile/*.lib"
+built = "build/release/views/mxu_tile/*.lib"
+
+[[rebuilt]]
+committed = "views/mxu_tile/*.sdc"
+built = "build/release/views/mxu_tile/*.sdc"
+
+[[rebuilt]]
+committed = "views/mxu_tile/*.txt"
+built = "build/release/views/mxu_tile/*.txt"

@@ -335,7 +335,7 @@ top: top-gds top-views top-libs top-scan-shift $(TOP_ROUTED_PICTURE)
 # Four jobs, because the layout checks of the whole block take much more
 # memory than the tile's.
 TOP_SIGNOFF_JOBS = 4
-signoff-mxu: $(TOP_GDS) $(TOP_FINAL)
+signoff-mxu: $(TOP_GDS) $(TOP_FINAL) views-mxu
 	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # A failing sign-off run still leaves its views and reports, so every step

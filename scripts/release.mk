@@ -1,0 +1,176 @@
+# Hand-off views of both levels, the release folder and the view check
+
+RELEASE = build/release
+VIEWS_BUILT = $(RELEASE)/views
+HANDOFF = $(RELEASE)/handoff
+RELEASE_LOGS = $(RELEASE)/logs
+
+.PHONY: release views-tile views-mxu views-update check-views check-views-bad
+
+# Packaged views
+# Each copy begins with a line that names its make target and script, in
+# place of the writer's own first lines, which carry its version.
+define package
+	@mkdir -p $(dir $@)
+	@{ echo '$(1)'; sed -E '/^(#|\/\*) (generated-by|libraries):/d' $<; } > $@
+endef
+
+TILE_BUILT = $(VIEWS_BUILT)/mxu_tile
+TILE_VIEW_FILES = $(TILE_BUILT)/mxu_tile.lef $(TILE_BUILT)/mxu_tile_ss.lib $(TILE_BUILT)/mxu_tile_tt.lib \
+    $(TILE_BUILT)/mxu_tile_ff.lib $(TILE_BUILT)/mxu_tile_func.sdc $(TILE_BUILT)/mxu_tile_shift.sdc \
+    $(TILE_BUILT)/mxu_tile_chains.txt
+
+views-tile: $(TILE_VIEW_FILES)
+build/mxu_tile/mxu_tile_func.sdc build/mxu_tile/mxu_tile_shift.sdc: build/mxu_tile/6_final.odb
+$(TILE_BUILT)/%.lef: build/mxu_tile/%.lef
+	$(call package,# LEF abstract of mxu_tile from flow/common/abstract.tcl (make views-tile))
+$(TILE_BUILT)/%.lib: build/mxu_tile/%.lib
+	$(call package,/* Liberty view of mxu_tile from flow/common/abstract.tcl (make views-tile) */)
+$(TILE_BUILT)/%.sdc: build/mxu_tile/%.sdc
+	$(call package,# Constraints of mxu_tile as written from its final layout by flow/mxu_tile/final.tcl (make views-tile))
+$(TILE_BUILT)/mxu_tile_chains.txt: build/mxu_tile/mxu_tile_chains.txt
+	$(call package,# Scan chains of mxu_tile from flow/common/scan_stitch.tcl (make views-tile))
+
+# The top's constraints in every mode, written from its final layout and
+# SPEF. The files in constraints/ source a helper of the sign-off command,
+# which places the port budgets at the mean clock arrival, so these copies
+# carry its result instead (each delay's reference pin).
+TOP_SDC_DIR = $(RELEASE)/sdc
+TOP_MODES = func shift capture
+TOP_SDC_FILES = $(foreach mode,$(TOP_MODES),$(TOP_SDC_DIR)/$(TOP)_$(mode).sdc)
+$(TOP_SDC_FILES) &: $(TOP_FINAL) $(TOP_SPEF) $(TOP_MODE_FILES) scripts/release_sdc.tcl
+	@mkdir -p $(TOP_SDC_DIR) $(RELEASE_LOGS)
+	@echo "$(TOP) constraints of $(TOP_MODES)"
+	@env $(TOP_STAGE_ENV) SPEF=$(TOP_SPEF) OUTPUT_DIR=$(TOP_SDC_DIR) $(PNR_RUN) scripts/release_sdc.tcl \
+	    > $(RELEASE_LOGS)/sdc_$(TOP).log 2>&1 || { tail -20 $(RELEASE_LOGS)/sdc_$(TOP).log; exit 1; }
+
+TOP_BUILT = $(VIEWS_BUILT)/$(TOP)
+TOP_VIEW_FILES = $(TOP_BUILT)/$(TOP).lef $(TOP_BUILT)/$(TOP)_ss.lib $(TOP_BUILT)/$(TOP)_tt.lib $(TOP_BUILT)/$(TOP)_ff.lib \
+    $(foreach mode,$(TOP_MODES),$(TOP_BUILT)/$(TOP)_$(mode).sdc) $(TOP_BUILT)/$(TOP)_block_chains.txt
+
+views-mxu: $(TOP_VIEW_FILES)
+$(TOP_BUILT)/%.lef: $(TOP_RESULTS)/%.lef
+	$(call package,# LEF abstract of mxu from flow/common/abstract.tcl (make views-mxu))
+$(TOP_BUILT)/%.lib: $(TOP_RESULTS)/%.lib
+	$(call package,/* Liberty view of mxu from flow/common/abstract.tcl (make views-mxu) */)
+$(TOP_BUILT)/%.sdc: $(TOP_SDC_DIR)/%.sdc
+	$(call package,# Constraints of mxu as written from its final layout by scripts/release_sdc.tcl (make views-mxu))
+$(TOP_BUILT)/$(TOP)_block_chains.txt: $(TOP_BLOCK_CHAINS)
+	$(call package,# Scan chains of the block from flow/mxu/chains.tcl (make views-mxu))
+
+# The committed copies in views/, which sign-off compares with these
+views-update: $(TILE_VIEW_FILES) $(TOP_VIEW_FILES)
+	@mkdir -p views/mxu_tile views/$(TOP)
+	cp $(TILE_VIEW_FILES) views/mxu_tile/
+	cp $(TOP_VIEW_FILES) views/$(TOP)/
+
+# Parasitics at SS, TT and FF are sign-off's own extraction of each level,
+# which the levels were signed off with. The kit has one set of extraction
+# rules, so the three files hold the same wires. The flow's SPEF comes from
+# another extractor and carries 6 to 10% more wire capacitance. A level whose
+# sign-off run fails still hands off its parasitics, as long as the run wrote
+# them.
+SIGNOFF_TILE_SPEFS = $(foreach corner,SS TT FF,$(SIGNOFF_OUT)/mxu_tile/parasitics/$(corner).spef)
+SIGNOFF_TOP_SPEFS = $(foreach corner,SS TT FF,$(SIGNOFF_OUT)/$(TOP)/parasitics/$(corner).spef)
+$(SIGNOFF_TILE_SPEFS) &: build/mxu_tile/mxu_tile.gds build/mxu_tile/6_final.odb
+	$(MAKE) signoff-tile || echo "release: sign-off of mxu_tile failed, its parasitics are handed off as written"
+	@ls $(SIGNOFF_TILE_SPEFS) > /dev/null
+$(SIGNOFF_TOP_SPEFS) &: $(TOP_GDS) $(TOP_FINAL)
+	$(MAKE) signoff-mxu || echo "release: sign-off of $(TOP) failed, its parasitics are handed off as written"
+	@ls $(SIGNOFF_TOP_SPEFS) > /dev/null
+
+# Release folder and its manifest
+HANDOFF_FILES = $(foreach file,$(TILE_VIEW_FILES) $(TOP_VIEW_FILES),$(HANDOFF)/$(notdir $(file))) \
+    $(HANDOFF)/mxu_tile.gds $(HANDOFF)/mxu_tile.v $(foreach corner,ss tt ff,$(HANDOFF)/mxu_tile_$(corner).spef) \
+    $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).v $(foreach corner,ss tt ff,$(HANDOFF)/$(TOP)_$(corner).spef)
+
+$(HANDOFF)/%: $(TILE_BUILT)/%
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+$(HANDOFF)/%: $(TOP_BUILT)/%
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+$(HANDOFF)/mxu_tile.gds: build/mxu_tile/mxu_tile.gds
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+$(HANDOFF)/mxu_tile.v: build/mxu_tile/mxu_tile.v
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+$(HANDOFF)/$(TOP).gds: $(TOP_GDS)
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+$(HANDOFF)/$(TOP).v: $(TOP_RESULTS)/$(TOP).v
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+lower = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
+define spef_copy
+$(HANDOFF)/$(1)_$(call lower,$(2)).spef: $(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef
+	@mkdir -p $(HANDOFF)
+	cp $$< $$@
+endef
+$(foreach level,mxu_tile $(TOP),$(foreach corner,SS TT FF,$(eval $(call spef_copy,$(level),$(corner)))))
+
+release: $(HANDOFF)/manifest.csv
+$(HANDOFF)/manifest.csv: $(HANDOFF_FILES) scripts/manifest.py
+	python3 scripts/manifest.py --levels mxu_tile $(TOP) --output $@ $(HANDOFF_FILES)
+
+# View check
+# Every port arc of each Liberty view against the timing of its level's
+# extracted netlist, at each corner, under the functional constraints that
+# the view was written from. The tolerance is derived in the specification.
+VIEW_CHECK_DIR = $(CHECKS)/views
+VIEW_TOLERANCE = 15
+VIEW_LOAD = 4
+VIEW_TILE_ENV = LEVEL=mxu_tile NETLIST=$(TILE_FINAL_NETLIST) SDC_FILE=constraints/mxu_tile/func.sdc \
+    PORT_CLOCKS="* clk" SKIP_PORTS=
+# The resets' paths are bounded by exceptions, which a timing model does not
+# carry, so their view arcs are plain setup arcs that nothing here matches.
+VIEW_TOP_ENV = LEVEL=$(TOP) NETLIST=$(TOP_FINAL_NETLIST) SDC_FILE=$(TOP_FUNC_SDC) \
+    PORT_CLOCKS="ring_* ring_clk * clk" SKIP_PORTS="rst_n ring_rst_n"
+# timing of level $(1) at corner $(2), into $(VIEW_CHECK_DIR)/$(1)_$(2)_netlist.csv
+define view_timing
+	@mkdir -p $(VIEW_CHECK_DIR)
+	@echo "view check $(1) $(2)"
+	@env $(3) LIB_FILES="$(4)" SPEF=$($(if $(filter mxu_tile,$(1)),TILE,TOP)_SPEF_$(2)) DERIVED_SDC=$(VIEW_CHECK_DIR)/$(1)_$(2).sdc \
+	    OUTPUT=$(VIEW_CHECK_DIR)/$(1)_$(2)_netlist.csv $(PNR_RUN) scripts/view_check.tcl > $(VIEW_CHECK_DIR)/$(1)_$(2).log 2>&1 || \
+	    { tail -20 $(VIEW_CHECK_DIR)/$(1)_$(2).log; exit 1; }
+endef
+
+# comparison of view $(3) with that timing, verdict in $(VIEW_CHECK_DIR)/$(1)_$(2).txt
+define view_compare
+	@python3 scripts/view_check.py --view $(3) --timing $(VIEW_CHECK_DIR)/$(1)_$(2)_netlist.csv --load $(VIEW_LOAD) \
+	    --tolerance $(VIEW_TOLERANCE) --output $(VIEW_CHECK_DIR)/$(1)_$(2).csv --name "$(1) $(2)" \
+	    > $(VIEW_CHECK_DIR)/$(1)_$(2).txt 2>&1 || true
+	@grep -v '^  over' $(VIEW_CHECK_DIR)/$(1)_$(2).txt; grep '^  over' $(VIEW_CHECK_DIR)/$(1)_$(2).txt | head -20 || true
+endef
+
+check-views:
+	$(call view_timing,mxu_tile,SS,$(VIEW_TILE_ENV),$(SS_LIBS))
+	$(call view_compare,mxu_tile,SS,build/mxu_tile/mxu_tile_ss.lib)
+	$(call view_timing,mxu_tile,TT,$(VIEW_TILE_ENV),$(TT_LIBS))
+	$(call view_compare,mxu_tile,TT,build/mxu_tile/mxu_tile_tt.lib)
+	$(call view_timing,mxu_tile,FF,$(VIEW_TILE_ENV),$(FF_LIBS))
+	$(call view_compare,mxu_tile,FF,build/mxu_tile/mxu_tile_ff.lib)
+	$(call view_timing,$(TOP),SS,$(VIEW_TOP_ENV),$(SS_LIBS) $(TILE_SS_LIB))
+	$(call view_compare,$(TOP),SS,$(TOP_RESULTS)/$(TOP)_ss.lib)
+	$(call view_timing,$(TOP),TT,$(VIEW_TOP_ENV),$(TT_LIBS) $(TILE_TT_LIB))
+	$(call view_compare,$(TOP),TT,$(TOP_RESULTS)/$(TOP)_tt.lib)
+	$(call view_timing,$(TOP),FF,$(VIEW_TOP_ENV),$(FF_LIBS) $(TILE_FF_LIB))
+	$(call view_compare,$(TOP),FF,$(TOP_RESULTS)/$(TOP)_ff.lib)
+	@for name in mxu_tile $(TOP); do for corner in SS TT FF; do \
+	    grep -q "^view check $$name $$corner: PASS" $(VIEW_CHECK_DIR)/$${name}_$$corner.txt || status=1; done; done; \
+	    if [ -n "$$status" ]; then echo "FAIL: view check"; exit 1; fi; echo "PASS: view check"
+
+# The tile's SS view with the rising setup arc of act_valid 60 ps later
+VIEW_BAD_DIR = $(VIEW_CHECK_DIR)/bad
+check-views-bad:
+	@mkdir -p $(VIEW_BAD_DIR)
+	python3 tests/cases/liberty_arc_shift.py build/mxu_tile/mxu_tile_ss.lib $(VIEW_BAD_DIR)/mxu_tile_ss.lib act_valid setup_rising 60
+	$(call view_timing,mxu_tile,SS,$(VIEW_TILE_ENV),$(SS_LIBS))
+	@! python3 scripts/view_check.py --view $(VIEW_BAD_DIR)/mxu_tile_ss.lib --timing $(VIEW_CHECK_DIR)/mxu_tile_SS_netlist.csv \
+	    --load $(VIEW_LOAD) --tolerance $(VIEW_TOLERANCE) --output $(VIEW_BAD_DIR)/mxu_tile_SS.csv --name "mxu_tile SS, edited" \
+	    > $(VIEW_BAD_DIR)/mxu_tile_SS.txt 2>&1
+	@cat $(VIEW_BAD_DIR)/mxu_tile_SS.txt
+	@grep -q '^  over: setup act_valid to clk rise' $(VIEW_BAD_DIR)/mxu_tile_SS.txt
+	@grep -q '^view check mxu_tile SS, edited: FAIL, [0-9]* arcs, 1 over' $(VIEW_BAD_DIR)/mxu_tile_SS.txt
+	@echo "PASS: the view check fails on the edited arc"
