@@ -367,3 +367,4 @@ picture-routed: build/mxu/6_2_route.def
 	env PICTURE_DEF=build/mxu/6_2_route.def PICTURE=runs/mxu_routed.png PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_LEFS=$(TILE_LEF) \
 	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/picture.tcl > build/picture_routed.log 2>&1
 
+include scripts/integration.mk

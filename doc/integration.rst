@@ -1,71 +1,468 @@
 Integration notes
 =================
 
-These notes are for the owner of the accelerator's top level, who places the
-block, feeds its clock and power, and connects its ports to the token feeder,
-the weight banks, the accumulator partition and the register ring.
+``mxu`` is a hard block of 245.97 x 245.97 um in ASAP7 that holds sixteen
+``mxu_tile`` instances in a 4x4 array, split by a spine with the crossbar and
+the segmented reduction. These notes are for the owner of the accelerator's
+top level, who places the block, feeds its clock and power, configures it
+over the register ring and tests it.
 
-Clock
------
+Every measured figure below comes from run top-12 (commit 0783ae5), the
+clean ``make signoff`` recorded in the run table. ``make integration-figures``
+measures them again from the final views in ``build/`` and the sign-off
+outputs in ``build/signoff/``, and writes them to text files in
+``build/checks/integration/``. It fails if an input is missing or a value
+cannot be read, so after a rebuild of the layout the tables here are
+refreshed from its output.
 
-``clk`` enters on the south edge under the spine. Inside the block it runs
-unloaded to the centre of the tile array and is balanced from there to every
-flop, so the insertion delay from the ``clk`` pin to any flop is at most
-590 ps at the slow corner, and the skew at most 100 ps with 5% OCV. The feeder
-and accumulator partitions must be balanced to the same insertion delay, and
-the port budgets below assume that they are. ``ring_clk`` is asynchronous to
-``clk`` and only reaches the ring node and the ring side of the bridge, in the
-west margin.
+Placement and pins
+------------------
 
-Port budgets
-------------
-
-The budgets are the time that the block's own logic may use, counted from the
-mean clock arrival at the block's registers. The neighbouring partition owns
-the rest of the period.
+The block is placed unrotated, with the token, weight and clock pins on the
+south edge facing the token feeder and the weight banks, the result slots on
+the north edge facing the accumulator partition, and the ring on the west
+edge. Positions are along the edge from the die's lower left corner, as the
+block's LEF gives them.
 
 .. list-table::
    :header-rows: 1
 
-   * - Ports
-     - Inside the block
-     - Left to the neighbour
-   * - ``tok_*`` inputs
-     - 600 ps after a 400 ps input delay
-     - 400 ps
-   * - ``tok_a_ready``, ``tok_b_ready``
-     - 700 ps before a 300 ps output delay
-     - 300 ps
-   * - ``wt_*`` inputs, ``wt_ready``
-     - 500 ps
-     - 500 ps
-   * - ``res_*``
-     - 600 ps before a 400 ps output delay
-     - 400 ps
-   * - ``ring_*``
-     - 5 ns each way at 100 MHz
-     - 5 ns
+   * - Edge
+     - Group
+     - Pins
+     - Layers
+     - Position (um)
+   * - south
+     - ``clk``, ``ring_clk``
+     - 2
+     - M3
+     - 121.51 to 122.95
+   * - south
+     - ``rst_n``
+     - 1
+     - M5
+     - 121.64
+   * - south
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
+     - 10
+     - M3, M5, M7
+     - 121.74 to 122.83
+   * - south
+     - token port A (``tok_a_*``)
+     - 274
+     - M3, M5, M7
+     - 89.36 to 124.06
+   * - south
+     - token port B (``tok_b_*``)
+     - 274
+     - M3, M5, M7
+     - 124.19 to 157.31
+   * - south
+     - weight port (``wt_*``)
+     - 263
+     - M3, M5, M7
+     - 73.81 to 173.68, between the token pins
+   * - north
+     - results (``res_*``)
+     - 744
+     - M3, M5, M7
+     - 73.02 to 172.88
+   * - west
+     - ``ring_rst_n``
+     - 1
+     - M4
+     - 35.82
+   * - west
+     - ring (``ring_in_*``, ``ring_out_*``)
+     - 100
+     - M4, M6
+     - 35.98 to 47.82
 
-``tok_b_ready`` is combinational from ``tok_a_valid`` and both masks. The
-feeder must not derive ``tok_a_valid`` from ``tok_b_ready``, or a loop forms
-between the two partitions. Every port is timed with a ``BUFx2_ASAP7_75t_R``
-driver and a 4 fF load.
+The LEF obstructs M1 to M7 over 97% of the die and M8 and M9 over 98%, so the
+chip must not route any signal over the block. The only shapes that the chip
+may connect to over the block are the supply straps on M9 (see `Power`_).
+
+Clock
+-----
+
+``clk`` runs unloaded from its pin to the centre of the tile array and is
+balanced from there to every flop of both levels. The table gives the rising
+arrival at the clock pins of the 23,422 core flops, timed flat over both
+levels' final netlists and parasitics in ``func``, without derating, and the
+latest arrival with the 5% OCV of the constraints. The specification's limits
+are 590 ps insertion and 100 ps skew.
+
+.. list-table:: Insertion of ``clk``, run top-12 (ps)
+   :header-rows: 1
+
+   * - Corner
+     - Earliest
+     - Mean
+     - Latest
+     - Latest with OCV
+   * - SS
+     - 381.8
+     - 416.5
+     - 439.2
+     - 461.1
+   * - TT
+     - 280.0
+     - 306.9
+     - 326.2
+     - 342.5
+   * - FF
+     - 221.8
+     - 244.3
+     - 262.4
+     - 275.5
+
+The port budgets count from the mean arrival, so the feeder and accumulator
+partitions must clock their port registers at the mean. For example, if the
+chip's tree reaches the block's ``clk`` pin at time T, the feeder's
+registers should be clocked at T + 416.5 ps at SS and T + 244.3 ps at FF.
+
+The block was timed with a ``BUFx2_ASAP7_75t_R`` driver on every input pin,
+which gives ``clk`` an input slew of 21.7 ps at SS, 14.2 ps at TT and
+10.4 ps at FF. The chip's clock driver must give an edge at least as fast, or
+the insertion grows.
+
+``ring_clk`` is asynchronous to ``clk`` and reaches only the 330 flops of the
+ring node and the ring side of the bridge, in the west margin, through the
+clock mux that passes it in ``func``. It needs no balancing with any other
+partition.
+
+.. list-table:: Insertion of ``ring_clk`` in ``func``, run top-12 (ps)
+   :header-rows: 1
+
+   * - Corner
+     - Pin slew
+     - Earliest
+     - Mean
+     - Latest
+     - Latest with OCV
+   * - SS
+     - 105.4
+     - 217.6
+     - 220.5
+     - 222.3
+     - 233.4
+   * - TT
+     - 67.0
+     - 150.9
+     - 153.0
+     - 154.5
+     - 162.3
+   * - FF
+     - 46.4
+     - 113.9
+     - 115.6
+     - 117.1
+     - 123.0
 
 Power
 -----
 
-The block's grid ends in an M8 and M9 mesh over the whole die. The chip
-connects to it only at feed pads on M9, and the block's static IR drop of 2%
-in the top grid is computed with power entering there alone. The pads are
-16 um squares on a 40 um grid, VDD and VSS alternating by row, so each rail
-has a pad every 40 um along a row and every 80 um across rows. The M9 mesh
-puts two straps of each net under every pad, and the pad is taken to contact
-them along the whole length that it covers. A denser pattern only lowers the
-drop. Inside each tile a further 1% is allowed, so the
-whole block stays within 3% at the sustained-workload activity.
+The block's grid ends in an M8 and M9 mesh over the whole die. Its supply
+pins are 31 VDD and 31 VSS straps on M9, 2 um wide, alternating at 8 um. The
+chip feeds them only through pads on M9, 16 um squares on a 40 um grid
+centred on the die, with VDD and VSS alternating by row, so that two straps
+of each net pass under every pad. That gives 28 VDD pads and 21 VSS pads,
+with the outer rows overhanging the die by 5 um. The block's drop was
+computed with power entering at these pads alone, and a denser pattern only
+lowers it.
+
+The power is the sign-off's figure for the final netlists with their
+parasitics at TT (0.7 V) in ``func`` at 1 GHz, on the testbench's sustained
+workload. The sign-off configuration of the top names no mode or corner for
+power, so these defaults apply. The activity is counted over the whole
+workload run, 4,393.37 ns or 4,393 core cycles from the start of reset. That
+run includes the bench's measured window from 194.5 to 4,194.5 ns, in which
+the block keeps 512 MACs per cycle. Each tile is counted at its own sign-off
+figure of 3.844 mW.
+
+.. list-table:: Power at TT, run top-12 (mW)
+   :header-rows: 1
+
+   * - Part
+     - Internal
+     - Switching
+     - Leakage
+     - Total
+   * - Top's own cells
+     - 15.53
+     - 12.16
+     - 0.03
+     - 27.72
+   * - Sixteen tiles
+     - 32.68
+     - 28.75
+     - 0.09
+     - 61.51 (68.9%)
+   * - Block
+     - 48.20
+     - 40.91
+     - 0.12
+     - 89.23
+
+The static drop limit of 3% per rail is shared, 1% inside each tile and 2% in
+the top's grid. The two drops add, because each tile's grid is fed through
+the top's.
+
+.. list-table:: Static IR drop at the sustained workload, run top-12
+   :header-rows: 1
+
+   * - Rail
+     - Tile
+     - Top
+     - Tile plus top
+     - Limit
+   * - VDD
+     - 0.26% (1.83 mV)
+     - 1.38% (9.65 mV)
+     - 1.64%
+     - 3%
+   * - VSS
+     - 0.26% (1.83 mV)
+     - 1.27% (8.88 mV)
+     - 1.53%
+     - 3%
+
+Resets, configuration and weights
+---------------------------------
+
+Both resets are asynchronous and active low, and each goes through a
+synchroniser of its own domain. Both clocks must run during and after either
+reset. The minimum length is 4 cycles of the ring side's clock and 4 cycles
+of ``clk`` (specification, section Clocks, resets and modes). The ring side's
+clock is ``ring_clk`` in ``func`` and ``clk`` in the test modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Minimum reset
+   * - ``func``
+     - ``clk`` 1 ns, ``ring_clk`` 10 ns
+     - 4 x 10 ns + 4 x 1 ns = 44 ns
+   * - ``shift``, ``capture``
+     - ``clk`` 10 ns for both sides
+     - 8 x 10 ns = 80 ns
+
+At power-up both resets are held low together for at least the minimum. The
+ring must be reset at power-up, because its outputs are undefined before the
+first ``ring_rst_n``. After the release ``ring_in_ready`` rises within 60 ns,
+and the token and weight readies rise within 70 ns, once the core has loaded
+the default configuration from the ring side.
+
+The configuration (``SEGMENT``, ``MASK_MAP``, ``TILE_ENABLE``) is written
+over the ring. The core takes a new configuration only between beats, by
+stopping its readies for 7 core cycles. Software writes the registers, reads
+``STATUS`` until ``busy`` is clear, and only then sends tokens that need the
+new configuration. Register addresses and fields are in the interface
+description.
+
+After ``rst_n`` the weights of every tile are undefined, including any beat
+that was half written when the reset came. Software must reload them before
+the first token: one weight beat per tile, with ``wt_swap`` set on the beats
+that complete a segment, so that every tile of the segment copies its shadow
+set to its active set. Sixteen beats refill the array in 32 cycles.
+
+Test
+----
+
+The block has full scan through four chains, ``scan_in[k]`` to
+``scan_out[k]``, which the chip connects to its tester or its own test
+controller. ``test_mode`` is held high for the whole test, so the clock mux
+hands the ring flops to ``clk`` and one clock serves every chain.
+``ring_clk`` is then ignored and should be held low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - ``test_mode``
+     - ``scan_en``
+     - Clock
+   * - shift
+     - 1
+     - 1
+     - ``clk`` at up to 100 MHz
+   * - capture
+     - 1
+     - 0
+     - ``clk`` pulses, 10 ns period
+
+In shift the clock gates take ``scan_en`` as their test enable and are
+transparent. In capture they follow their functional enables. Both resets
+are ordinary inputs of ``clk`` in test mode and are held high while
+shifting.
+
+Each tile chain ends in a lockup latch that is open while ``clk`` is low, so
+``scan_out`` changes after the falling edge of ``clk``, and the tester gets
+4.5 ns of the second half of the cycle. Each of the top's chains passes two more lockup
+latches, one from the ring flops' tree to the core tree and one before its
+first tile. The scan flops have only an inverted output, so a chain inverts
+once per flop. The chain definition files, which the hand-off carries, give
+every flop's position and each chain's parity, and patterns must be built
+from them.
+
+Block chain k runs through the top's chain k and then chain k of all sixteen
+tiles, in floorplan order. Balance is the longest chain over the shortest,
+less one, against the specification's 10%.
+
+.. list-table:: Scan chains, run top-12
+   :header-rows: 1
+
+   * - Chains
+     - Lengths (flops)
+     - Balance
+   * - each tile's four
+     - 291, 292, 291, 292
+     - 0.3%
+   * - the top's own four
+     - 1,273, 1,275, 1,273, 1,275
+     - 0.2%
+   * - the block's four
+     - 5,929, 5,947, 5,929, 5,947
+     - 0.3%
+
+Every one of the block's 23,752 flops is on a chain. The final netlists hold
+207 latches that are not, listed below. Counting them, the scan ratio is
+23,752 of 23,959 storage cells (99.14%).
+
+.. list-table:: Latches left off the chains, run top-12
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Count
+     - Reason
+   * - tile
+     - ``scan_lockup_0`` to ``scan_lockup_3``
+     - 4 a tile, 64 in all
+     - lockup latches that hold each chain's last bit for half a cycle
+   * - tile
+     - clock gates ``u_gate_active``, ``u_gate_operand``, ``u_gate_product``,
+       ``u_gate_psum``, ``u_gate_shadow_high``, ``u_gate_shadow_low``,
+       ``u_gate_valid``
+     - 7 a tile, 112 in all
+     - the enable latch of a clock gate, transparent in shift and tested in
+       capture through the flops that it clocks
+   * - top
+     - ``scan_lockup_ring_0`` to ``_3``, ``scan_lockup_core_0`` to ``_3``
+     - 8
+     - lockup latches between the ring and core trees and before the tiles
+   * - top
+     - clock gates of the token ports (2), result slots (8), spine rows (12)
+       and weight port (1)
+     - 23
+     - as for the tile's clock gates
+
+Ports
+-----
+
+Budgets count from the mean clock arrival at the block's registers (see
+`Clock`_), and the neighbouring partition owns the rest of the period. Every
+port is timed with a ``BUFx2_ASAP7_75t_R`` driver and a 4 fF load.
+
+``tok_b_ready`` is combinational from ``tok_a_valid`` and both masks. The
+feeder must not derive ``tok_a_valid`` from ``tok_b_ready``, or a loop forms
+between the two partitions.
+
+The slacks below come from the top's final netlist with its parasitics and
+the tile's Liberty view of each corner, under the block's constraints of each
+mode, as the sign-off times it. Each cell gives SS then FF. The shift and
+capture modes gave the same slack for every group, so they share one column.
+
+.. list-table:: Worst port slack, run top-12 (ps, SS / FF)
+   :header-rows: 1
+
+   * - Ports
+     - Budget (func, test)
+     - Setup, func
+     - Hold, func
+     - Setup, test
+     - Hold, test
+   * - ``tok_*`` inputs
+     - 400 ps input delay
+     - 51.1 / 148.5
+     - 29.5 / 14.5
+     - 9,051.5 / 9,148.6
+     - 30.0 / 14.5
+   * - ``tok_a_ready``, ``tok_b_ready``
+     - 300 ps output delay
+     - 51.1 / 148.5
+     - 29.5 / 14.5
+     - 9,051.5 / 9,148.6
+     - 30.0 / 14.5
+   * - ``wt_*`` inputs
+     - 500 ps input delay
+     - 62.0 / 250.9
+     - 56.0 / 15.3
+     - 9,063.3 / 9,250.8
+     - 55.2 / 15.5
+   * - ``wt_ready``
+     - 500 ps output delay
+     - 244.7 / 343.6
+     - 93.1 / 45.7
+     - 9,243.9 / 9,343.7
+     - 94.5 / 45.6
+   * - ``res_*``
+     - 400 ps output delay
+     - 323.6 / 448.1
+     - 58.1 / 22.0
+     - 9,322.7 / 9,448.3
+     - 59.5 / 21.9
+   * - ``ring_*`` inputs
+     - 5 ns
+     - 4,030.7 / 4,506.6
+     - 87.8 / 36.4
+     - 3,995.8 / 4,488.1
+     - 77.8 / 25.1
+   * - ``ring_*`` outputs
+     - 5 ns
+     - 4,754.0 / 4,868.0
+     - 113.9 / 49.4
+     - 4,733.7 / 4,852.6
+     - 68.8 / 26.7
+   * - ``scan_in``
+     - 400 ps, 5 ns
+     - 133.0 / 309.4
+     - 239.3 / 151.3
+     - 4,702.2 / 4,826.1
+     - 49.4 / 20.3
+   * - ``scan_out``
+     - 100 ps, 4.5 ns
+     - 111.2 / 244.7
+     - 588.6 / 530.9
+     - 210.3 / 344.9
+     - 5,089.9 / 5,030.8
+   * - ``rst_n``
+     - 1 ns bound, 5 ns
+     - 802.9 / 905.5
+     - not timed
+     - 4,723.2 / 4,848.9
+     - 78.9 / 19.3
+   * - ``ring_rst_n``
+     - 1 ns bound, 5 ns
+     - 788.1 / 901.7
+     - not timed
+     - 4,690.6 / 4,836.2
+     - 103.1 / 34.5
+
+In ``func`` each reset pin is bounded to 1 ns into the first stage of its
+synchroniser and has no hold check, because it is asynchronous. The chip's
+constraints should keep these bounds, because the block's Liberty views give
+the resets plain setup arcs in their place. The ring crossings inside the
+block are bounded by path exceptions, which a timing model does not carry,
+and they do not reach a port.
 
 Hand-off views
 --------------
+
+``make release`` builds every view of both levels and packages them into
+``build/release``. The table says which target makes each one.
 
 .. list-table::
    :header-rows: 1
@@ -88,17 +485,5 @@ Hand-off views
      - ``make top-libs``
 
 Each Liberty view is written in a session of its own with one corner's cell
-and tile libraries, from the functional constraints without the port drivers.
-The ring crossings inside the block are bounded by path exceptions, which a
-timing model does not carry, and they do not reach a port. The reset inputs
-get plain setup arcs to the clocks that they reach, in place of the 1 ns
-bounds of the block's own constraints, so those bounds should be kept in the
-chip's constraints.
-
-Scan
-----
-
-The block has four scan chains, ``scan_in[k]`` to ``scan_out[k]``. Chain k
-runs through the top's own chain k and then chain k of every tile. Shift runs
-at up to 100 MHz with ``test_mode`` and ``scan_en`` high, and capture with
-``test_mode`` high and ``scan_en`` low, on ``clk`` alone.
+and tile libraries, from the functional constraints without the port
+drivers.
