@@ -75,8 +75,8 @@ set gates 0
 foreach iterm [$clock_net getITerms] {
     set inst [$iterm getInst]
     if {[[$inst getMaster] isBlock]} {
-        regexp {^u_tile_r(\d)} [$inst getName] -> row
-        dict lappend sinks tiles_r$row $iterm
+        regexp {^u_tile_r(\d)_c(\d)} [$inst getName] -> row column
+        dict lappend sinks tile_r${row}_c$column $iterm
         continue
     }
     if {[string match *u_ring_clock_mux* [$inst getName]]} {
@@ -122,15 +122,28 @@ set arm(2) [add_buffer clock_arm_north $trunk_master $spine_x $north_arm_y $cent
 set arm(3) $arm(2)
 
 # Branches
-# Each row drives its tiles through a buffer of their own, and each group of
-# the top's sinks through a buffer that its leaf tree starts from. Pads
-# below then line up the groups' registers with the tiles' registers.
+# Every tile gets a buffer of its own beside its clock pin, so that its pin
+# sees the sharp edge that the tile was signed off with. With one buffer for
+# a row's four tiles, the far tiles' pins, 60 um from the spine, saw up to
+# 85 ps of slew at TT. Each group of the top's sinks gets a buffer that its
+# leaf tree starts from. Pads below then line up every branch, the tiles'
+# one by one.
+set tile_master [$db findMaster $::env(CLOCK_TILE_BUFFER)]
 set leaf_nets {}
 set branches {}
 set group_registers {}
 dict for {group iterms} $sinks {
-    if {[regexp {^tiles_r(\d)$} $group -> row]} {
-        set branch_y $row_y($row)
+    set master $branch_master
+    set branch_x $spine_x
+    if {[regexp {^tile_r(\d)_c(\d)$} $group -> row column]} {
+        lassign [pin_centre [lindex $iterms 0]] pin_x branch_y
+        set tile_box [[[lindex $iterms 0] getInst] getBBox]
+        if {$pin_x > [microns [expr {([$tile_box xMin] + [$tile_box xMax]) / 2}]]} {
+            set branch_x [expr {[microns [$tile_box xMax]] + $::env(CLOCK_TILE_BUFFER_GAP)}]
+        } else {
+            set branch_x [expr {[microns [$tile_box xMin]] - $::env(CLOCK_TILE_BUFFER_GAP)}]
+        }
+        set master $tile_master
     } else {
         regexp {r(\d)} $group -> row
         if {[string match south* $group] || $group eq "ring"} {
@@ -140,16 +153,16 @@ dict for {group iterms} $sinks {
         }
         set branch_y [expr {$row_y($row) + 1.0}]
     }
-    set net [add_buffer clock_branch_$group $branch_master $spine_x $branch_y $arm($row)]
+    set net [add_buffer clock_branch_$group $master $branch_x $branch_y $arm($row)]
     foreach iterm $iterms {
         $iterm disconnect
         $iterm connect $net
     }
-    dict set branches $group [list clock_branch_$group $row]
+    dict set branches $group [list clock_branch_$group $row $branch_x]
 
     # The tiles' pins stand for their registers. A gate or the mux stands for
     # the registers behind it, and its output gets a tree.
-    if {[string match tiles_r* $group]} {
+    if {[string match tile_r* $group]} {
         dict set group_registers $group $iterms
     } elseif {[string match *_flops* $group]} {
         lappend leaf_nets [$net getName]
@@ -227,7 +240,9 @@ proc mean {values} {
 # Padding
 # The tiles' registers see the clock TILE_CLOCK_INSERTION (at SS) after
 # their pins, and every group of the top's registers should see it at the
-# same time. The latest group sets the aim, and buffers go ahead of every
+# same time. Pads stand beside their branch's buffer, so that a far tile's
+# pads do not drive its long wire. A branch within half a pad's delay of
+# its goal gets no further pad, CLOCK_PAD_STEP until one pad is measured. The latest group sets the aim, and buffers go ahead of every
 # other branch, the tiles' too, one at a time, until its mean arrival is
 # within half a buffer of the aim. The tiles' pins stop at TILE_PIN_LIMIT,
 # short of their budget of 320 ps, where the top's slowest gate would take
@@ -247,7 +262,7 @@ foreach pin [lsort -unique [concat [all_registers -clock_pins] [get_pins u_tile_
 }
 set insertion $::env(TILE_CLOCK_INSERTION)
 proc goal_offset {group} {
-    expr {[string match tiles_r* $group] ? $::insertion : 0}
+    expr {[string match tile_r* $group] ? $::insertion : 0}
 }
 set aim 0.0
 dict for {group arrivals} $group_arrivals {
@@ -257,21 +272,21 @@ puts [format "clock tree: registers aimed at %.1f ps at SS" $aim]
 
 set pad_master $::env(CLOCK_PAD_BUFFER)
 dict for {group arrivals} $group_arrivals {
-    lassign [dict get $branches $group] branch row
+    lassign [dict get $branches $group] branch row branch_x
     set goal [expr {$aim - [goal_offset $group]}]
-    if {[string match tiles_r* $group]} {
+    if {[string match tile_r* $group]} {
         set goal [expr {min($goal, $::env(TILE_PIN_LIMIT))}]
     }
     set head $branch
     set offset [expr {[mean $arrivals] - [arrival $branch/A]}]
     set count 0
-    set step 0.0
+    set step $::env(CLOCK_PAD_STEP)
     while 1 {
         set reached [expr {[arrival $branch/A] + $offset}]
         if {$reached >= $goal - $step / 2 || $count >= 40} break
         set before $reached
         set head [[insert_buffer -buffer_cell $pad_master -load_pins [get_pins $head/A] \
-            -location [list [expr {$spine_x + 0.5}] [expr {$row_y($row) - 1.0}]] \
+            -location [list [expr {$branch_x + 0.5}] [expr {$row_y($row) - 1.0}]] \
             -buffer_name clock_pad_$group -net_name clock_pad_$group] getName]
         join_region [[ord::get_db_block] findInst $head]
         estimate_parasitics -placement
@@ -281,6 +296,148 @@ dict for {group arrivals} $group_arrivals {
     puts [format "clock tree: %-14s %4d sinks, %2d pad buffers, mean arrival %.1f ps" \
         $group [llength $arrivals] $count $reached]
 }
+
+# Scan chains by clock leaf
+# Chains were stitched by place before the tree, so hops ran between leaf
+# trees whose arrivals differ by up to 57 ps at FF, and the worst hold paths
+# of the top were all such hops. Each chain keeps its flops, but its core
+# part now walks one leaf net at a time, in snake order inside the leaf, and
+# the leaves follow in order of falling arrival at FF. A hop between leaves
+# then launches no earlier than it captures, so its hold needs no delay.
+source [file dirname [info script]]/../common/scan_stitch.tcl
+set measure_scene shift_ff
+set flop_by_name {}
+foreach inst [$block getInsts] {
+    if {[string match $::env(SCAN_FLOPS) [[$inst getMaster] getName]]} {
+        dict set flop_by_name [string map {\\ {}} [$inst getName]] $inst
+    }
+}
+
+proc read_chain_file {path} {
+    set file [open $path]
+    set chains {}
+    set headers {}
+    set index ""
+    foreach line [split [read $file] \n] {
+        if {[regexp {^chain (\d+) } $line -> index]} {
+            dict set chains $index {}
+            dict set headers $index $line
+        } elseif {$index ne "" && [regexp {^\d+ (\S+)$} $line -> flop]} {
+            dict lappend chains $index $flop
+        }
+    }
+    close $file
+    list $chains $headers
+}
+lassign [read_chain_file $::env(PLACED_CHAIN_FILE)] placed_chains chain_headers
+
+# A net that the move leaves without loads loses the buffers that repair put
+# on it for the old hop. A flop is never removed, since its QN net can be
+# empty for a moment while the chain is relinked.
+proc reconnect {iterm net} {
+    set old [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    while {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
+        set driver NULL
+        set loads 0
+        foreach other [$old getITerms] {
+            if {[$other isOutputSignal]} {
+                set driver [$other getInst]
+            } else {
+                incr loads
+            }
+        }
+        if {$loads || $driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return
+        }
+        set next [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $old
+        set old $next
+    }
+}
+
+set strip [expr {$::env(SCAN_STRIP_HEIGHT) * [$block getDbUnitsPerMicron]}]
+set clock_pin_of {}
+foreach pin [all_registers -clock_pins] {
+    dict set clock_pin_of [[sta::sta_to_db_pin $pin] getInst] $pin
+}
+
+set leaf_hops 0
+set report [open $::env(CHAIN_FILE) w]
+puts $report "# Scan chains of the top, stitched by placement and then ordered by clock leaf"
+puts $report "#"
+puts $report "# The scan flops have only QN, so a chain inverts once per flop. Each chain"
+puts $report "# passes two lockup latches, open while the clock is low: one from the ring"
+puts $report "# flops' tree to the core tree, and one before the first tile of its chain."
+puts $report "# Inside the core part the flops of one clock leaf follow each other, and the"
+puts $report "# leaves follow in order of falling clock arrival at FF."
+puts $report "#"
+puts $report "# chain INDEX IN OUT lockups LATCH LATCH length N parity P, then POSITION FLOP"
+dict for {chain names} $placed_chains {
+    set ring_latch [$block findInst scan_lockup_ring_$chain]
+    set core_latch [$block findInst scan_lockup_core_$chain]
+    set ring_end [[$ring_latch findITerm D] getNet]
+    set ring_order {}
+    set core_flops {}
+    set in_ring 1
+    foreach name $names {
+        set flop [dict get $flop_by_name $name]
+        if {$in_ring} {
+            lappend ring_order $flop
+            if {[[$flop findITerm QN] getNet] eq $ring_end} {
+                set in_ring 0
+            }
+        } else {
+            lappend core_flops $flop
+        }
+    }
+    if {$in_ring} {
+        error "chain $chain: no flop drives scan_lockup_ring_$chain"
+    }
+
+    # leaves by falling arrival, snake order inside each
+    set leaves {}
+    foreach flop $core_flops {
+        dict lappend leaves [[[$flop findITerm CLK] getNet] getName] $flop
+    }
+    set ranked {}
+    dict for {leaf flops} $leaves {
+        set arrivals [lmap flop $flops {arrival [dict get $clock_pin_of $flop]}]
+        lappend ranked [list $leaf [mean $arrivals]]
+    }
+    set order {}
+    foreach entry [lsort -real -decreasing -index 1 $ranked] {
+        set band [lmap flop [dict get $leaves [lindex $entry 0]] {list $flop {*}[inst_center $flop]}]
+        lappend order {*}[lmap item [snake_order [lsort -integer -index 2 $band] $strip] {lindex $item 0}]
+    }
+    incr leaf_hops [expr {[dict size $leaves] - 1}]
+
+    # SI of each core flop from the one before, and the core latch at the end
+    set previous [[$ring_latch findITerm Q] getNet]
+    foreach flop $order {
+        reconnect [$flop findITerm SI] $previous
+        set previous [[$flop findITerm QN] getNet]
+    }
+    set last [lindex $order end]
+    reconnect [$core_latch findITerm D] $previous
+    reconnect [$core_latch findITerm CLK] [[$last findITerm CLK] getNet]
+    $core_latch setLocation {*}[$last getLocation]
+    $core_latch setPlacementStatus PLACED
+    join_region $core_latch
+
+    puts $report ""
+    puts $report [dict get $chain_headers $chain]
+    set position 0
+    foreach flop [concat $ring_order $order] {
+        incr position
+        puts $report "$position [string map {\\ {}} [$flop getName]]"
+    }
+    puts "scan chain $chain: [llength $order] core flops on [dict size $leaves] clock leaves"
+}
+close $report
+puts "scan chains: $leaf_hops hops between clock leaves"
 
 legalize
 check_placement -verbose

@@ -94,7 +94,10 @@ $(TOP_RESULTS)/4_1_global.odb: $(TOP_RESULTS)/4_1_global.sha
 	    $(PNR_RUN) $(TOP_STAGES)/global_place.tcl,4_1_global)
 
 # Four chains of the top's flops by location, each through the ring flops, a
-# lockup latch, the core flops and a second lockup latch into its tiles
+# lockup latch, the core flops and a second lockup latch into its tiles. The
+# clock tree stage orders each chain's core flops by clock leaf and writes
+# the final chain file.
+TOP_PLACED_CHAINS = $(TOP_RESULTS)/$(TOP)_chains_placed.txt
 TOP_CHAINS = $(TOP_RESULTS)/$(TOP)_chains.txt
 TOP_SCAN_SETTINGS = $(TOP_LAYOUT_SETTINGS) $(SCAN_CHAINS) $(SCAN_FLOPS) $(LOCKUP_CELL) $(SCAN_STRIP_HEIGHT)
 
@@ -102,9 +105,9 @@ top-scan: $(TOP_RESULTS)/4_2_scan.odb
 $(TOP_RESULTS)/4_2_scan.sha: FORCE $(TOP_RESULTS)/4_1_global.odb
 	$(call stamp,$(TOP_RESULTS)/4_1_global.odb $(TOP_SETUP) flow/common/scan_stitch.tcl $(TOP_STAGES)/scan.tcl $(TOP_LIBS),$(TOP_SCAN_SETTINGS))
 $(TOP_RESULTS)/4_2_scan.odb: $(TOP_RESULTS)/4_2_scan.sha
-	$(call top_logged,env $(TOP_ENV) CHAIN_FILE=$(TOP_CHAINS) $(PNR_RUN) $(TOP_STAGES)/scan.tcl,4_2_scan)
+	$(call top_logged,env $(TOP_ENV) CHAIN_FILE=$(TOP_PLACED_CHAINS) $(PNR_RUN) $(TOP_STAGES)/scan.tcl,4_2_scan)
 	@grep '^scan chain' $(TOP_LOGS)/4_2_scan.log
-$(TOP_CHAINS): $(TOP_RESULTS)/4_2_scan.odb
+$(TOP_PLACED_CHAINS): $(TOP_RESULTS)/4_2_scan.odb
 
 top-place: $(TOP_RESULTS)/4_3_place.odb
 TOP_BUS_BUFFER = BUFx6f_ASAP7_75t_L
@@ -165,17 +168,28 @@ CLOCK_BRANCH_BUFFER = BUFx8_ASAP7_75t_L
 CLOCK_PAD_BUFFER = BUFx4_ASAP7_75t_L
 CLOCK_SLICE_WIDTH = 50
 TILE_PIN_LIMIT = 300
-TOP_CTS_SETTINGS = $(TOP_LAYOUT_SETTINGS) $(CTS_SETTINGS) $(TILE_CLOCK_INSERTION) $(CLOCK_BRANCH_BUFFER) $(CLOCK_PAD_BUFFER) $(CLOCK_SLICE_WIDTH) $(TILE_PIN_LIMIT)
+# Each tile's own clock buffer is centred this far (um) outside the tile's
+# edge at its clock pin, just past the 1.08 um that the regions keep clear.
+CLOCK_TILE_BUFFER = BUFx4_ASAP7_75t_L
+CLOCK_TILE_BUFFER_GAP = 1.6
+# one pad buffer's delay at SS (ps), as measured on the tiles' branches,
+# the first padding step
+CLOCK_PAD_STEP = 40
+TOP_CTS_SETTINGS = $(TOP_LAYOUT_SETTINGS) $(CTS_SETTINGS) $(TILE_CLOCK_INSERTION) $(CLOCK_BRANCH_BUFFER) $(CLOCK_PAD_BUFFER) \
+    $(CLOCK_SLICE_WIDTH) $(TILE_PIN_LIMIT) $(CLOCK_TILE_BUFFER) $(CLOCK_TILE_BUFFER_GAP) $(CLOCK_PAD_STEP) $(SCAN_FLOPS) $(SCAN_STRIP_HEIGHT)
 
 top-cts: $(TOP_RESULTS)/5_1_cts.odb
 $(TOP_RESULTS)/5_1_cts.sha: FORCE $(TOP_RESULTS)/4_3_place.odb $(VIEWS)
-	$(call stamp,$(TOP_RESULTS)/4_3_place.odb $(TOP_MODE_FILES) $(TOP_STAGES)/clock_tree.tcl,$(TOP_CTS_SETTINGS))
+	$(call stamp,$(TOP_RESULTS)/4_3_place.odb $(TOP_PLACED_CHAINS) $(TOP_MODE_FILES) $(TOP_STAGES)/clock_tree.tcl flow/common/scan_stitch.tcl,$(TOP_CTS_SETTINGS))
 $(TOP_RESULTS)/5_1_cts.odb: $(TOP_RESULTS)/5_1_cts.sha
 	$(call top_logged,env $(TOP_STAGE_ENV) TILE_CLOCK_INSERTION=$(TILE_CLOCK_INSERTION) \
 	    CLOCK_BRANCH_BUFFER=$(CLOCK_BRANCH_BUFFER) CLOCK_PAD_BUFFER=$(CLOCK_PAD_BUFFER) CLOCK_SLICE_WIDTH=$(CLOCK_SLICE_WIDTH) TILE_PIN_LIMIT=$(TILE_PIN_LIMIT) \
-	    $(PNR_RUN) $(TOP_STAGES)/clock_tree.tcl,5_1_cts)
+	    CLOCK_TILE_BUFFER=$(CLOCK_TILE_BUFFER) CLOCK_TILE_BUFFER_GAP=$(CLOCK_TILE_BUFFER_GAP) CLOCK_PAD_STEP=$(CLOCK_PAD_STEP) \
+	    PLACED_CHAIN_FILE=$(TOP_PLACED_CHAINS) CHAIN_FILE=$(TOP_CHAINS) $(PNR_RUN) $(TOP_STAGES)/clock_tree.tcl,5_1_cts)
+	@grep '^scan chain' $(TOP_LOGS)/5_1_cts.log
 	@grep '^clock tree' $(TOP_LOGS)/5_1_cts.log
 	@grep -E '(func|shift)_(ss|ff) (derated_insertion_max|derated_tile_pin_max|nominal_skew)' $(TOP_RESULTS)/reports/5_1_clock.txt
+$(TOP_CHAINS): $(TOP_RESULTS)/5_1_cts.odb
 
 # Repair of setup and hold after the tree, in every mode at both corners
 TOP_REPAIR_SETTINGS = $(TOP_LAYOUT_SETTINGS) $(REPAIR_SETTINGS) $(TOP_LONG_WIRE_LAYERS)
