@@ -303,15 +303,16 @@ Reset timing
      - Readies fall
      - Readies rise after release
    * - ``rst_n``
-     - 40 ns
+     - 4 cycles of the ring side's clock and 4 of ``clk`` (44 ns in ``func``)
      - within 3 ``clk`` edges
      - ``tok_a_ready``, ``tok_b_ready`` and ``wt_ready`` within 70 ns
    * - ``ring_rst_n``
-     - 40 ns
+     - 4 cycles of the ring side's clock and 4 of ``clk`` (44 ns in ``func``)
      - ``ring_in_ready`` within 3 ``ring_clk`` edges
      - ``ring_in_ready`` within 60 ns; the core readies fall for the reload of defaults and are back within 70 ns
 
-Both clocks must run during and after either reset.
+Both clocks must run during and after either reset. In test mode the ring
+side runs on ``clk``, so the minimum is 8 cycles of ``clk`` (80 ns at 10 ns).
 
 Test mode
 ---------

@@ -332,17 +332,40 @@ Beats accepted before the reset acts are dropped.
      - Minimum length
      - Clears
    * - ``rst_n``
-     - 40 ns, with both clocks running
+     - 4 cycles of the ring side's clock and 4 of ``clk``, with both clocks
+       running
      - core pipeline, port and weight registers, result valids, counters, the
        core copy of the configuration and the core end of the configuration
        handshake
    * - ``ring_rst_n``
-     - 40 ns, with both clocks running
+     - 4 cycles of the ring side's clock and 4 of ``clk``, with both clocks
+       running
      - ring node buffer, configuration registers (to their defaults), counter
        mirror, the ring end of both handshakes
 
-The length covers three stages of either domain's reset synchroniser and the
-two-flop synchronisers of the handshakes in both clocks.
+The ring side's clock is ``ring_clk`` in ``func`` and ``clk`` in the test
+modes. In ``func`` the minimum is 4 x 10 ns + 4 x 1 ns = 44 ns. In ``shift``
+and ``capture`` it is 8 cycles of ``clk``, which is 80 ns at 10 ns.
+
+The minimum comes from the counter snapshot handshake. It is a loop of flops
+in which only the ring side's mirror toggle has a reset, so the reset value
+must travel once round the loop before the ring side leaves reset. Otherwise
+the ring side takes an unknown snapshot toggle, and the loop keeps it for
+ever. We count the way round as follows:
+
+1. The ring reset synchroniser acts within 3 ring-side edges of
+   ``ring_rst_n`` falling, and the mirror toggle is cleared at the fourth.
+2. The core's two-flop synchroniser passes the cleared toggle on, and the
+   snapshot toggle follows it one edge later, which takes 3 edges of ``clk``.
+3. The ring side's two-flop synchroniser brings the snapshot toggle back in
+   2 ring-side edges. These fit inside the 3 edges that the ring reset
+   synchroniser takes to release after ``ring_rst_n`` rises.
+
+That gives 4 ring-side cycles and 3 cycles of ``clk``, and we add one cycle
+of ``clk`` for the unknown phase between the clocks. The acknowledge of the
+configuration handshake takes the same way round. ``rst_n`` alone needs only
+its own synchroniser's 3 edges and one for the phase, but it is given the
+same minimum so that one figure serves both resets, alone and together.
 
 ``rst_n`` alone. Token and weight readies fall within 3 core edges of ``rst_n``
 falling, and the core pipeline is reset one edge later. While it is held, the
@@ -526,6 +549,24 @@ sum travels at most one tile width back to the spine row.
 Each tile chain ends in a lockup latch that is open while the clock is low,
 so ``scan_out`` changes at the falling edge in shift. Its budget is therefore
 half a period less the latch's delay, which gives 4.5 ns at 100 MHz.
+
+Timing views
+~~~~~~~~~~~~
+
+The top is timed with the tile's Liberty views, and the chip with the top's,
+so every port arc of a view must agree with the timing of its own extracted
+netlist. ``make check-views`` compares them at SS, TT and FF under the
+functional constraints that the views are written from, with ideal input
+edges and the 4 fF output load, and an arc may differ by at most 15 ps.
+
+Two effects make up that tolerance. The views are written from the flow's
+extraction, while the check reads sign-off's, which sets its own via
+resistances and finds 6% (top) to 10% (tile) less wire capacitance. At SS
+this moves check arcs by up to 12 ps at the top and 4 ps in the tile. The
+delay tables step from 2.88 fF to 11.52 fF of load, and linear
+interpolation at 4 fF reads the clock-to-output arcs up to 11 ps (3%) low. The largest difference seen on the current layouts is
+12.2 ps, and 15 ps is 1.5% of the core period. The resets are left out,
+because their bounds are path exceptions that a view does not carry.
 
 Choice of COLUMNS
 -----------------

@@ -39,22 +39,81 @@ Afterwards (the sign-off's own run, 11 bench runs, about 1.6 s in all):
    mutants_percent 96.7 (29 of 30), control_mutants_percent 85.0 (17 of 20)
    lines_percent 100.0, branches_percent 100.0
 
-The survivors left, and why no test at the ports can show them:
+A tile's valid clock gate enable stuck at 0 also survived. The mutant runs
+start from all ones, so ``op_valid`` and ``prod_valid`` stay high and the
+pipeline only reloads when no token is there, which reaches no port.
 
-- A tile's valid clock gate enable stuck at 0, ``op_valid`` stuck at 1, and
-  a test enable inverted at a product gate. Each only makes pipeline
-  registers reload when no token is there. A partial sum is captured only
-  for an accepted beat, and depends only on that beat's operands and the
-  active weights, so nothing reaches a port. They change power only.
-- The early hold tap of the core reset synchroniser stuck inactive. The
-  readies still fall within three edges through the reset itself, and the
-  tap's other use, the request level, is then raised on the same edge as
-  the acknowledge starts following. It removes a margin against
-  metastability that a zero-delay simulation cannot show.
+Shift cycles and the valid gate
+-------------------------------
+
+In shift the clock gates are transparent, so the valid flops take
+``act_valid`` (low while idle). With the gate's enable stuck at 0 they then
+keep that low value, no product is loaded again, and the tile's sums are
+wrong. The ``testmode`` run now shifts for 16 cycles inside its first reset
+and times both resets again from the end of the shift. The bench judges no
+output while ``scan_en`` is high, because in the netlists the chains move
+every flop. A scratch copy of the RTL with the mutant fails the run in the
+four-state simulator ("slot 2 column 0 sum is 1f955f, expected 1fdff9").
+
+Sign-off of the working tree after commit 5a3f7be (bench, coverage and
+mutants at both levels, 4 jobs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Before
+     - After
+   * - top, all modules
+     - 29 of 30 (96.7%)
+     - 30 of 30 (100.0%)
+   * - top, control logic
+     - 17 of 20 (85.0%)
+     - 17 of 20 (85.0%)
+   * - tile, control logic
+     - 15 of 20 (75.0%)
+     - 16 of 20 (80.0%)
+   * - tile, all modules
+     - 28 of 30
+     - 28 of 30 (93.3%)
+
+Line and branch coverage stay at 100% at both levels, and the bench's runs
+took 1.78 s in all at the top. The netlist runs of the new shift cycles were
+not run.
+
+The survivors left
+------------------
+
+- The early hold tap of the core reset synchroniser stuck inactive. As
+  synthesis reads it, the mutant reaches only the request level, because
+  the readies are built from the synchroniser's flop itself. The request
+  level then rises on the same edge as the acknowledge starts following.
+  Both cross through their own two-flop synchronisers, and only if the
+  acknowledge resolved one ring cycle earlier would ``busy`` clear early.
+  A zero-delay simulation resolves both on the same edge, so no bench run
+  can show it.
 - The core configuration load condition inverted. It moves only the core's
-  copy of the mask map between staging and loading, while the core accepts
-  nothing and port B is held.
-- Bit 21 of the weight counter stuck at 0, which needs 2^21 weight beats.
+  copy of the mask map between staging and loading, while ``run`` is low,
+  so the core accepts nothing and port B is held.
+- Bit 21 of the weight counter stuck at 0. A scratch run of 50,000 core
+  cycles with the weight port always valid took 25,000 beats in 0.94 s,
+  about 38 us a beat. 2^21 beats would
+  take about 80 s in the RTL run, twice the 40 s that all runs may take
+  together. The gate-level check repeats every run on two netlists from
+  four starts. At the speeds of the last gate-level runs (about 37 us of
+  simulated time a second on the synthesized netlist and 5 to 8 on the
+  final one) that adds about 450 s and 2,800 s. The counters are cleared
+  by ``rst_n`` and cannot be written over the ring, and the RTL has no
+  chains through which the bench could load them, so a run cannot start
+  near the wrap without reaching inside the design.
+
+Assertions do not help here. We added an immediate assertion to a scratch
+clone, which states that the core's copy of the configuration changes only
+at a load or a reset. It fails on a copy of the RTL with the
+load-condition mutant in the four-state simulator. The sign-off's mutant
+check on the clone still gave 29 of 30 and 17 of 20, with mutant 96
+surviving. Its mutated design contains no assertion, and the draw was the
+same, with only the line numbers below the new lines moved.
 
 The counter check still skips reads within 300 ns of a core reset, and the
 mirror check after a ring reset passes with little margin (one read a reset

@@ -20,7 +20,8 @@ module mxu_tb;
 
   localparam real RING_PERIOD = 10.0;
   localparam real RING_OFFSET = 3.37;
-  localparam real RESET_LENGTH = 40.0;
+  localparam int RESET_RING_CYCLES = 4;
+  localparam int RESET_CORE_CYCLES = 4;
   localparam real CORE_READY_LIMIT = 70.0;
   localparam real RING_READY_LIMIT = 60.0;
   localparam real COUNTER_LAG = 70.0;
@@ -120,9 +121,9 @@ module mxu_tb;
   real ring_period;
   real ring_shift;
 
-  // The reset and lag figures are stated for the functional clocks. Runs with
-  // a slower core clock stretch them by the ratio of the core periods, and the
-  // minimum reset length by the core period against the ring period.
+  // The lag figures are stated for the functional clocks, and runs with a
+  // slower core clock stretch them by the ratio of the core periods. Every
+  // reset is held for the stated minimum in cycles of both running clocks.
   real stretch;
   real reset_length;
   bit core_clock_given;
@@ -805,6 +806,9 @@ module mxu_tb;
     int named_slot;
     config_t setting;
     weight_pending_t beat;
+    if (scan_en) begin
+      return;
+    end
     at = core_edge + 1;
     a_ready = tok_a_ready;
     b_ready = tok_b_ready;
@@ -1303,6 +1307,9 @@ module mxu_tb;
     bit falling;
     bit in_now;
     bit out_now;
+    if (scan_en) begin
+      return;
+    end
     at = ring_edge + 1;
     in_ready = ring_in_ready;
     out_valid = ring_out_valid;
@@ -1808,9 +1815,28 @@ module mxu_tb;
     ring_background = 1'b0;
   endtask
 
+  // Shift cycles in the first reset leave the flops of the netlist's chains
+  // at random values and make the RTL's clock gates load every register, so
+  // nothing is judged while they run, and both resets are timed again from
+  // their end.
+  task automatic shift_in_reset();
+    core_phase();
+    scan_in = 4'(random32());
+    scan_en = 1'b1;
+    wait_cycles(16);
+    core_phase();
+    scan_en = 1'b0;
+    scan_in = 4'd0;
+    core_reset_begin();
+    ring_reset_begin();
+  endtask
+
   // both resets from time zero, then the defaults are in force
   task automatic start_up();
-    #(reset_length + 7.3);
+    if (test_mode) begin
+      shift_in_reset();
+    end
+    #(reset_length);
     ring_reset_end();
     core_reset_end();
     expect_ready_rise(1'b1, 1'b1);
@@ -2839,7 +2865,7 @@ module mxu_tb;
     test_mode = test_name == "testmode";
     ring_period = test_mode ? period_ns : RING_PERIOD;
     stretch = period_ns > 1.0 ? period_ns : 1.0;
-    reset_length = period_ns > ring_period ? RESET_LENGTH * period_ns / ring_period : RESET_LENGTH;
+    reset_length = RESET_RING_CYCLES * ring_period + RESET_CORE_CYCLES * period_ns;
     init_bench();
     if (core_clock_given && test_name == "workload") begin
       fail("the workload must run at the stated core clock period");

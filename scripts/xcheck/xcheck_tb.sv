@@ -5,7 +5,7 @@ module xcheck_tb;
 
     localparam real CORE_PERIOD = 1.0;
     localparam real RING_PERIOD = 10.0;
-    localparam real RESET_LENGTH = 40.0;
+    localparam real RESET_LENGTH = 4 * RING_PERIOD + 4 * CORE_PERIOD;
     localparam real CORE_READY_RELEASE = 70.0;
     localparam real RING_READY_RELEASE = 60.0;
     localparam real END_TIME = 1000.0;
