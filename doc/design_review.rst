@@ -5,8 +5,10 @@ The plan was reviewed against the requirements before design work, by
 working concrete cases through it. A second reading of the plan added the
 cases S1 to S5. The far tiles' feeders, moved from the spine into the column
 channels after the first detailed route of the top, were reviewed the same
-way and added F1 to F4. Each row gives the failing case as found, its severity, the fix that
-the specification now carries, and the bench run or layout run that covers it.
+way and added F1 to F4. A reading of the first signed-off layout and bench
+added C1 to C5. Each row gives the failing case as found, its severity, the
+fix that the specification or the flow now carries, and the bench run or
+layout run that covers it.
 Bench runs are named by their ``+test=`` plusarg.
 
 .. list-table::
@@ -178,3 +180,52 @@ Bench runs are named by their ``+test=`` plusarg.
      - The specification now says that they run up the column channel.
      - top detailed route (no marker in a column channel)
 
+   * - C1
+     - The tiles were signed off with a buffer driving their clock pin, but
+       in the block one spine buffer drove each row's four tiles over up to
+       60 um of wire. The far tiles' pins saw 57 to 85 ps of slew at TT
+       (81 to 109 ps at SS), and the four tiles of a row reached their pins
+       up to 41 ps apart.
+     - minor
+     - A clock buffer 1.6 um outside every tile's clock pin, each padded on
+       its own. The pins now see 19 to 20 ps at TT, and arrive within 19 ps
+       of each other at SS.
+     - run top-13 (flat ``make report-block-clock-pins``, flat timing)
+   * - C2
+     - The bench's testmode run failed in four-state simulation at the 40 ns
+       minimum reset. The counter snapshot loop has one reset flop, and at
+       the 10 ns test clock its reset value does not get round the loop
+       before the ring side leaves reset.
+     - minor
+     - The minimum is now 4 cycles of the ring side's clock and 4 of
+       ``clk`` (44 ns in ``func``, 80 ns in the test modes), derived from
+       the loop. The bench applies exactly that in every run, and the RTL
+       is unchanged.
+     - every bench run, two-state and four-state; ``make check-xcheck``
+   * - C3
+     - Hold at FF at the top passed by 0.8 ps, and more hold buffers did not
+       move it. The worst 40 paths were scan hops between leaf trees whose
+       arrivals differ by 26 to 57 ps.
+     - minor
+     - The clock tree stage relinks each chain's core flops by clock leaf,
+       the leaves in order of falling arrival, so a hop between leaves
+       never captures later than it launches. Hold at the top is +18.9 ps;
+       the flat limit is now the tile's own +10.4 ps.
+     - run top-13 (sign-off timing, flat hold paths)
+   * - C4
+     - The tile had no setup or ECO file of its own, so a later change to
+       the routed tile had no scripted stage to go through.
+     - minor
+     - ``flow/mxu_tile/setup.tcl`` and a 6_3_eco stage in every tile build,
+       on the script that the top uses. On the clean tile it takes its
+       repair back and leaves the layout as routed.
+     - run tile-4 (``runs/tile_eco.rst``)
+   * - C5
+     - Four mutants survived at the top: the tile's valid clock gate, the
+       early hold tap of the core reset synchroniser, the core
+       configuration load condition, and bit 21 of the weight counter.
+     - minor
+     - A shift inside the testmode run catches the first. The other three
+       cannot be caught by a bench that stays at the ports, and sign-off's
+       mutants drop assertions in the RTL (``runs/mutants.rst``).
+     - mutants check, 30 of 30 and 17 of 20

@@ -350,8 +350,8 @@ and ``capture`` it is 8 cycles of ``clk``, which is 80 ns at 10 ns.
 The minimum comes from the counter snapshot handshake. It is a loop of flops
 in which only the ring side's mirror toggle has a reset, so the reset value
 must travel once round the loop before the ring side leaves reset. Otherwise
-the ring side takes an unknown snapshot toggle, and the loop keeps it for
-ever. We count the way round as follows:
+the ring side takes an unknown snapshot toggle, and the loop keeps it
+forever. We count the way round as follows:
 
 1. The ring reset synchroniser acts within 3 ring-side edges of
    ``ring_rst_n`` falling, and the mirror toggle is cleared at the fourth.

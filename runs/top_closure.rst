@@ -371,3 +371,96 @@ them with ``runs/signoff.csv``:
 Every own check passed, with the flat figures of run top-11 to the tenth of
 a picosecond, so the flow with its pinned thread count gives the same
 layout from the same commit.
+
+Run top-13: tile clock buffers and chains by clock leaf
+-------------------------------------------------------
+
+Two thin spots of top-11 and top-12 pointed at the clock tree. Each row's
+four tiles shared one branch buffer at the spine, so the far tiles' clock
+pins, about 60 um away, saw slow edges. And the worst hold paths at FF were
+all scan hops, launched and captured on different leaf trees. The 40 worst
+of top-12, read flat at FF in shift mode, had the capture clock 26 to 57 ps
+after the launch clock, for example:
+
+.. code-block:: text
+
+   0.8  u_spine_row_r1.captured[87]   -> captured[245]   launch 217.5  capture 274.8 ps
+   1.3  u_spine_row_r2.east_half[16]  -> captured[281]   launch 225.5  capture 260.4 ps
+   2.2  u_port_a.data_q[27]           -> u_weight_port.beat[51]   launch 228.2  capture 259.1 ps
+
+The first one runs between two leaves of the spine row's capture gate: its
+root drives ten leaves, one of them 60 um away, and the leaf of
+``captured[245]`` comes 37 ps later than that of ``captured[87]``. The ECO's
+hold repair had stopped gaining on these ends, because every buffer it adds
+on a hop also adds to the setup path of the same flop in func mode.
+
+The clock tree stage now does two more things (``flow/mxu/clock_tree.tcl``):
+
+- Every tile has a buffer of its own (``CLOCK_TILE_BUFFER``) 1.6 um outside
+  its clock pin, fed from its row's arm and padded on its own, with the pads
+  beside the buffer. The first trial put the buffers 1.5 um from the pin
+  centre, just inside the 1.08 um strip that the regions keep clear, and the
+  legaliser moved four of them 40 um away. The padding step starts at one
+  pad's measured delay (40 ps at SS), so a tile within 20 ps of its goal gets
+  no pad.
+- After padding, each chain keeps its flops, but its core part is relinked
+  one clock leaf at a time, snake order inside a leaf, and the leaves follow
+  in order of falling arrival at FF. A hop between leaves then launches no
+  earlier than it captures. The stage writes the final chain file, and the
+  scan stage's file becomes ``mxu_chains_placed.txt``. There are 231 hops
+  between leaves in the four chains.
+
+The trial (top-13) ran in a scratch clone on the working tree ahead of
+commit 005f857, from the clock tree on, with the tile of top-12, and the
+sign-off's timing checks alone (``--only corners,parasitics,slack,clocks,electrical``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - top-12
+     - top-13
+   * - Hold at FF, top (sign-off)
+     - +0.8 ps
+     - +18.9 ps
+   * - Setup at SS, top (sign-off)
+     - +18.4 ps
+     - +18.7 ps
+   * - Hold at FF at global route
+     - -23.5 ps
+     - +7.3 ps
+   * - Clock slew at the registers, TT (sign-off)
+     - 35.5 ps
+     - 28.6 ps
+   * - Port skew (sign-off)
+     - 21 ps
+     - 17.5 ps
+   * - Tile clock pin slew, SS / TT / FF (flat)
+     - 81-109 / 57-85 / 44-74 ps
+     - 28-29 / 19-20 / 15-16 ps
+   * - Tile clock pin arrival, SS (flat)
+     - 248-289 ps
+     - 266-285 ps
+   * - Insertion, SS / FF (flat)
+     - 461.1 / 275.5 ps
+     - 477.2 / 281.0 ps
+   * - Skew, SS / FF (flat)
+     - 73.5 / 48.6 ps
+     - 81.1 / 43.6 ps
+   * - Hold at FF (flat, both levels)
+     - +0.8 ps (top)
+     - +10.4 ps (inside the tiles)
+
+The tiles' pins now see the edge of a buffer right beside them, sharper than
+the BUFx2 that the tile was signed off with. The tiles' arrivals lie within
+19 ps of each other at SS, where one row's tiles spread by up to 41 ps
+before. Skew at SS rose by 7.6 ps, still 19 ps inside its limit. With
+sharper edges the tiles' inner trees are faster than the 180 ps that the
+top's aim assumes (``TILE_CLOCK_INSERTION``), so the tiles' registers sit a
+little earlier against the top's. At FF skew fell by 5 ps.
+
+Flat hold at FF is now set inside the tiles: the worst 22 paths are one
+scan hop repeated in all sixteen tiles (``product_data[305]`` to
+``product_data[261]``, +10.4 ps, the tile's own sign-off figure) and the
+next one of the tile's chains. The top's own worst, +18.9 ps, lies at the
+ECO's hold margin of 20 ps, which the repair reaches on extracted wires.
