@@ -1,5 +1,5 @@
-# Router commands of the ECO stage of both levels (flow/common/eco.tcl),
-# which sources this file. laypnr's finish_route mends the markers that detailed_route
+# Router commands of the top's ECO stage (flow/mxu/eco.tcl), which sources
+# this file. laypnr's finish_route mends the markers that detailed_route
 # left and returns how many remain; repair_routed_timing repairs setup,
 # hold and the slew and capacitance limits on extracted wires, reroutes and
 # extracts again, and takes back a round that made things worse.
