@@ -1,27 +1,27 @@
 name,figure,value
-mxu,bench_cycles,4393
+mxu,bench_cycles,4383
 mxu,bench_latency_cycles,8
 mxu,bench_macs_per_cycle,512
-mxu,bench_window_end_ns,4194.5
-mxu,bench_window_start_ns,194.5
-mxu,cell_area_um2,5094.65
+mxu,bench_window_end_ns,4191.5
+mxu,bench_window_start_ns,191.5
+mxu,cell_area_um2,5203.24
 mxu,core_area_um2,59971.1
 mxu,die_area_um2,60501.2
 mxu,excepted_endpoints,360
 mxu,exceptions,20
-mxu,hold_slack_ns,0.000792
+mxu,hold_slack_ns,0.018949
 mxu,max_delays_ns,6
 mxu,period_ns,1
-mxu,power_mw,89.2261
-mxu,setup_slack_ns,0.018398
+mxu,power_mw,90.0959
+mxu,setup_slack_ns,0.018726
 mxu,synth_cells,14965
 mxu,timed_endpoints,42768
-mxu,wire_length_um,591599
-mxu_tile,bench_cycles,4393
+mxu,wire_length_um,611149
+mxu_tile,bench_cycles,4383
 mxu_tile,bench_latency_cycles,8
 mxu_tile,bench_macs_per_cycle,512
-mxu_tile,bench_window_end_ns,4194.5
-mxu_tile,bench_window_start_ns,194.5
+mxu_tile,bench_window_end_ns,4191.5
+mxu_tile,bench_window_start_ns,191.5
 mxu_tile,cell_area_um2,1073.76
 mxu_tile,core_area_um2,1819.88
 mxu_tile,die_area_um2,1913.19
@@ -29,7 +29,7 @@ mxu_tile,excepted_endpoints,0
 mxu_tile,exceptions,2
 mxu_tile,hold_slack_ns,0.010439
 mxu_tile,period_ns,1
-mxu_tile,power_mw,3.84419
+mxu_tile,power_mw,3.85271
 mxu_tile,setup_slack_ns,0.036614
 mxu_tile,synth_cells,6067
 mxu_tile,timed_endpoints,4846
