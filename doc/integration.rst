@@ -7,13 +7,13 @@ the segmented reduction. These notes are for the owner of the accelerator's
 top level, who places the block, feeds its clock and power, configures it
 over the register ring and tests it.
 
-Every measured figure below comes from run top-12 (commit 0783ae5), the
-clean ``make signoff`` recorded in the run table. ``make integration-figures``
-measures them again from the final views in ``build/`` and the sign-off
-outputs in ``build/signoff/``, and writes them to text files in
-``build/checks/integration/``. It fails if an input is missing or a value
-cannot be read, so after a rebuild of the layout the tables here are
-refreshed from its output.
+Every measured figure below comes from run top-14 (commit 2ead678), the
+clean ``make signoff`` with ``--record`` in the run table.
+``make integration-figures`` measures them again from the final views in
+``build/`` and the sign-off outputs in ``build/signoff/``, and writes them to
+text files in ``build/checks/integration/``. It fails if an input is missing
+or a value cannot be read, so after a rebuild of the layout the tables here
+are refreshed from its output.
 
 Placement and pins
 ------------------
@@ -86,13 +86,15 @@ Clock
 -----
 
 ``clk`` runs unloaded from its pin to the centre of the tile array and is
-balanced from there to every flop of both levels. The table gives the rising
-arrival at the clock pins of the 23,422 core flops, timed flat over both
-levels' final netlists and parasitics in ``func``, without derating, and the
-latest arrival with the 5% OCV of the constraints. The specification's limits
-are 590 ps insertion and 100 ps skew.
+balanced from there to every flop of both levels. Every tile has a clock
+buffer of its own beside its clock pin, and the tiles' clock pins see 19 to
+20 ps of slew at TT. The table gives the rising arrival at the clock pins of
+the 23,422 core flops, timed flat over both levels' final netlists and
+parasitics in ``func``, without derating, and the latest arrival with the 5%
+OCV of the constraints. The specification's limits are 590 ps insertion and
+100 ps skew.
 
-.. list-table:: Insertion of ``clk``, run top-12 (ps)
+.. list-table:: Insertion of ``clk``, run top-14 (ps)
    :header-rows: 1
 
    * - Corner
@@ -101,29 +103,29 @@ are 590 ps insertion and 100 ps skew.
      - Latest
      - Latest with OCV
    * - SS
-     - 381.8
-     - 416.5
-     - 439.2
-     - 461.1
+     - 389.3
+     - 409.3
+     - 454.5
+     - 477.2
    * - TT
-     - 280.0
-     - 306.9
-     - 326.2
-     - 342.5
+     - 289.5
+     - 305.7
+     - 334.4
+     - 351.1
    * - FF
-     - 221.8
-     - 244.3
-     - 262.4
-     - 275.5
+     - 232.1
+     - 247.0
+     - 267.6
+     - 281.0
 
 The port budgets count from the mean arrival, so the feeder and accumulator
 partitions must clock their port registers at the mean. For example, if the
 chip's tree reaches the block's ``clk`` pin at time T, the feeder's
-registers should be clocked at T + 416.5 ps at SS and T + 244.3 ps at FF.
+registers should be clocked at T + 409.3 ps at SS and T + 247.0 ps at FF.
 
 The block was timed with a ``BUFx2_ASAP7_75t_R`` driver on every input pin,
-which gives ``clk`` an input slew of 21.7 ps at SS, 14.2 ps at TT and
-10.4 ps at FF. The chip's clock driver must give an edge at least as fast, or
+which gives ``clk`` an input slew of 19.9 ps at SS, 13.2 ps at TT and
+9.7 ps at FF. The chip's clock driver must give an edge at least as fast, or
 the insertion grows.
 
 ``ring_clk`` is asynchronous to ``clk`` and reaches only the 330 flops of the
@@ -131,7 +133,7 @@ ring node and the ring side of the bridge, in the west margin, through the
 clock mux that passes it in ``func``. It needs no balancing with any other
 partition.
 
-.. list-table:: Insertion of ``ring_clk`` in ``func``, run top-12 (ps)
+.. list-table:: Insertion of ``ring_clk`` in ``func``, run top-14 (ps)
    :header-rows: 1
 
    * - Corner
@@ -141,23 +143,23 @@ partition.
      - Latest
      - Latest with OCV
    * - SS
-     - 105.4
-     - 217.6
-     - 220.5
-     - 222.3
-     - 233.4
+     - 108.9
+     - 220.4
+     - 223.3
+     - 225.4
+     - 236.7
    * - TT
-     - 67.0
-     - 150.9
-     - 153.0
-     - 154.5
-     - 162.3
+     - 69.0
+     - 152.7
+     - 154.9
+     - 156.7
+     - 164.5
    * - FF
-     - 46.4
-     - 113.9
-     - 115.6
-     - 117.1
-     - 123.0
+     - 47.7
+     - 115.0
+     - 116.9
+     - 118.6
+     - 124.5
 
 Power
 -----
@@ -175,12 +177,12 @@ The power is the sign-off's figure for the final netlists with their
 parasitics at TT (0.7 V) in ``func`` at 1 GHz, on the testbench's sustained
 workload. The sign-off configuration of the top names no mode or corner for
 power, so these defaults apply. The activity is counted over the whole
-workload run, 4,393.37 ns or 4,393 core cycles from the start of reset. That
-run includes the bench's measured window from 194.5 to 4,194.5 ns, in which
+workload run, 4,383.37 ns or 4,383 core cycles from the start of reset. That
+run includes the bench's measured window from 191.5 to 4,191.5 ns, in which
 the block keeps 512 MACs per cycle. Each tile is counted at its own sign-off
-figure of 3.844 mW.
+figure of 3.853 mW.
 
-.. list-table:: Power at TT, run top-12 (mW)
+.. list-table:: Power at TT, run top-14 (mW)
    :header-rows: 1
 
    * - Part
@@ -189,26 +191,26 @@ figure of 3.844 mW.
      - Leakage
      - Total
    * - Top's own cells
-     - 15.53
-     - 12.16
+     - 15.84
+     - 12.58
      - 0.03
-     - 27.72
+     - 28.45
    * - Sixteen tiles
-     - 32.68
-     - 28.75
+     - 32.75
+     - 28.81
      - 0.09
-     - 61.51 (68.9%)
+     - 61.64 (68.4%)
    * - Block
-     - 48.20
-     - 40.91
+     - 48.59
+     - 41.39
      - 0.12
-     - 89.23
+     - 90.10
 
 The static drop limit of 3% per rail is shared, 1% inside each tile and 2% in
 the top's grid. The two drops add, because each tile's grid is fed through
 the top's.
 
-.. list-table:: Static IR drop at the sustained workload, run top-12
+.. list-table:: Static IR drop at the sustained workload, run top-14
    :header-rows: 1
 
    * - Rail
@@ -217,14 +219,14 @@ the top's.
      - Tile plus top
      - Limit
    * - VDD
-     - 0.26% (1.83 mV)
-     - 1.38% (9.65 mV)
-     - 1.64%
+     - 0.26% (1.84 mV)
+     - 1.33% (9.32 mV)
+     - 1.59%
      - 3%
    * - VSS
      - 0.26% (1.83 mV)
-     - 1.27% (8.88 mV)
-     - 1.53%
+     - 1.30% (9.13 mV)
+     - 1.56%
      - 3%
 
 Resets, configuration and weights
@@ -308,10 +310,12 @@ every flop's position and each chain's parity, and patterns must be built
 from them.
 
 Block chain k runs through the top's chain k and then chain k of all sixteen
-tiles, in floorplan order. Balance is the longest chain over the shortest,
-less one, against the specification's 10%.
+tiles, in floorplan order. After the clock tree the top's chains are relinked
+by clock leaf, and inside the top the flops follow the clock tree rather than
+the placement. Balance is the longest chain over the shortest, less one,
+against the specification's 10%.
 
-.. list-table:: Scan chains, run top-12
+.. list-table:: Scan chains, run top-14
    :header-rows: 1
 
    * - Chains
@@ -331,7 +335,7 @@ Every one of the block's 23,752 flops is on a chain. The final netlists hold
 207 latches that are not, listed below. Counting them, the scan ratio is
 23,752 of 23,959 storage cells (99.14%).
 
-.. list-table:: Latches left off the chains, run top-12
+.. list-table:: Latches left off the chains, run top-14
    :header-rows: 1
 
    * - Level
@@ -375,7 +379,7 @@ the tile's Liberty view of each corner, under the block's constraints of each
 mode, as the sign-off times it. Each cell gives SS then FF. The shift and
 capture modes gave the same slack for every group, so they share one column.
 
-.. list-table:: Worst port slack, run top-12 (ps, SS / FF)
+.. list-table:: Worst port slack, run top-14 (ps, SS / FF)
    :header-rows: 1
 
    * - Ports
@@ -386,70 +390,70 @@ capture modes gave the same slack for every group, so they share one column.
      - Hold, test
    * - ``tok_*`` inputs
      - 400 ps input delay
-     - 51.1 / 148.5
-     - 29.5 / 14.5
-     - 9,051.5 / 9,148.6
-     - 30.0 / 14.5
+     - 26.4 / 137.2
+     - 51.2 / 23.1
+     - 9,026.2 / 9,137.1
+     - 51.1 / 23.0
    * - ``tok_a_ready``, ``tok_b_ready``
      - 300 ps output delay
-     - 51.1 / 148.5
-     - 29.5 / 14.5
-     - 9,051.5 / 9,148.6
-     - 30.0 / 14.5
+     - 26.4 / 137.2
+     - 51.2 / 23.1
+     - 9,026.2 / 9,137.1
+     - 51.1 / 23.0
    * - ``wt_*`` inputs
      - 500 ps input delay
-     - 62.0 / 250.9
-     - 56.0 / 15.3
-     - 9,063.3 / 9,250.8
-     - 55.2 / 15.5
+     - 44.5 / 255.6
+     - 86.3 / 24.8
+     - 9,044.0 / 9,255.1
+     - 86.6 / 25.1
    * - ``wt_ready``
      - 500 ps output delay
-     - 244.7 / 343.6
-     - 93.1 / 45.7
-     - 9,243.9 / 9,343.7
-     - 94.5 / 45.6
+     - 235.0 / 335.1
+     - 107.4 / 55.6
+     - 9,235.3 / 9,335.5
+     - 107.0 / 55.1
    * - ``res_*``
      - 400 ps output delay
-     - 323.6 / 448.1
-     - 58.1 / 22.0
-     - 9,322.7 / 9,448.3
-     - 59.5 / 21.9
+     - 309.9 / 443.4
+     - 50.7 / 14.9
+     - 9,310.2 / 9,443.8
+     - 50.2 / 14.4
    * - ``ring_*`` inputs
      - 5 ns
-     - 4,030.7 / 4,506.6
-     - 87.8 / 36.4
-     - 3,995.8 / 4,488.1
-     - 77.8 / 25.1
+     - 3,827.9 / 4,424.3
+     - 141.1 / 60.2
+     - 3,810.1 / 4,415.9
+     - 112.8 / 36.9
    * - ``ring_*`` outputs
      - 5 ns
-     - 4,754.0 / 4,868.0
-     - 113.9 / 49.4
-     - 4,733.7 / 4,852.6
-     - 68.8 / 26.7
+     - 4,760.9 / 4,872.1
+     - 111.2 / 47.9
+     - 4,730.7 / 4,849.6
+     - 91.5 / 40.1
    * - ``scan_in``
      - 400 ps, 5 ns
-     - 133.0 / 309.4
-     - 239.3 / 151.3
-     - 4,702.2 / 4,826.1
-     - 49.4 / 20.3
+     - 26.3 / 263.0
+     - 302.2 / 185.2
+     - 4,615.0 / 4,796.8
+     - 90.2 / 35.3
    * - ``scan_out``
      - 100 ps, 4.5 ns
-     - 111.2 / 244.7
-     - 588.6 / 530.9
-     - 210.3 / 344.9
-     - 5,089.9 / 5,030.8
+     - 151.9 / 256.5
+     - 576.3 / 531.4
+     - 252.3 / 356.9
+     - 5,075.8 / 5,030.9
    * - ``rst_n``
      - 1 ns bound, 5 ns
-     - 802.9 / 905.5
+     - 731.5 / 874.8
      - not timed
-     - 4,723.2 / 4,848.9
-     - 78.9 / 19.3
+     - 4,659.6 / 4,825.0
+     - 124.4 / 39.2
    * - ``ring_rst_n``
      - 1 ns bound, 5 ns
-     - 788.1 / 901.7
+     - 741.5 / 880.7
      - not timed
-     - 4,690.6 / 4,836.2
-     - 103.1 / 34.5
+     - 4,660.8 / 4,825.3
+     - 122.1 / 40.8
 
 In ``func`` each reset pin is bounded to 1 ns into the first stage of its
 synchroniser and has no hold check, because it is asynchronous. The chip's
@@ -462,7 +466,8 @@ Hand-off views
 --------------
 
 ``make release`` builds every view of both levels and packages them into
-``build/release``. The table says which target makes each one.
+``build/release/handoff``, with a manifest of every file. The table says
+which target makes each one.
 
 .. list-table::
    :header-rows: 1

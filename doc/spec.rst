@@ -561,12 +561,13 @@ edges and the 4 fF output load, and an arc may differ by at most 15 ps.
 
 Two effects make up that tolerance. The views are written from the flow's
 extraction, while the check reads sign-off's, which sets its own via
-resistances and finds 6% (top) to 10% (tile) less wire capacitance. At SS
-this moves check arcs by up to 12 ps at the top and 4 ps in the tile. The
-delay tables step from 2.88 fF to 11.52 fF of load, and linear
-interpolation at 4 fF reads the clock-to-output arcs up to 11 ps (3%) low. The largest difference seen on the current layouts is
-12.2 ps, and 15 ps is 1.5% of the core period. The resets are left out,
-because their bounds are path exceptions that a view does not carry.
+resistances and finds 6% (top) to 10% (tile) less wire capacitance. At SS this
+moves check arcs by up to 13 ps at the top and 4 ps in the tile. The delay
+tables step from 2.88 fF to 11.52 fF of load, and linear interpolation at 4 fF
+reads the clock-to-output arcs up to 11 ps (3%) low. The largest difference
+seen on the layouts of run top-14 is 13.0 ps, and 15 ps is 1.5% of the core
+period. The resets are left out, because their bounds are path exceptions that
+a view does not carry.
 
 Choice of COLUMNS
 -----------------

@@ -464,3 +464,43 @@ scan hop repeated in all sixteen tiles (``product_data[305]`` to
 ``product_data[261]``, +10.4 ps, the tile's own sign-off figure) and the
 next one of the tile's chains. The top's own worst, +18.9 ps, lies at the
 ECO's hold margin of 20 ps, which the repair reaches on extracted wires.
+
+Run top-14: the clean sign-off of the closure
+---------------------------------------------
+
+``make signoff SIGNOFF_ARGS=--record`` in a clean checkout of commit
+2ead678, which holds the changes of top-13, the tile's ECO stage, the new
+reset minimum and bench, the committed views and the planted faults, took
+6,161 s (103 minutes) and ended with exit 0:
+
+.. code-block:: text
+
+   PASS  rebuilt      7 of 7 items passed
+   PASS  faults       2 of 2 items passed
+   SIGNOFF PASS mxu_tile: 29 passed; not applicable: frozen, macros, antenna, levels, record
+   PASS  rebuilt      8 of 8 items passed
+   PASS  slack        54 of 54 items passed          (setup +18.7 ps SS, hold +18.9 ps FF)
+   PASS  clocks       18 of 18 items passed          (clock slew 28.6 ps TT, port skew 17.5 ps)
+   PASS  ir           2 of 2 items passed            (1.33% VDD, 1.30% VSS)
+   PASS  levels       1 of 1 items passed
+   PASS  goals        3 of 3 items passed            (die 60,501.2 um2)
+   PASS  faults       8 of 8 items passed, 60 s
+   SIGNOFF PASS mxu: 31 passed; not applicable: frozen, antenna, record
+
+The top came out as in top-13 to the tenth of a picosecond, and the tile as
+in tile-3. The own checks:
+
+.. code-block:: text
+
+   scan_shift: 4 chains, 47608 bits checked, 0 wrong
+   XCHECK PASS (RTL and final netlists)
+   total 142897 9157 34159 99581 0.0641 pass   (SLVT share)
+   func insertion clk ss 477.2 ps (earliest 354.7 ps), limit 590 ps
+   func skew clk ss 81.1 ps (nominal arrivals 373.3 to 454.5 ps), limit 100 ps
+   func insertion clk ff 281.0 ps, skew 43.6 ps
+   func hold ff 10.4 ps (flat)
+   func clock slew tt: 23824 register clock pins, worst 28.6 ps, 0 over 60 ps
+   PASS tile record, 32 paths
+   PASS chain balance of the tile, top and block chains, 0.3% apart at most
+
+The run wrote ``runs/signoff.csv``, which the release run compares.

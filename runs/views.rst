@@ -134,3 +134,27 @@ copy of the tile's SS view by 60 ps, and the check fails on that arc alone:
 Not checked: the clock tree arcs and the minimum period of the views, the
 shift and capture modes, and the arcs at slews and loads other than those
 of the constraints.
+
+Run top-14
+----------
+
+The views of run top-14 (commit 2ead678), with the new clock tree of the
+top, passed at every corner too (``make check-views`` in that run's
+checkout). The largest differences, view less netlist:
+
+.. code-block:: text
+
+   view check mxu SS: hold 1724 arcs, worst -13.02 ps at tok_a_mask[2] fall
+   view check mxu SS: clock_to_out_max 1602 arcs, worst -11.10 ps at wt_ready rise
+   view check mxu_tile SS: clock_to_out_max 160 arcs, worst +10.00 ps at psum[11] fall
+   PASS: view check
+
+The committed views in ``views/`` come from that build, and both sign-off
+runs of top-14 compared them with the ones just built (``rebuilt``, 7 and
+8 items).
+
+With ``FINAL_VIEWS=flow`` the check reads the flow's netlists and SPEF, from
+which the views are written. On the build of top-12 the top's setup and hold
+arcs then agreed within 0.6 ps. This is the form that sign-off's faults
+check runs, since its copies leave out the sign-off folders (fault
+``view_arc_shift``).
