@@ -153,6 +153,42 @@ Area is the die area. A dash means the stage was not reached.
      - 4 edges at first route; 0 at detailed route
      - 0 (router, sign-off's deck)
      - 60,501
+   * - tile-4 (copy of the build, working tree ahead of d069908)
+     - d069908
+     - routed, ECO stage, views (the layout of tile-3 unchanged)
+     - +27.0 (flow)
+     - 0
+     - +10.7 (flow, FF)
+     - 0
+     - 0
+     - 1,913
+   * - top-13 (scratch clone, from the clock tree on)
+     - 005f857
+     - routed, GDS, sign-off timing checks only (PASS)
+     - +18.7 (sign-off, SS)
+     - 0
+     - +18.9 (sign-off, FF)
+     - 2 edges at first route; 0 at detailed route
+     - 0 (router)
+     - 60,501
+   * - top-14 (clean checkout, ``make signoff`` with ``--record``)
+     - 2ead678
+     - routed, GDS, views, whole sign-off (PASS)
+     - +18.7 (sign-off, SS)
+     - 0
+     - +18.9 (sign-off, FF)
+     - 2 edges at first route; 0 at detailed route
+     - 0 (router, sign-off's deck)
+     - 60,501
+   * - release-1.0 (``signoff run --release`` at both levels in top-14's build)
+     - 77bd4d4
+     - whole sign-off with the release bars (PASS at both levels)
+     - +18.7 (sign-off, SS)
+     - 0
+     - +18.9 (sign-off, FF)
+     - as top-14
+     - 0 (sign-off's deck)
+     - 60,501
 
 Rows tile-1, tile-2 and top-1 to top-4 were built at ``COLUMNS`` = 6.
 
@@ -166,9 +202,14 @@ Records
   (top-4 to top-6, tile-3).
 - ``top_closure.rst``: the far tiles' feeders, the root buffers, the trials
   that were not kept, the ECO stage and the sign-off runs of the top
-  (top-7 to top-12).
-- ``mutants.rst``: the survivors of the first mutant run and the tests that
+  (top-7 to top-14).
+- ``mutants.rst``: the survivors of the mutant runs and the tests that
   answered them.
+- ``tile_eco.rst``: the tile's ECO stage (tile-4).
+- ``faults.rst``: the planted fault of each own check.
+- ``views.rst``: the hand-off views and the view check.
+- ``release.rst``: the release run of release 1.0, with short sign-off
+  excerpts, and ``release_manifest.csv``, its views' manifest.
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run, written by
 ``signoff run --record``. ``mxu.png`` (the final top) and ``mxu_tile.png``

@@ -1,0 +1,177 @@
+Release 1.0
+===========
+
+Release 1.0 of Nephrite-MXU is the block as it goes to chip integration: the
+top level ``mxu`` with sixteen ``mxu_tile`` instances, hardened in ASAP7 at
+1.0 GHz, with the views that the chip's flow reads. Its figures come from run
+top-14, a clean ``make signoff SIGNOFF_ARGS=--record`` of commit 2ead678, and
+the release run, ``signoff run --release`` at both levels on commit
+77bd4d4.
+
+Contents
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - ``mxu_tile``
+     - ``mxu``
+   * - GDS
+     - ``mxu_tile.gds``
+     - ``mxu.gds``, with the tile's layout in all sixteen places
+   * - LEF abstract
+     - ``mxu_tile.lef``
+     - ``mxu.lef``
+   * - Liberty
+     - ``mxu_tile_ss.lib``, ``mxu_tile_tt.lib``, ``mxu_tile_ff.lib``
+     - ``mxu_ss.lib``, ``mxu_tt.lib``, ``mxu_ff.lib``
+   * - Gate-level netlist
+     - ``mxu_tile.v``
+     - ``mxu.v``
+   * - SPEF
+     - ``mxu_tile_ss.spef``, ``_tt``, ``_ff``
+     - ``mxu_ss.spef``, ``_tt``, ``_ff``
+   * - SDC
+     - ``mxu_tile_func.sdc``, ``mxu_tile_shift.sdc``
+     - ``mxu_func.sdc``, ``mxu_shift.sdc``, ``mxu_capture.sdc``
+   * - Scan chains
+     - ``mxu_tile_chains.txt``
+     - ``mxu_block_chains.txt``
+
+``make release`` builds them all into ``build/release/handoff`` from a clean
+checkout, with ``manifest.csv`` (view, level, corner, size and sha256 of
+each file), written by ``scripts/manifest.py``. The manifest of the release
+run is ``runs/release_manifest.csv``. The LEF, Liberty, SDC and chain views
+are also committed in ``views/``, and every sign-off run compares them with
+the ones just built (``[[rebuilt]]`` in both configurations).
+
+The SPEF files are the sign-off's own extraction, which the levels were
+signed off with. The kit has one set of RC rules, so the three corners hold
+the same wires. The SDC files are written from each level's final layout
+and carry the port budgets as plain delays, so they need nothing beyond the
+files themselves.
+
+The Liberty views were checked arc by arc against the timing of their own
+extracted netlists (``make check-views``, tolerance 15 ps, specification
+section Timing views). On the views of run top-14 the largest
+differences, view less netlist, were 13.0 ps on a hold arc of the top
+(``tok_a_mask[2]`` at SS), 11.1 ps on a clock-to-output arc of the top
+(``wt_ready``) and 10.0 ps on a clock-to-output arc of the tile (``psum``),
+all at SS, and 6,720 arcs of the top and 1,128 of the tile passed at every
+corner.
+
+Figures
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+     - Run
+   * - Core clock, setup at SS with 5% OCV
+     - 1.0 GHz, 30 ps uncertainty
+     - tile +36.6 ps, top +18.7 ps
+     - top-14, sign-off
+   * - Hold at SS, TT and FF
+     - 10 ps uncertainty
+     - tile +10.4 ps, top +18.9 ps at FF; +10.4 ps flat, inside the tiles
+     - top-14, sign-off and flat timing
+   * - Throughput and latency
+     - 512 MACs per cycle, at most 10 cycles
+     - 512 MACs per cycle, 8 cycles fixed
+     - top-14, bench
+   * - Clock insertion, pin to any flop
+     - 590 ps
+     - 477.2 ps at SS, 281.0 ps at FF
+     - top-14, flat timing
+   * - Clock skew, nominal
+     - 100 ps
+     - 81.1 ps at SS, 43.6 ps at FF
+     - top-14, flat timing
+   * - Clock slew at the registers, TT
+     - 60 ps
+     - 28.6 ps
+     - top-14, sign-off and flat
+   * - Port skew
+     - sign-off's limit
+     - tile 10.2 ps, top 17.5 ps
+     - top-14, sign-off
+   * - Static IR drop
+     - 1% tile, 2% top, 3% together
+     - tile 0.26%, top 1.33% VDD and 1.30% VSS
+     - top-14, sign-off
+   * - SLVT share
+     - 32% of cells
+     - 6.4%
+     - top-14, own check
+   * - Scan chains, balance
+     - within 10%
+     - 0.3% apart at most; shift of all four block chains passes (47,608 bits)
+     - top-14, own checks
+   * - Routing, DRC and LVS
+     - clean
+     - clean at both levels
+     - top-14, sign-off
+   * - Die area (goal)
+     - 1,914 um2 tile, 60,502 um2 top
+     - 1,913.2 um2, 60,501.2 um2
+     - top-14, sign-off
+   * - Power at the sustained workload, TT
+     - none
+     - 90.10 mW, of which the tiles 61.64 mW
+     - top-14, sign-off
+   * - Mutants
+     - 26 of 30, 14 of 20
+     - top 30 of 30 and 17 of 20; tile 28 of 30 and 16 of 20
+     - top-14, sign-off
+   * - Coverage
+     - 90% of lines and branches
+     - 100% and 100%
+     - top-14, sign-off
+
+Pending and known weaknesses
+----------------------------
+
+``signoff/pending`` is empty, and nothing that the sign-off command or the
+own checks measure fails. The weaknesses that remain:
+
+- Three mutants survive at the top: the early hold tap of the core reset
+  synchroniser and the core configuration load condition, which no port
+  can show, and bit 21 of the weight counter, which needs 2^21 weight
+  beats (``runs/mutants.rst``).
+- Clock skew at SS is 81.1 ps, 7.6 ps more than before the tiles had their
+  own clock buffers, because the tiles' inner trees now run faster than the
+  180 ps that the top's padding assumes.
+- The top's Liberty hold arcs read up to 13 ps optimistic against
+  sign-off's wires, inside the view check's 15 ps. The reset inputs' arcs
+  are plain setup arcs, so the chip must keep their 1 ns bounds in its own
+  constraints.
+- The cell counts are far below the estimates, and no logic was added to
+  reach them.
+
+Changes since the first full pass
+---------------------------------
+
+Run top-11 (commit c7d60d1) was the first clean sign-off pass of both
+levels. Since then:
+
+- Every tile has its own clock buffer beside its clock pin, padded on its
+  own, and the tiles' pins see 19 to 20 ps of slew at TT in place of 57 to
+  85 ps (review C1).
+- The top's chains are relinked by clock leaf after the clock tree, so a
+  scan hop never captures later than it launches. Hold at FF at the top went
+  from +0.8 to +18.9 ps (review C3).
+- The reset minimum is given in cycles of each running clock, 44 ns in
+  ``func`` and 80 ns in the test modes, and the bench applies it exactly.
+  The testmode run now passes in four-state simulation too (review C2).
+- The tile has a setup file and a scripted ECO stage of its own, shared
+  with the top, which keeps a repair only where it gains (review C4).
+- A shift inside the testmode run catches a mutant of the tiles' valid
+  clock gate (review C5).
+- The die_area_um2 goals of both levels are in the limits.
+- ``make release``, the committed views, the view check, the chain balance
+  check, a planted fault for every own check, and the completed integration
+  notes.
