@@ -341,6 +341,7 @@ clean:
 
 # The top level, and the project's own checks beside the sign-off command
 include flow/mxu/stages.mk
+include flow/mxu_eco/stages.mk
 include scripts/checks.mk
 include scripts/release.mk
 
