@@ -76,9 +76,9 @@ def hex_digits(bits):
     return (bits + 3) // 4
 
 
-def write_case(path, seed):
+def write_case(path, seed, guard=True):
     a_beats, b_beats, weights = build_scenario(seed)
-    model = Mxu(CASE_CONFIG)
+    model = Mxu(CASE_CONFIG, guard=guard)
     trace = model.run(a_beats, b_beats, weights)
 
     data_digits = hex_digits(256)
@@ -113,10 +113,12 @@ def write_case(path, seed):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--seed", type=int, default=11)
+    parser.add_argument("--release", choices=("1.0", "1.1"), default="1.1",
+                        help="1.0 refuses tiles without defined weights, 1.1 holds them at zero")
     parser.add_argument("--out", type=Path,
                         default=Path(__file__).resolve().parent.parent / "tests" / "cases" / "mxu_replay.hex")
     args = parser.parse_args()
-    trace, counters = write_case(args.out, args.seed)
+    trace, counters = write_case(args.out, args.seed, guard=args.release != "1.0")
     print(f"{args.out}: {len(trace.results)} results, A {counters.a}, B {counters.b}, "
           f"weight {counters.weight}, conflict {counters.conflict}, last cycle {trace.last_cycle}")
 

@@ -14,6 +14,16 @@ RESET_SEGMENT = 0x0
 RESET_MASK_MAP = 0xFAC688
 RESET_TILE_ENABLE = 0xFFFF
 
+ADDR_SEGMENT = 0x00
+ADDR_MASK_MAP = 0x01
+ADDR_TILE_ENABLE = 0x02
+ADDR_STATUS = 0x03
+ADDR_COUNT_A = 0x04
+ADDR_COUNT_B = 0x05
+ADDR_COUNT_WEIGHT = 0x06
+ADDR_COUNT_CONFLICT = 0x07
+ADDR_ACTIVE_DEFINED = 0x08
+
 
 def to_signed(value, bits):
     value &= (1 << bits) - 1
@@ -127,18 +137,24 @@ class UndefinedWeights(Exception):
 
 
 class Mxu:
-    """One core-clock step per cycle, with run held high throughout."""
+    """One core-clock step per cycle, with run held high outside core resets.
 
-    def __init__(self, config=None, columns=COLUMNS):
+    With guard set (release 1.1) a tile adds zero to every sum until a swap
+    has copied a fully written shadow set into its active set since the last
+    core reset. With guard clear (release 1.0) using such a tile is an error.
+    """
+
+    def __init__(self, config=None, columns=COLUMNS, guard=True):
         self.config = config or Config()
         self.columns = columns
-        self.shadow = [[None] * (LANES * columns) for _ in range(TILES)]
-        self.active = [[None] * (LANES * columns) for _ in range(TILES)]
-        self.counters = Counters()
+        self.guard = guard
+        self.reset_core()
 
     def reset_core(self):
         self.shadow = [[None] * (LANES * self.columns) for _ in range(TILES)]
         self.active = [[None] * (LANES * self.columns) for _ in range(TILES)]
+        self.shadow_defined = [False] * TILES
+        self.active_defined = [False] * TILES
         self.counters = Counters()
 
     # weight sets
@@ -148,14 +164,36 @@ class Mxu:
         base = half if high else 0
         for index in range(base, base + half):
             self.shadow[tile][index] = byte_at(data, index)
+        if high:
+            self.shadow_defined[tile] = True
 
     def swap(self, tile):
         for member in self.config.segment_of_tile(tile).tiles:
             self.active[member] = list(self.shadow[member])
+            self.active_defined[member] = self.shadow_defined[member]
+
+    # registers as a ring read returns them once the mirror has caught up
+
+    def read_register(self, address):
+        values = {
+            ADDR_SEGMENT: self.config.segment,
+            ADDR_MASK_MAP: self.config.mask_map,
+            ADDR_TILE_ENABLE: self.config.tile_enable,
+            ADDR_STATUS: 0,
+            ADDR_COUNT_A: self.counters.a,
+            ADDR_COUNT_B: self.counters.b,
+            ADDR_COUNT_WEIGHT: self.counters.weight,
+            ADDR_COUNT_CONFLICT: self.counters.conflict,
+        }
+        if self.guard:
+            values[ADDR_ACTIVE_DEFINED] = sum(1 << tile for tile in range(TILES) if self.active_defined[tile])
+        return values.get(address, 0) % (1 << 32)
 
     # arithmetic
 
     def tile_sums(self, tile, data):
+        if self.guard and not self.active_defined[tile]:
+            return [0] * self.columns
         chunk = data >> (64 * (tile % 4))
         weights = self.active[tile]
         if any(weight is None for weight in weights):
@@ -181,7 +219,15 @@ class Mxu:
 
     # cycle loop
 
-    def run(self, a_beats=(), b_beats=(), weight_beats=(), drain=LATENCY + 1):
+    def run(self, a_beats=(), b_beats=(), weight_beats=(), drain=LATENCY + 1, core_resets=()):
+        """Steps until every beat has been taken and the pipeline is empty.
+
+        core_resets holds (cycle, length) pairs. Such a reset acts at the start
+        of its cycle, drops every beat in flight, and no port accepts for
+        length cycles. The readies of the block fall earlier than that.
+        """
+        resets = dict(core_resets)
+        held_until = -1
         queues = {
             "a": sorted(a_beats, key=lambda beat: beat.cycle),
             "b": sorted(b_beats, key=lambda beat: beat.cycle),
@@ -193,6 +239,15 @@ class Mxu:
         cycle = 0
         idle_since = None
         while True:
+            # core reset: beats in flight and weight halves not yet written are lost
+            if cycle in resets:
+                self.reset_core()
+                pending_weights = []
+                last_weight_accept = None
+                trace.results = [result for result in trace.results if result.cycle <= cycle]
+                held_until = cycle + resets[cycle] - 1
+            in_reset = cycle <= held_until
+
             # weight halves due at this edge, swap after the high half
             for beat in list(pending_weights):
                 if cycle == beat.accepted + 1:
@@ -204,7 +259,7 @@ class Mxu:
                     pending_weights.remove(beat)
 
             # weight port
-            weight_ready = last_weight_accept != cycle - 1
+            weight_ready = last_weight_accept != cycle - 1 and not in_reset
             offered = queues["w"][0] if queues["w"] and queues["w"][0].cycle <= cycle else None
             if offered and weight_ready:
                 offered.accepted = cycle
@@ -213,8 +268,8 @@ class Mxu:
                 self.counters.weight += 1
 
             # token ports and the collision rule
-            beat_a = queues["a"][0] if queues["a"] and queues["a"][0].cycle <= cycle else None
-            beat_b = queues["b"][0] if queues["b"] and queues["b"][0].cycle <= cycle else None
+            beat_a = queues["a"][0] if queues["a"] and queues["a"][0].cycle <= cycle and not in_reset else None
+            beat_b = queues["b"][0] if queues["b"] and queues["b"][0].cycle <= cycle and not in_reset else None
             collide = bool(beat_a and beat_b and self.config.collide(beat_a.mask, beat_b.mask))
             accepted = []
             if beat_a:
@@ -238,7 +293,7 @@ class Mxu:
                             Result(cycle + LATENCY, segment.slot, beat.tag, self.segment_result(segment, beat.data)))
                         break
 
-            busy = any(queues.values()) or pending_weights
+            busy = any(queues.values()) or pending_weights or in_reset or any(start > cycle for start in resets)
             if busy:
                 idle_since = None
             elif idle_since is None:

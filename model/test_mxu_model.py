@@ -1,8 +1,12 @@
 """Self-tests of the reference model; run with python3 -m unittest discover -s model."""
 
+import tempfile
 import unittest
+from pathlib import Path
 
-from mxu_model import (COLUMNS, LATENCY, Config, Mxu, TokenBeat, UndefinedWeights, WeightBeat, to_unsigned)
+import make_cases
+from mxu_model import (ADDR_ACTIVE_DEFINED, ADDR_COUNT_WEIGHT, COLUMNS, LATENCY, Config, Mxu, TokenBeat,
+                       UndefinedWeights, WeightBeat, to_unsigned)
 
 
 def pack_bytes(values):
@@ -143,9 +147,105 @@ class Rules(unittest.TestCase):
         self.assertEqual([(result.slot, result.sums[0]) for result in trace.results], [(6, 32)])
 
     def test_undefined_weights_refused(self):
-        model = Mxu(Config())
+        model = Mxu(Config(), guard=False)
         with self.assertRaises(UndefinedWeights):
             model.run([TokenBeat(0, 0, 0x01, 0)], [], [])
+
+
+def ones_beats(cycles, mask):
+    ones = token_word([[1] * 8] * 4)
+    return [TokenBeat(cycle, ones, mask, cycle % 256) for cycle in cycles]
+
+
+def first_sums(trace):
+    return {result.tag: result.sums[0] for result in trace.results}
+
+
+class Guard(unittest.TestCase):
+
+    def test_tokens_before_any_load(self):
+        model = Mxu(Config())
+        trace = model.run(ones_beats(range(4), 0xFF), [], [])
+        self.assertEqual(len(trace.results), 4 * 8)
+        self.assertTrue(all(result.sums == (0,) * COLUMNS for result in trace.results))
+        self.assertEqual(model.read_register(ADDR_ACTIVE_DEFINED), 0)
+
+    def test_first_swap_with_partner_unwritten(self):
+        # tile 0 alone is written and swapped at 10; tile 1 of its half-row never is
+        weights = [WeightBeat(10, 0, weight_word(lambda lane, column: 2), swap=True)]
+        trace = Mxu(Config()).run(ones_beats(range(9, 14), 0x01), [], weights)
+        self.assertEqual(first_sums(trace), {9: 0, 10: 0, 11: 0, 12: 16, 13: 16})
+        with self.assertRaises(UndefinedWeights):
+            Mxu(Config(), guard=False).run(ones_beats(range(9, 14), 0x01), [],
+                                           [WeightBeat(10, 0, weight_word(lambda lane, column: 2), swap=True)])
+
+    def test_release_1_0_unchanged_once_loaded(self):
+        for guard in (False, True):
+            model = Mxu(Config(), guard=guard)
+            weights = load_all(lambda tile: weight_word(lambda lane, column: tile - 7))
+            trace = model.run(ones_beats(range(40, 44), 0xFF), [], weights)
+            self.assertEqual(sorted({result.sums[0] for result in trace.results}),
+                             [8 * ((2 * slot - 7) + (2 * slot - 6)) for slot in range(8)])
+
+    def test_disabled_tile_with_defined_weights(self):
+        config = Config(tile_enable=0xFFFF & ~0b10)
+        model = Mxu(config)
+        weights = [WeightBeat(0, 1, weight_word(lambda lane, column: 3), swap=True)]
+        trace = model.run(ones_beats([10], 0x01), [], weights)
+        self.assertEqual(first_sums(trace), {10: 0})
+        self.assertEqual(model.read_register(ADDR_ACTIVE_DEFINED), 0b10)
+        model.config = Config()
+        trace = model.run(ones_beats([0], 0x01), [], [])
+        self.assertEqual(first_sums(trace), {0: 24})
+
+    def test_core_reset_clears_guard(self):
+        model = Mxu(Config())
+        weights = load_all(lambda tile: weight_word(lambda lane, column: 1))
+        model.run([], [], weights)
+        self.assertEqual(model.read_register(ADDR_ACTIVE_DEFINED), 0xFFFF)
+        # the beat at 5 is still in flight at 10, and the weight beat waits for the reset's end
+        late = WeightBeat(11, 3, weight_word(lambda lane, column: 1))
+        trace = model.run(ones_beats([2, 5, 20], 0x01), [], [late], core_resets=[(10, 5)])
+        self.assertEqual(first_sums(trace), {2: 16, 20: 0})
+        self.assertEqual(late.accepted, 15)
+        self.assertEqual(model.read_register(ADDR_ACTIVE_DEFINED), 0)
+        self.assertEqual(model.read_register(ADDR_COUNT_WEIGHT), 1)
+
+    def test_reset_in_mid_beat(self):
+        # beat for tile 4 taken at 2, reset at 4 between its halves; tile 5 swaps alone afterwards
+        model = Mxu(Config())
+        model.run([], [], load_all(lambda tile: weight_word(lambda lane, column: 1)))
+        weights = [WeightBeat(2, 4, weight_word(lambda lane, column: 5)),
+                   WeightBeat(20, 5, weight_word(lambda lane, column: 7), swap=True)]
+        trace = model.run(ones_beats([30], 0x04), [], weights, core_resets=[(4, 5)])
+        self.assertEqual(weights[0].accepted, 2)
+        self.assertFalse(model.shadow_defined[4])
+        self.assertEqual(first_sums(trace), {30: 56})
+        self.assertEqual(model.read_register(ADDR_ACTIVE_DEFINED), 1 << 5)
+
+    def test_swap_takes_shadow_as_before_its_edge(self):
+        # tile 1's beat comes right after tile 0's swap beat, so it misses that swap
+        weights = [WeightBeat(0, 0, weight_word(lambda lane, column: 1), swap=True),
+                   WeightBeat(0, 1, weight_word(lambda lane, column: 1), swap=False)]
+        model = Mxu(Config())
+        trace = model.run(ones_beats([10], 0x01), [], weights)
+        self.assertEqual([beat.accepted for beat in weights], [0, 2])
+        self.assertEqual(first_sums(trace), {10: 8})
+        self.assertEqual(model.read_register(ADDR_ACTIVE_DEFINED), 0b01)
+
+    def test_register_map_by_release(self):
+        self.assertEqual(Mxu(Config(), guard=False).read_register(ADDR_ACTIVE_DEFINED), 0)
+        model = Mxu(Config(), guard=True)
+        model.run([], [], [WeightBeat(0, 9, 0), WeightBeat(0, 8, 0, swap=True)])
+        self.assertEqual(model.read_register(ADDR_ACTIVE_DEFINED), 0x0300)
+
+    def test_replay_case_same_in_both_releases(self):
+        committed = Path(__file__).resolve().parent.parent / "tests" / "cases" / "mxu_replay.hex"
+        with tempfile.TemporaryDirectory() as folder:
+            for guard in (False, True):
+                path = Path(folder) / f"replay_{guard}.hex"
+                make_cases.write_case(path, 11, guard=guard)
+                self.assertEqual(path.read_text(), committed.read_text())
 
 
 if __name__ == "__main__":
