@@ -63,7 +63,8 @@
       "+test=model",
       "+test=transfers +core_ns=7",
       "+test=transfers +core_ns=13 +seed=2",
-      "+test=testmode +core_ns=10"
+      "+test=testmode +core_ns=10",
+      "+test=guard"
     ]
   },
   "spec": "doc/spec.rst",
