@@ -8,7 +8,8 @@ channels after the first detailed route of the top, were reviewed the same
 way and added F1 to F4. A reading of the first signed-off layout and bench
 added C1 to C5. Each row gives the failing case as found, its severity, the
 fix that the specification or the flow now carries, and the bench run or
-layout run that covers it.
+layout run that covers it. The weight guard of release 1.1 was reviewed the
+same way before its RTL was written and added E1 to E5.
 Bench runs are named by their ``+test=`` plusarg.
 
 .. list-table::
@@ -229,3 +230,58 @@ Bench runs are named by their ``+test=`` plusarg.
        cannot be caught by a bench that stays at the ports, and sign-off's
        mutants drop assertions in the RTL (``runs/mutants.rst``).
      - mutants check, 30 of 30 and 17 of 20
+   * - E1
+     - The guard's carry depth rested on edge labels while the pipeline
+       table showed the first plan's seven stages. With a spare stage on a
+       far tile's return, a token accepted at W + 1 of the first swap after
+       reset takes undefined products at W + 3 while two carry flops bring
+       ``active_defined`` as sampled at W + 4, so undefined products enter
+       the sum.
+     - serious
+     - The specification's pipeline table is the as-built one (8 stages).
+       The guard bits are set by the weight port's own strobe registers,
+       and the carry depth (two flops) is counted in release 1.0's netlist
+       from the product registers to the capture register.
+     - ``guard`` (first swap after reset, tokens at W + 1 and W + 2, near
+       and far tiles of rows 0 and 3); equivalence of the changed top with
+       the patched RTL
+   * - E2
+     - A guard flop on a gated leaf misses its edges. The beat register's
+       gate is closed during reset, so a warm core reset leaves the bits
+       set. Beats at W, W + 2 and W + 4 never clock W + 3, so
+       ``active_defined`` never rises.
+     - serious
+     - Every guard flop is on a leaf with no clock gate above it, and an
+       own check of the ECO fails on any added flop behind a clock gate.
+     - ``guard`` (warm core reset in traffic and in mid-beat, lone swap
+       beat, beats back to back); the ECO clock check and its planted fault
+   * - E3
+     - Legalizing beside the spine rows would move clock buffers of the
+       frozen tree, and 32 new sinks on one leaf beside the weight port
+       would delay every flop on it, the port registers too.
+     - serious
+     - The ECO fixes every clock tree cell, the port registers and the
+       tiles, holds every other cell, spreads the new flops over ungated
+       leaves with at most four new sinks a leaf, and reports each such
+       leaf's insertion, skew and slew.
+     - ECO sign-off (frozen placement and clock tree); the ECO clock check
+   * - E4
+     - The guard hid the fault that it stops. Boot code that skips one
+       tile of a two-tile expert gets a plausible number in place of X, and
+       nothing on the ring shows it.
+     - serious
+     - ``ACTIVE_DEFINED`` (0x08) shows the sixteen bits on the ring,
+       mirrored with the counters.
+     - ``guard`` (the register after a cold start, after each load and
+       after a warm core reset, within the lag bound)
+   * - E5
+     - The frozen table left out the tiles' masters, places and
+       orientations, the chain definitions change, nearest-chain stitching
+       could put most new flops on one chain, and the tile-position record
+       needs measuring again.
+     - minor
+     - All four are in the ECO: the tiles are fixed and compared, the
+       chain definitions are written again, each chain takes 24 of the 96
+       new flops, and the record is measured on the changed top.
+     - ECO sign-off (frozen); chain balance and tile record on the changed
+       top

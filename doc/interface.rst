@@ -290,7 +290,7 @@ Where requests meet
    * - ``ring_rst_n`` during a ring beat or configuration transfer
      - beats in the node are dropped; the registers return to their defaults, which the core then loads
    * - ``rst_n`` between the two halves of a weight beat
-     - the weights of every tile are undefined afterwards and must be reloaded
+     - the weights of every tile are undefined afterwards and must be reloaded (in release 1.1 they read as zero, see below)
 
 Reset timing
 ------------
@@ -323,3 +323,52 @@ ports are then synchronous to ``clk`` and behave as in functional mode, so a
 tester can reach the registers at the scan clock. ``scan_en`` high turns every
 register into a shift stage, and the ports' behaviour is then undefined. After ``rst_n`` software
 must write and swap the weights of every tile it uses before it sends tokens.
+
+Release 1.1
+-----------
+
+Release 1.1 keeps every port, handshake, timing and register of release 1.0
+and adds one read-only register and the weight guard. What differs is
+listed here, and everything else above holds for both releases.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x08
+     - ``ACTIVE_DEFINED``
+     - RO
+     - 0x0
+     - bit 4r + c: tile (r, c)'s active weight set was loaded by a swap of a
+       fully written shadow set since ``rst_n``; while it is clear the tile
+       adds zero to every sum
+
+``ACTIVE_DEFINED`` is read from a mirror that lags the core by at most
+70 ns, as the counters are, and reads zero in the first 100 ns after
+``ring_rst_n``. A write to it is ignored. Software loads every tile that it
+enables, reads ``ACTIVE_DEFINED`` until the bits of those tiles are set, and
+only then sends tokens.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome in release 1.1
+   * - Tokens sent after ``rst_n`` before any weight load
+     - every valid slot's sum is zero, with no unknown bit, and ``ACTIVE_DEFINED`` reads zero
+   * - First swap after ``rst_n``, beat accepted at W
+     - tokens accepted at W + 1 or earlier get zero from the swapped tiles, tokens accepted at W + 2 or later their sums
+   * - Swap of a segment in which a tile's shadow set was never written since ``rst_n``
+     - that tile stays at zero and its bit clear, and its partners count
+   * - ``rst_n`` alone after weights were loaded, in traffic or between the two halves of a beat
+     - every tile adds zero and every bit is clear until its tile is written and swapped again
+   * - ``ring_rst_n`` alone
+     - the guard is unchanged; ``ACTIVE_DEFINED`` may read zero for up to 100 ns
+   * - Disabled tile with defined weights
+     - adds zero while disabled and its sum once enabled; its bit stays set
+   * - Swap beat alone, or beats back to back
+     - each tile's bit follows its own swap, as the weights do

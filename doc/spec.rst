@@ -638,3 +638,196 @@ reads no configuration.
 With this change both levels gave SIGNOFF PASS (run top-11, commit c7d60d1),
 and the RTL is frozen from that commit on. Any later change needs a reason
 from a report, a review or a failing test.
+
+Release 1.1: the weight guard
+-----------------------------
+
+Everything above describes release 1.0, which stays as released. Release
+1.1 changes only the top, and only as described here. The tile, the ports,
+the latency and the floorplan are those of release 1.0.
+
+In release 1.0 every tile's weight sets are undefined after ``rst_n``, and
+software must write and swap each tile before it sends tokens. After a warm
+reset of the core domain alone the ring configuration stays in force, so
+``TILE_ENABLE`` can still name a tile whose weights were lost. That tile
+then adds an undefined share into its segment's sum (X in four-state
+simulation), and the accumulator partition adds it into live results.
+
+Guard
+~~~~~
+
+In release 1.1 a tile adds zero to every sum until a swap has copied a
+fully written shadow set into its active set since the last ``rst_n``. This
+is the same zero that a disabled tile gives. The core keeps two bits per
+tile, both cleared by the core's synchronised reset and left alone by the
+ring reset. Both only rise between resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Set at
+     - Meaning
+   * - ``shadow_defined[t]``
+     - the edge at which the high half of a beat is written into tile t
+       (W + 2 for a beat accepted at W)
+     - tile t's shadow set holds a whole beat written since reset
+   * - ``active_defined[t]``
+     - the edge at which tile t copies its shadow set to its active set
+       (W + 3), if ``shadow_defined[t]`` was set before that edge
+     - tile t's active set holds defined weights
+
+Both bits are set from the weight port's own strobe registers (``load_high``
+and ``swap``), the same flops that drive the tiles' weight sets, so they
+follow the swap wherever a later stage might move it. A beat that ``rst_n``
+cuts after its low half leaves ``shadow_defined`` clear, and a swap of a
+segment in which one tile was never written leaves that tile at zero while
+its partners count.
+
+Tile t's share of a beat's sum is zero unless the tile is enabled and its
+active set was defined for that beat, with the boundary of the weights
+themselves: tokens accepted at W + 1 or earlier see the old state, and
+tokens accepted at W + 2 or later the new one.
+
+Carry depth
+~~~~~~~~~~~
+
+The products of a beat accepted at edge 1 are registered at edge 3 from the
+active set as it was before that edge, and the zero select feeds the capture
+register at edge 5 (see `Pipeline and latency`_). In release 1.0's netlist
+the path from the product registers to the capture register passes exactly
+one more register, the tile's partial-sum register at edge 4. So
+``active_defined`` is carried through two flops of the spine row, one
+sampled with the product registers (``defined_product``) and one with the
+partial-sum register (``defined_psum``), and ``defined_psum`` joins the
+tile's enable ahead of the capture.
+
+For example, take a swap beat for tile 5 accepted at W = 100, the first
+since reset. The tile copies at edge 103 and ``active_defined[5]`` rises at
+the same edge. A token accepted at 101 has its products registered at 103
+from the old set, ``defined_product`` samples 0 at 103 and ``defined_psum``
+gives 0 at 104, so the capture at 105 takes zero. A token accepted at 102
+has its products registered at 104 from the new set, and the carry gives 1
+at 105, so the capture at 106 takes the tile's sum.
+
+The carry flops run on every edge, unlike the tile's gated product and
+partial-sum registers. That is safe because a beat's products and partial
+sum move on every edge too, with no stall between acceptance and capture.
+
+Register and mirror
+~~~~~~~~~~~~~~~~~~~
+
+A zeroed share still gives a wrong sum, so software must see which tiles are
+guarded before it releases traffic. The sixteen ``active_defined`` bits are
+read on the ring as ``ACTIVE_DEFINED`` (address 0x08, bit 4r + c for tile
+(r, c)). They travel in the counter snapshot, which grows from 128 to 144
+bits, and the ring side copies them into its own mirror with the counters.
+A read therefore returns a value that the bits held within the counters' lag
+bound, and zero in the first 100 ns after ``ring_rst_n``.
+
+Clocking
+~~~~~~~~
+
+Every flop of the guard sits on a clock leaf with no clock gate between it
+and the root. A flop on a gated leaf would miss its edges: the weight port's
+beat register gate is closed while the core is in reset, so the synchronous
+clear would never happen, and it opens only on acceptance, so a lone swap
+beat at W would never clock W + 3. The carry flops would advance only when a
+token passed. A leaf takes at most four new sinks. A leaf of the top drives
+20 to 40 flops, so four more change its own arrival by a few ps and leave the
+other leaves alone.
+
+Cost
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Flops
+     - Gates
+   * - ``shadow_defined``, ``active_defined`` (weight port)
+     - 32
+     - 32, one complex gate per flop with the reset in it
+   * - carry and zero select (spine rows)
+     - 32
+     - 48, a driver for the long run north, an inverter per carry and an OR
+       gate ahead of each enable's existing inverter
+   * - snapshot bits (bridge, core side)
+     - 16
+     - 18
+   * - mirror (bridge, ring side)
+     - 16
+     - 19
+   * - read of ``ACTIVE_DEFINED`` (ring node)
+     - 0
+     - 65, a decode of the beat, the two registers' load conditions and an
+       OR into each of 32 data bits of the node's buffer
+   * - reset copies
+     - 0
+     - 2
+
+The ECO
+~~~~~~~
+
+Release 1.1 is made as a functional ECO on release 1.0's final top, as for
+a block that the chip already holds. Release 1.0's RTL, bench and flow are
+unchanged, so ``make`` still rebuilds release 1.0's routed top exactly. The
+RTL and bench changes are patches in ``eco/``, which make applies to copies
+under ``build/mxu_eco/src``. Synthesis of the patched RTL gives the reference
+netlist of the equivalence checks and the names of the new registers, but no
+cell of it is used. The layout stage (``flow/mxu_eco/eco.tcl``) reads release
+1.0's final database and:
+
+1. finds the logic that the guard joins by query (the weight port's
+   ``load_high`` and ``swap`` flops, each spine row's ``tile_enable_q``
+   flops, the bridge's snapshot and mirror flops and toggles, the ring
+   node's buffer registers and the ring ports);
+2. fixes in place every clock tree cell, the port registers and the tiles,
+   and holds every other cell of release 1.0 where it is;
+3. adds the cells of the table above beside the logic that they serve, as
+   the gate-level form of the patched RTL, and moves the loads of each tile
+   enable flop (its scan successor aside) onto the new OR gate;
+4. hangs each new flop on the nearest ungated leaf of its clock with room,
+   and stitches it into the top's chain that has the fewest new flops among
+   those on that leaf, right after that chain's last flop on the leaf, so
+   that the new shift hops launch and capture on one leaf and each chain
+   takes 24 of the 96 new flops;
+5. removes fill, places the new cells alone, and puts back every fill cell
+   that no new cell covers, under its own name;
+6. reroutes incrementally only the nets whose pins changed, and mends the
+   router's markers;
+7. and writes the chain definitions again.
+
+The top's own scripts then fill, extract, write the GDS and the views, so
+release 1.1 hands off the same set of views as release 1.0 (netlist, Liberty
+at SS, TT and FF, SPEF, SDC, GDS, LEF and chain definitions). Its LEF has
+release 1.0's outline and pins.
+
+ECO targets
+~~~~~~~~~~~
+
+The ECO has its own sign-off configuration with the top's limits, and these
+targets of its own, derived from the change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Bound
+     - Derived from
+   * - cells added
+     - 96 flops and 184 gates, plus the fill that closes the gaps round them
+     - the cost table above
+   * - cells moved
+     - 0
+     - every cell of release 1.0 is held during legalization
+   * - cells resized
+     - 0
+     - no repair is needed at the timing of the first route (see the run record)
+   * - added flops behind a clock gate
+     - 0
+     - the clocking rule above
+   * - new sinks on one leaf
+     - at most 4
+     - the clocking rule above
