@@ -348,7 +348,39 @@
      ring_read(6'h21, value);
      wait_not_busy();
      pin_latest("after STATUS.busy cleared");
-@@ -2632,6 +2764,219 @@
+@@ -2540,6 +2672,31 @@
+       pin_latest("rst_n during a configuration transfer");
+       wait_not_busy();
+     end
++
++    // The same with the segment sizes written while rst_n is held. The
++    // transfer that was open when the reset came does not carry that write,
++    // so the core must not load it afterwards.
++    for (int offset = 0; offset < 48; offset++) begin
++      write_then_wait(offset);
++      core_reset_begin();
++      fork
++        begin
++          #(reset_length);
++          core_reset_end();
++        end
++        begin
++          #(8.0);
++          ring_write(ADDR_SEGMENT, {28'd0, ~ring_segment});
++        end
++      join
++      if (last_config_write_time >= core_release_time) begin
++        fail("bench: the ring write was not made while rst_n was held");
++      end
++      expect_ready_rise(1'b1, 1'b0);
++      wait_running();
++      pin_latest("a write made while rst_n was held behind an open transfer");
++      wait_not_busy();
++    end
+     for (int offset = 0; offset < 72; offset++) begin
+       write_then_wait(offset);
+       ring_reset_begin();
+@@ -2632,6 +2789,219 @@
      check_counters_idle();
    endtask
  
@@ -568,7 +600,7 @@
    // replay of the case that the reference model wrote
    string words [$];
  
-@@ -2892,6 +3237,7 @@
+@@ -2892,6 +3262,7 @@
        "model": run_model();
        "transfers": run_transfers();
        "testmode": run_testmode();
@@ -576,7 +608,7 @@
        default: fail($sformatf("no run named %s", test_name));
      endcase
      if (transfer_length_errors > 1) begin
-@@ -2899,6 +3245,7 @@
+@@ -2899,6 +3270,7 @@
      end
      $display("run %s: %0d results checked, %0d with unknown sums, %0d core edges, %0d ring beats", test_name,
               results_seen, unknown_sums_seen, core_edge, ring_beats_passed);
