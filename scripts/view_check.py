@@ -115,15 +115,18 @@ def view_arcs(path, load):
     pins = []
     for child in cells[0][3]:
         if child[0] == "pin":
-            pins.append(child)
+            pins.append((child, {}))
         elif child[0] == "bus":
-            pins.extend(grand for grand in child[3] if grand[0] == "pin")
-    variables = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0,
-                 "input_net_transition": 0.0, "total_output_net_capacitance": load}
+            pins.extend((grand, child[2]) for grand in child[3] if grand[0] == "pin")
     arcs = {}
     edges = {}
-    for _, pin_arguments, _, pin_children in pins:
+    for (_, pin_arguments, pin_attributes, pin_children), bus_attributes in pins:
         port = pin_arguments[0]
+        # The timer counts an output pin's own capacitance, which is the
+        # wire inside the block, into the load of the net that it drives.
+        own = float(pin_attributes.get("capacitance", bus_attributes.get("capacitance", 0.0)))
+        variables = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0,
+                     "input_net_transition": 0.0, "total_output_net_capacitance": load + own}
         for name, _, attributes, tables in pin_children:
             if name != "timing":
                 continue
