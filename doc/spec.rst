@@ -554,20 +554,38 @@ Timing views
 ~~~~~~~~~~~~
 
 The top is timed with the tile's Liberty views, and the chip with the top's,
-so every port arc of a view must agree with the timing of its own extracted
-netlist. ``make check-views`` compares them at SS, TT and FF under the
-functional constraints that the views are written from, with ideal input
-edges and the 4 fF output load, and an arc may differ by at most 15 ps.
+so every port arc of a view must agree with the timing of the netlist and
+SPEF that are handed off with it. The views of both levels are therefore
+written from sign-off's own extraction, which is also the SPEF that the
+hand-off carries, and the top's views are written with the tile's views of
+the same corner. ``make check-views`` times each level's hand-off netlist
+with the hand-off SPEF of each corner, under the functional constraints that
+the views are written from, with ideal input edges and the 4 fF output load.
+An arc may differ from its view by at most 2 ps.
 
-Two effects make up that tolerance. The views are written from the flow's
-extraction, while the check reads sign-off's, which sets its own via
-resistances and finds 6% (top) to 10% (tile) less wire capacitance. At SS this
-moves check arcs by up to 13 ps at the top and 4 ps in the tile. The delay
-tables step from 2.88 fF to 11.52 fF of load, and linear interpolation at 4 fF
-reads the clock-to-output arcs up to 11 ps (3%) low. The largest difference
-seen on the layouts of run top-14 is 13.0 ps, and 15 ps is 1.5% of the core
-period. The resets are left out, because their bounds are path exceptions that
-a view does not carry.
+With the same netlist, parasitics and libraries, the view writer and the
+check run the same timer, so only the reading of the tables is left:
+
+- Setup and hold arcs are tabulated against the related and constrained
+  slews. At ideal edges both are 0, which is an index of every table, so
+  these arcs are read without interpolation. They agree within 0.9 ps (the
+  top's setup arc of ``tok_b_mask[4]`` at SS).
+- Clock-to-output and combinational arcs are tabulated against the total
+  load of the output net, and the view gives each output pin the
+  capacitance of the block's own wire to it (2.74 fF at the tile's
+  ``psum[16]``, for example). The timer adds that capacitance to the 4 fF
+  of the constraints, and the check reads the tables at the same point.
+  Between load indices the delay is close to linear (3.39 to 3.36 ps/fF
+  from 5.76 to 46.08 fF at ``psum[16]`` at SS), and these arcs agree within
+  1.2 ps (``tok_b_ready`` of the top at TT).
+
+Each arc is read one way or the other, so the larger figure bounds the
+check, and the tolerance is that 1.2 ps rounded up to 2 ps, 0.2% of the core
+period. The figures come from run top-15. A view that is written from
+another extraction does not pass: the views of release 1.0, written from the
+flow's extraction, read the top's hold arcs up to 13 ps optimistic against
+sign-off's SPEF. The resets are left out, because their bounds are path
+exceptions that a view does not carry.
 
 Choice of COLUMNS
 -----------------

@@ -4,6 +4,7 @@ RELEASE = build/release
 VIEWS_BUILT = $(RELEASE)/views
 HANDOFF = $(RELEASE)/handoff
 RELEASE_LOGS = $(RELEASE)/logs
+HANDOFF_LIBS = $(RELEASE)/libs
 
 .PHONY: release views-tile views-mxu views-update check-views check-views-bad
 
@@ -24,8 +25,8 @@ views-tile: $(TILE_VIEW_FILES)
 build/mxu_tile/mxu_tile_func.sdc build/mxu_tile/mxu_tile_shift.sdc: build/mxu_tile/6_final.odb
 $(TILE_BUILT)/%.lef: build/mxu_tile/%.lef
 	$(call package,# LEF abstract of mxu_tile from flow/common/abstract.tcl (make views-tile))
-$(TILE_BUILT)/%.lib: build/mxu_tile/%.lib
-	$(call package,/* Liberty view of mxu_tile from flow/common/abstract.tcl (make views-tile) */)
+$(TILE_BUILT)/%.lib: $(HANDOFF_LIBS)/%.lib
+	$(call package,/* Liberty view of mxu_tile from flow/common/abstract.tcl on the sign-off extraction (make views-tile) */)
 $(TILE_BUILT)/%.sdc: build/mxu_tile/%.sdc
 	$(call package,# Constraints of mxu_tile as written from its final layout by flow/mxu_tile/final.tcl (make views-tile))
 $(TILE_BUILT)/mxu_tile_chains.txt: build/mxu_tile/mxu_tile_chains.txt
@@ -51,8 +52,8 @@ TOP_VIEW_FILES = $(TOP_BUILT)/$(TOP).lef $(TOP_BUILT)/$(TOP)_ss.lib $(TOP_BUILT)
 views-mxu: $(TOP_VIEW_FILES)
 $(TOP_BUILT)/%.lef: $(TOP_RESULTS)/%.lef
 	$(call package,# LEF abstract of mxu from flow/common/abstract.tcl (make views-mxu))
-$(TOP_BUILT)/%.lib: $(TOP_RESULTS)/%.lib
-	$(call package,/* Liberty view of mxu from flow/common/abstract.tcl (make views-mxu) */)
+$(TOP_BUILT)/%.lib: $(HANDOFF_LIBS)/%.lib
+	$(call package,/* Liberty view of mxu from flow/common/abstract.tcl on the sign-off extraction (make views-mxu) */)
 $(TOP_BUILT)/%.sdc: $(TOP_SDC_DIR)/%.sdc
 	$(call package,# Constraints of mxu as written from its final layout by scripts/release_sdc.tcl (make views-mxu))
 $(TOP_BUILT)/$(TOP)_block_chains.txt: $(TOP_BLOCK_CHAINS)
@@ -64,20 +65,51 @@ views-update: $(TILE_VIEW_FILES) $(TOP_VIEW_FILES)
 	cp $(TILE_VIEW_FILES) views/mxu_tile/
 	cp $(TOP_VIEW_FILES) views/$(TOP)/
 
-# Parasitics at SS, TT and FF are sign-off's own extraction of each level,
-# which the levels were signed off with. The kit has one set of extraction
-# rules, so the three files hold the same wires. The flow's SPEF comes from
-# another extractor and carries 6 to 10% more wire capacitance. A level whose
-# sign-off run fails still hands off its parasitics, as long as the run wrote
-# them.
-SIGNOFF_TILE_SPEFS = $(foreach corner,SS TT FF,$(SIGNOFF_OUT)/mxu_tile/parasitics/$(corner).spef)
-SIGNOFF_TOP_SPEFS = $(foreach corner,SS TT FF,$(SIGNOFF_OUT)/$(TOP)/parasitics/$(corner).spef)
-$(SIGNOFF_TILE_SPEFS) &: build/mxu_tile/mxu_tile.gds build/mxu_tile/6_final.odb
-	$(MAKE) signoff-tile || echo "release: sign-off of mxu_tile failed, its parasitics are handed off as written"
-	@ls $(SIGNOFF_TILE_SPEFS) > /dev/null
-$(SIGNOFF_TOP_SPEFS) &: $(TOP_GDS) $(TOP_FINAL)
-	$(MAKE) signoff-mxu || echo "release: sign-off of $(TOP) failed, its parasitics are handed off as written"
-	@ls $(SIGNOFF_TOP_SPEFS) > /dev/null
+# Parasitics
+# The hand-off SPEF of each level is sign-off's own extraction, from a run of
+# its parasitics check alone, into a folder of its own. The kit has one set
+# of extraction rules, so the three corners hold the same wires. The flow's
+# extractor finds 6 to 10% more wire capacitance, so the Liberty views below
+# are written from these files too. The run reads the final layout and never
+# the views, so it makes no loop with the whole sign-off runs, which compare
+# the views.
+EXTRACTION_OUT = build/signoff-parasitics
+TILE_EXTRACTION = $(foreach corner,SS TT FF,$(EXTRACTION_OUT)/mxu_tile/parasitics/$(corner).spef)
+TOP_EXTRACTION = $(foreach corner,SS TT FF,$(EXTRACTION_OUT)/$(TOP)/parasitics/$(corner).spef)
+
+.PHONY: extraction
+extraction: $(TILE_EXTRACTION) $(TOP_EXTRACTION)
+$(TILE_EXTRACTION) &: build/mxu_tile/6_final.odb
+	signoff run signoff/mxu_tile.toml --only parasitics --out $(EXTRACTION_OUT)/mxu_tile
+	@ls $(TILE_EXTRACTION) > /dev/null
+$(TOP_EXTRACTION) &: $(TOP_FINAL)
+	signoff run signoff/$(TOP).toml --only parasitics --out $(EXTRACTION_OUT)/$(TOP)
+	@ls $(TOP_EXTRACTION) > /dev/null
+
+# Liberty views of both levels on those parasitics, one corner a session.
+# The top's view is written with the tile's view from here, not with the
+# one that the top's layout stages read.
+define handoff_libs
+$(HANDOFF_LIBS)/mxu_tile_$(1).lib: build/mxu_tile/6_final.odb $(EXTRACTION_OUT)/mxu_tile/parasitics/$(2).spef \
+    constraints/mxu_tile/func.sdc flow/common/abstract.tcl
+	@mkdir -p $(HANDOFF_LIBS) $(RELEASE_LOGS)
+	@echo "mxu_tile Liberty $(1)"
+	@env DESIGN=mxu_tile RESULTS=build/mxu_tile STAGE=6_final VIEW=lib SDC_FILE=constraints/mxu_tile/func.sdc \
+	    SPEF=$(EXTRACTION_OUT)/mxu_tile/parasitics/$(2).spef LIB_FILES="$($(2)_LIBS)" OUTPUT=$$@ \
+	    $(PNR_RUN) flow/common/abstract.tcl > $(RELEASE_LOGS)/lib_mxu_tile_$(1).log 2>&1 || \
+	    { tail -20 $(RELEASE_LOGS)/lib_mxu_tile_$(1).log; exit 1; }
+$(HANDOFF_LIBS)/$(TOP)_$(1).lib: $(TOP_FINAL) $(EXTRACTION_OUT)/$(TOP)/parasitics/$(2).spef $(HANDOFF_LIBS)/mxu_tile_$(1).lib \
+    $(TOP_FUNC_SDC) flow/common/abstract.tcl
+	@mkdir -p $(HANDOFF_LIBS) $(RELEASE_LOGS)
+	@echo "$(TOP) Liberty $(1)"
+	@env $(TOP_VIEW_ENV) VIEW=lib SDC_FILE=$(TOP_FUNC_SDC) SPEF=$(EXTRACTION_OUT)/$(TOP)/parasitics/$(2).spef \
+	    LIB_FILES="$($(2)_LIBS) $(HANDOFF_LIBS)/mxu_tile_$(1).lib" OUTPUT=$$@ \
+	    $(PNR_RUN) flow/common/abstract.tcl > $(RELEASE_LOGS)/lib_$(TOP)_$(1).log 2>&1 || \
+	    { tail -20 $(RELEASE_LOGS)/lib_$(TOP)_$(1).log; exit 1; }
+endef
+$(eval $(call handoff_libs,ss,SS))
+$(eval $(call handoff_libs,tt,TT))
+$(eval $(call handoff_libs,ff,FF))
 
 # Release folder and its manifest
 HANDOFF_FILES = $(foreach file,$(TILE_VIEW_FILES) $(TOP_VIEW_FILES),$(HANDOFF)/$(notdir $(file))) \
@@ -104,7 +136,7 @@ $(HANDOFF)/$(TOP).v: $(TOP_RESULTS)/$(TOP).v
 	cp $< $@
 lower = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
 define spef_copy
-$(HANDOFF)/$(1)_$(call lower,$(2)).spef: $(SIGNOFF_OUT)/$(1)/parasitics/$(2).spef
+$(HANDOFF)/$(1)_$(call lower,$(2)).spef: $(EXTRACTION_OUT)/$(1)/parasitics/$(2).spef
 	@mkdir -p $(HANDOFF)
 	cp $$< $$@
 endef
@@ -115,23 +147,40 @@ $(HANDOFF)/manifest.csv: $(HANDOFF_FILES) scripts/manifest.py
 	python3 scripts/manifest.py --levels mxu_tile $(TOP) --output $@ $(HANDOFF_FILES)
 
 # View check
-# Every port arc of each Liberty view against the timing of its level's
-# extracted netlist, at each corner, under the functional constraints that
-# the view was written from. The tolerance is derived in the specification.
+# Every port arc of each hand-off Liberty view against the timing of the
+# hand-off netlist with the hand-off SPEF of its corner, under the functional
+# constraints that the view was written from. The top is timed with the
+# tile's hand-off view. The tolerance is derived in the specification.
 VIEW_CHECK_DIR = $(CHECKS)/views
-VIEW_TOLERANCE = 15
+VIEW_TOLERANCE = 2
 VIEW_LOAD = 4
-VIEW_TILE_ENV = LEVEL=mxu_tile NETLIST=$(TILE_FINAL_NETLIST) SDC_FILE=constraints/mxu_tile/func.sdc \
+VIEW_NETLIST_mxu_tile = build/mxu_tile/mxu_tile.v
+VIEW_NETLIST_$(TOP) = $(TOP_RESULTS)/$(TOP).v
+view_spef = $(EXTRACTION_OUT)/$(1)/parasitics/$(2).spef
+view_lib = $(HANDOFF_LIBS)/$(1)_$(call lower,$(2)).lib
+VIEW_INPUTS = $(foreach level,mxu_tile $(TOP),$(foreach corner,SS TT FF,$(call view_spef,$(level),$(corner)) \
+    $(call view_lib,$(level),$(corner))))
+
+# FINAL_VIEWS=flow compares the views that the flow writes from its own
+# extraction, for the copies of sign-off's faults check, which leave out the
+# extraction run's folder. Nothing is rebuilt then.
+ifeq ($(FINAL_VIEWS),flow)
+view_spef = $(if $(filter mxu_tile,$(1)),build/mxu_tile/mxu_tile.spef,$(TOP_SPEF))
+view_lib = $(if $(filter mxu_tile,$(1)),build/mxu_tile,$(TOP_RESULTS))/$(1)_$(call lower,$(2)).lib
+VIEW_INPUTS =
+endif
+
+VIEW_TILE_ENV = LEVEL=mxu_tile NETLIST=$(VIEW_NETLIST_mxu_tile) SDC_FILE=constraints/mxu_tile/func.sdc \
     PORT_CLOCKS="* clk" SKIP_PORTS=
 # The resets' paths are bounded by exceptions, which a timing model does not
 # carry, so their view arcs are plain setup arcs that nothing here matches.
-VIEW_TOP_ENV = LEVEL=$(TOP) NETLIST=$(TOP_FINAL_NETLIST) SDC_FILE=$(TOP_FUNC_SDC) \
+VIEW_TOP_ENV = LEVEL=$(TOP) NETLIST=$(VIEW_NETLIST_$(TOP)) SDC_FILE=$(TOP_FUNC_SDC) \
     PORT_CLOCKS="ring_* ring_clk * clk" SKIP_PORTS="rst_n ring_rst_n"
 # timing of level $(1) at corner $(2), into $(VIEW_CHECK_DIR)/$(1)_$(2)_netlist.csv
 define view_timing
 	@mkdir -p $(VIEW_CHECK_DIR)
 	@echo "view check $(1) $(2)"
-	@env $(3) LIB_FILES="$(4)" SPEF=$($(if $(filter mxu_tile,$(1)),TILE,TOP)_SPEF_$(2)) DERIVED_SDC=$(VIEW_CHECK_DIR)/$(1)_$(2).sdc \
+	@env $(3) LIB_FILES="$(4)" SPEF=$(call view_spef,$(1),$(2)) DERIVED_SDC=$(VIEW_CHECK_DIR)/$(1)_$(2).sdc \
 	    OUTPUT=$(VIEW_CHECK_DIR)/$(1)_$(2)_netlist.csv $(PNR_RUN) scripts/view_check.tcl > $(VIEW_CHECK_DIR)/$(1)_$(2).log 2>&1 || \
 	    { tail -20 $(VIEW_CHECK_DIR)/$(1)_$(2).log; exit 1; }
 endef
@@ -144,28 +193,28 @@ define view_compare
 	@grep -v '^  over' $(VIEW_CHECK_DIR)/$(1)_$(2).txt; grep '^  over' $(VIEW_CHECK_DIR)/$(1)_$(2).txt | head -20 || true
 endef
 
-check-views:
+check-views: $(VIEW_INPUTS)
 	$(call view_timing,mxu_tile,SS,$(VIEW_TILE_ENV),$(SS_LIBS))
-	$(call view_compare,mxu_tile,SS,build/mxu_tile/mxu_tile_ss.lib)
+	$(call view_compare,mxu_tile,SS,$(call view_lib,mxu_tile,SS))
 	$(call view_timing,mxu_tile,TT,$(VIEW_TILE_ENV),$(TT_LIBS))
-	$(call view_compare,mxu_tile,TT,build/mxu_tile/mxu_tile_tt.lib)
+	$(call view_compare,mxu_tile,TT,$(call view_lib,mxu_tile,TT))
 	$(call view_timing,mxu_tile,FF,$(VIEW_TILE_ENV),$(FF_LIBS))
-	$(call view_compare,mxu_tile,FF,build/mxu_tile/mxu_tile_ff.lib)
-	$(call view_timing,$(TOP),SS,$(VIEW_TOP_ENV),$(SS_LIBS) $(TILE_SS_LIB))
-	$(call view_compare,$(TOP),SS,$(TOP_RESULTS)/$(TOP)_ss.lib)
-	$(call view_timing,$(TOP),TT,$(VIEW_TOP_ENV),$(TT_LIBS) $(TILE_TT_LIB))
-	$(call view_compare,$(TOP),TT,$(TOP_RESULTS)/$(TOP)_tt.lib)
-	$(call view_timing,$(TOP),FF,$(VIEW_TOP_ENV),$(FF_LIBS) $(TILE_FF_LIB))
-	$(call view_compare,$(TOP),FF,$(TOP_RESULTS)/$(TOP)_ff.lib)
+	$(call view_compare,mxu_tile,FF,$(call view_lib,mxu_tile,FF))
+	$(call view_timing,$(TOP),SS,$(VIEW_TOP_ENV),$(SS_LIBS) $(call view_lib,mxu_tile,SS))
+	$(call view_compare,$(TOP),SS,$(call view_lib,$(TOP),SS))
+	$(call view_timing,$(TOP),TT,$(VIEW_TOP_ENV),$(TT_LIBS) $(call view_lib,mxu_tile,TT))
+	$(call view_compare,$(TOP),TT,$(call view_lib,$(TOP),TT))
+	$(call view_timing,$(TOP),FF,$(VIEW_TOP_ENV),$(FF_LIBS) $(call view_lib,mxu_tile,FF))
+	$(call view_compare,$(TOP),FF,$(call view_lib,$(TOP),FF))
 	@for name in mxu_tile $(TOP); do for corner in SS TT FF; do \
 	    grep -q "^view check $$name $$corner: PASS" $(VIEW_CHECK_DIR)/$${name}_$$corner.txt || status=1; done; done; \
 	    if [ -n "$$status" ]; then echo "FAIL: view check"; exit 1; fi; echo "PASS: view check"
 
 # The tile's SS view with the rising setup arc of act_valid 60 ps later
 VIEW_BAD_DIR = $(VIEW_CHECK_DIR)/bad
-check-views-bad:
+check-views-bad: $(VIEW_INPUTS)
 	@mkdir -p $(VIEW_BAD_DIR)
-	python3 tests/cases/liberty_arc_shift.py build/mxu_tile/mxu_tile_ss.lib $(VIEW_BAD_DIR)/mxu_tile_ss.lib act_valid setup_rising 60
+	python3 tests/cases/liberty_arc_shift.py $(call view_lib,mxu_tile,SS) $(VIEW_BAD_DIR)/mxu_tile_ss.lib act_valid setup_rising 60
 	$(call view_timing,mxu_tile,SS,$(VIEW_TILE_ENV),$(SS_LIBS))
 	@! python3 scripts/view_check.py --view $(VIEW_BAD_DIR)/mxu_tile_ss.lib --timing $(VIEW_CHECK_DIR)/mxu_tile_SS_netlist.csv \
 	    --load $(VIEW_LOAD) --tolerance $(VIEW_TOLERANCE) --output $(VIEW_BAD_DIR)/mxu_tile_SS.csv --name "mxu_tile SS, edited" \
