@@ -3,7 +3,7 @@
 CHECKS = build/checks
 CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 
-.PHONY: checks checks-placed check-xcheck check-xcheck-netlist check-xcheck-bad check-slvt check-slvt-placed \
+.PHONY: tile-record checks checks-placed check-xcheck check-xcheck-netlist check-xcheck-bad check-slvt check-slvt-placed \
     check-slvt-bad check-flat check-flat-placed check-flat-bad check-clock-slew check-clock-slew-bad \
     check-record check-record-placed check-record-bad check-chains check-chains-bad report-block-clock-pins
 
@@ -14,6 +14,7 @@ checks-placed: check-xcheck check-slvt-placed check-flat-placed check-record-pla
 # Final netlists and parasitics are those that the sign-off command writes
 # for each level. Routed lengths come from each level's final DEF.
 SIGNOFF_OUT = build/signoff
+EXTRACTION_OUT = build/signoff-parasitics
 TILE_FINAL_NETLIST ?= $(SIGNOFF_OUT)/mxu_tile/layout/final.v
 TOP_FINAL_NETLIST ?= $(SIGNOFF_OUT)/mxu/layout/final.v
 TILE_SPEF_SS ?= $(SIGNOFF_OUT)/mxu_tile/parasitics/SS.spef
@@ -209,6 +210,33 @@ check-record-bad: $(PLACED_DIR)/mxu_tile.v $(PLACED_DIR)/mxu.v
 	    LENGTH_DEFS=none RECORD=$(RECORD_DIR)/bad.csv $(PNR_RUN) scripts/tile_record.tcl > $(RECORD_DIR)/bad.log 2>&1
 	@grep -E $(RECORD_LINES) $(RECORD_DIR)/bad.log | tail -5
 	@grep -q 'negative slack' $(RECORD_DIR)/bad.log
+
+# Tile-position record of a release build, committed in runs/ with the name
+# of its run (RECORD_RUN). It times the hand-off netlists with the hand-off
+# SPEF, and gives each worst setup path the routed length of its own wires,
+# from each driver to the next pin of the path, measured in the final
+# database of each level. The whole length of the same nets stays beside it.
+RECORD_TABLE = runs/tile_record.csv
+RECORD_WIRES = $(RECORD_DIR)/wires
+RECORD_SPEFS = $(foreach corner,SS FF,$(EXTRACTION_OUT)/mxu_tile/parasitics/$(corner).spef $(EXTRACTION_OUT)/mxu/parasitics/$(corner).spef)
+RECORD_ENV = $(FLAT_ENV) CLOCKS=propagated FLAT_NETLISTS="build/mxu/mxu.v build/mxu_tile/mxu_tile.v" \
+    PARASITICS="$(foreach corner,SS FF,$(call lower,$(corner)) block $(EXTRACTION_OUT)/mxu_tile/parasitics/$(corner).spef \
+        $(call lower,$(corner)) top $(EXTRACTION_OUT)/mxu/parasitics/$(corner).spef)" WIRE_REQUESTS=$(RECORD_WIRES)
+
+define wire_lengths
+	@echo "tile record wires $(1)"
+	@env LAYOUT=build/$(1)/6_final.odb REQUESTS=$(RECORD_WIRES).$(2) LENGTHS=$(RECORD_WIRES)_$(2).tsv \
+	    $(PNR_RUN) scripts/path_wires.tcl > $(RECORD_DIR)/wires_$(2).log 2>&1 || { tail -5 $(RECORD_DIR)/wires_$(2).log; exit 1; }
+	@grep '^path wires' $(RECORD_DIR)/wires_$(2).log
+endef
+
+tile-record: $(RECORD_SPEFS)
+	@test -n '$(RECORD_RUN)' || { echo "tile-record: give the run's name as RECORD_RUN"; exit 1; }
+	$(call record_run,$(RECORD_ENV),$(TOP_CONSTRAINTS)/func.sdc,top $(TOP_FINAL_DEF) block $(TILE_FINAL_DEF),release)
+	$(call wire_lengths,mxu,top)
+	$(call wire_lengths,mxu_tile,block)
+	python3 scripts/tile_record_table.py --record $(RECORD_DIR)/release.csv --top $(RECORD_WIRES)_top.tsv \
+	    --block $(RECORD_WIRES)_block.tsv --run $(RECORD_RUN) --output $(RECORD_TABLE)
 
 # Chain balance: the tile's chains, the top's own chains and the four block
 # chains, each set within 10% of its shortest chain

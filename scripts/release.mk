@@ -73,7 +73,6 @@ views-update: $(TILE_VIEW_FILES) $(TOP_VIEW_FILES)
 # are written from these files too. The run reads the final layout and never
 # the views, so it makes no loop with the whole sign-off runs, which compare
 # the views.
-EXTRACTION_OUT = build/signoff-parasitics
 TILE_EXTRACTION = $(foreach corner,SS TT FF,$(EXTRACTION_OUT)/mxu_tile/parasitics/$(corner).spef)
 TOP_EXTRACTION = $(foreach corner,SS TT FF,$(EXTRACTION_OUT)/$(TOP)/parasitics/$(corner).spef)
 

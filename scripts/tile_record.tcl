@@ -31,6 +31,20 @@ proc path_nets {path} {
     return $nets
 }
 
+# Driver and load pins of each wire that a path crosses, in order
+proc path_hops {path} {
+    set hops {}
+    set last {}
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {$last ne {} && [get_property $last direction] eq "output" && [get_property $pin direction] eq "input"} {
+            lappend hops [list [get_full_name $last] [get_full_name $pin]]
+        }
+        set last $pin
+    }
+    return $hops
+}
+
 # Wire length of one net statement of a DEF, in database units. Points
 # after ROUTED, FIXED, COVER or NEW form one wire each, a star repeats the
 # last coordinate, and RECT patches and VIRTUAL jumps add no length.
@@ -135,7 +149,9 @@ foreach instance [lsort [lmap cell $blocks {get_full_name $cell}]] {
             lappend failures "$position $kind: negative slack"
         }
         lappend rows [list $position $kind $setup_slack $hold_slack [path_nets $setup] \
-            [get_full_name [get_property $setup startpoint]] [get_full_name [get_property $setup endpoint]]]
+            [get_full_name [get_property $setup startpoint]] [get_full_name [get_property $setup endpoint]] \
+            [get_full_name [get_property $hold startpoint]] [get_full_name [get_property $hold endpoint]] \
+            [path_hops $setup]]
     }
 }
 
@@ -160,9 +176,9 @@ if {$::env(LENGTH_DEFS) ne "none"} {
 
 # Table
 set table [open $::env(RECORD) w]
-puts $table "position,path,setup_slack_ss_ps,hold_slack_ff_ps,routed_length_um,nets,startpoint,endpoint"
+puts $table "position,path,setup_slack_ss_ps,hold_slack_ff_ps,net_length_um,nets,startpoint,endpoint,hold_startpoint,hold_endpoint"
 foreach row $rows {
-    lassign $row position kind setup_slack hold_slack nets startpoint endpoint
+    lassign $row position kind setup_slack hold_slack nets startpoint endpoint hold_startpoint hold_endpoint
     set length -
     if {$::env(LENGTH_DEFS) ne "none"} {
         set length 0.0
@@ -184,11 +200,46 @@ foreach row $rows {
         }
         set length [format %.1f $length]
     }
-    puts $table [format "%s,%s,%.1f,%.1f,%s,%d,%s,%s" $position $kind $setup_slack $hold_slack $length \
-        [llength $nets] $startpoint $endpoint]
-    puts [format "%-7s %-9s setup %7.1f ps  hold %7.1f ps  length %s um" $position $kind $setup_slack $hold_slack $length]
+    puts $table [format "%s,%s,%.1f,%.1f,%s,%d,%s,%s,%s,%s" $position $kind $setup_slack $hold_slack $length \
+        [llength $nets] $startpoint $endpoint $hold_startpoint $hold_endpoint]
+    puts [format "%-7s %-9s setup %7.1f ps  hold %7.1f ps  net length %s um" $position $kind $setup_slack $hold_slack $length]
 }
 close $table
+
+# Wires of each worst setup path, for the routed length of the path itself
+# A wire that crosses a tile's edge is measured in two parts, in the top's
+# database up to the tile's pin (u_tile_r1_c1/*) and in the tile's from its
+# port (*), and a wire inside a tile in the tile's database by local names.
+if {[info exists ::env(WIRE_REQUESTS)]} {
+    set requests(top) [open $::env(WIRE_REQUESTS).top w]
+    set requests(block) [open $::env(WIRE_REQUESTS).block w]
+    foreach row $rows {
+        lassign $row position kind
+        set index 0
+        foreach hop [lindex $row 9] {
+            lassign $hop driver load
+            set key "$position $kind [incr index]"
+            set driver_tile [regexp {^(u_tile_r\d+_c\d+)/(.*)$} $driver -> driver_instance driver_local]
+            set load_tile [regexp {^(u_tile_r\d+_c\d+)/(.*)$} $load -> load_instance load_local]
+            if {$driver_tile && $load_tile} {
+                if {$driver_instance ne $load_instance} {
+                    error "$key: a wire from $driver_instance straight to $load_instance"
+                }
+                puts $requests(block) "$key\t$driver_local\t$load_local"
+            } elseif {$driver_tile} {
+                puts $requests(block) "$key out\t$driver_local\t*"
+                puts $requests(top) "$key\t$driver_instance/*\t$load"
+            } elseif {$load_tile} {
+                puts $requests(top) "$key\t$driver\t$load_instance/*"
+                puts $requests(block) "$key in\t*\t$load_local"
+            } else {
+                puts $requests(top) "$key\t$driver\t$load"
+            }
+        }
+    }
+    close $requests(top)
+    close $requests(block)
+}
 
 if {[llength $failures]} {
     puts "FAIL tile record:\n  [join $failures "\n  "]"
