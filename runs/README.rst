@@ -189,6 +189,15 @@ Area is the die area. A dash means the stage was not reached.
      - as top-14
      - 0 (sign-off's deck)
      - 60,501
+   * - top-15 (rebuild of release 1.0 with ``make top``, sign-off's extraction alone)
+     - 33951b0
+     - routed, GDS, views; hand-off views, record and view check
+     - +13.7
+     - 0
+     - +16.6 (FF)
+     - 2 edges at first route; 0 at detailed route
+     - 0 (router)
+     - 60,501
 
 Rows tile-1, tile-2 and top-1 to top-4 were built at ``COLUMNS`` = 6.
 
@@ -210,6 +219,14 @@ Records
 - ``views.rst``: the hand-off views and the view check.
 - ``release.rst``: the release run of release 1.0, with short sign-off
   excerpts, and ``release_manifest.csv``, its views' manifest.
+- ``handoff.rst``: the hand-off corrections of release 1.1 on a rebuild of
+  release 1.0 (top-15): the tile-position record and the near-west crossbar
+  paths, the two extractions, and the view check before and after.
+
+``tile_record.csv`` is the tile-position record: for each of the sixteen
+positions, the worst crossbar and reduction path with setup slack at SS,
+hold slack at FF, start and end points and routed length. It is written by
+``make tile-record`` and names its run in its first line.
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run, written by
 ``signoff run --record``. ``mxu.png`` (the final top) and ``mxu_tile.png``
