@@ -269,9 +269,10 @@ differ. The router's extractor gave the same result with ``-cc_model 10
 -context_depth 5`` (OpenRCX's defaults) and with a coupling threshold of
 0.1 fF. The capacitance gap is therefore the router's extraction engine
 itself. It is not uniform: per net it ranges from 0.6 to 1.2 of the flow's
-figure, with a median of 0.90 in the tile. The resistance gap of 1 to 2% is
-the via resistances, which sign-off sets and the router takes from its own
-guess.
+figure, with a median of 0.90 in the tile. The resistance differs by 1 to
+2%. Sign-off sets the cut layers' resistances itself, and without them
+OpenRCX gave the tile only 897 kohm, so vias carry more than half of it; the
+router uses values of its own, and we did not split that gap further.
 
 Because sign-off signs off on its own extraction and the hand-off ships it,
 the Liberty views of both levels are now written from it too (``make
