@@ -271,7 +271,7 @@ differ. The router's extractor gave the same result with ``-cc_model 10
 itself. It is not uniform: per net it ranges from 0.6 to 1.2 of the flow's
 figure, with a median of 0.90 in the tile. The resistance differs by 1 to
 2%. Sign-off sets the cut layers' resistances itself, and without them
-OpenRCX gave the tile only 897 kohm, so vias carry more than half of it; the
+OpenRCX gave the tile only 897 kohm, so vias carry more than half of it. The
 router uses values of its own, and we did not split that gap further.
 
 Because sign-off signs off on its own extraction and the hand-off ships it,
@@ -368,12 +368,16 @@ Run: ``signoff run --only parasitics`` at both levels into
 ``build/signoff-parasitics`` (34 s and 224 s), the Liberty views of both
 levels from it, ``make check-views`` before and after, ``make
 check-views-bad``, ``make check-views FINAL_VIEWS=flow``, ``make
-tile-record``, ``make check-record-bad`` and the record fault by hand, and
-``make views-update``.
+tile-record``, ``make check-record-bad`` and the record fault by hand,
+``make views-update`` and ``make release``. Against the manifest of release
+1.0, the released LEF, SDC, chains and netlists are the same files, the GDS
+files have the same sizes (a GDS carries the time it was written, so its
+sha256 differs), and each SPEF is one byte
+shorter, which is its date line, so the parasitics-only run gives the SPEF
+of a whole run. The manifest of this build is not committed, because a
+release run writes it.
 
 Not run: a whole sign-off run of either level, so the ``[[rebuilt]]``
 comparison of the new views and the ``faults`` check were not run by the
-sign-off command itself; ``make release``, so no new manifest was written;
-and the flat timing, clock slew and integration figures on this build. That
-the parasitics-only run writes the same SPEF as a whole run is assumed, as
-both run the same extraction step on the same DEF.
+sign-off command itself, and the flat timing, clock slew and integration
+figures on this build.
