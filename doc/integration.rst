@@ -462,6 +462,22 @@ the resets plain setup arcs in their place. The ring crossings inside the
 block are bounded by path exceptions, which a timing model does not carry,
 and they do not reach a port.
 
+Tile positions
+--------------
+
+Each of the sixteen tile positions has a crossbar path of its own, from a
+token port register in the south margin to the tile's operand register, and
+a reduction path, from the tile's partial-sum register to the capture
+register of its spine row. The tile-position record of run top-15 (run
+record Hand-off corrections of release 1.1, section Tile-position record,
+kept in ``runs/tile_record.csv``) gives the worst path of each kind at every
+position, with its setup slack at SS, hold slack at FF, start and end points
+and the routed length of its own wires, and every position meets timing.
+The far positions (columns 0 and 3) have the longer reduction paths, up to
+216 um and down to +427 ps, while in rows 1 to 3 the near positions have
+the longest and slowest crossbar paths, down to +57.8 ps over 647 um at
+r3_c1. These paths lie inside the block and need nothing from the chip.
+
 Hand-off views
 --------------
 
@@ -476,7 +492,7 @@ which target makes each one.
      - Made by
    * - GDS of ``mxu_tile``
      - ``make gds``
-   * - LEF, netlist, SPEF and Liberty at SS, TT and FF of ``mxu_tile``
+   * - LEF and netlist of ``mxu_tile``
      - ``make views``
    * - Scan chain definitions of ``mxu_tile``
      - ``make views``
@@ -484,11 +500,18 @@ which target makes each one.
      - ``constraints/``
    * - GDS of ``mxu``, with the tile's layout in all sixteen places
      - ``make top-gds``
-   * - LEF, netlist, SPEF and block chain definitions of ``mxu``
+   * - LEF, netlist and block chain definitions of ``mxu``
      - ``make top-views``
-   * - Liberty of ``mxu`` at SS, TT and FF
-     - ``make top-libs``
+   * - SPEF of both levels at SS, TT and FF
+     - ``make extraction``
+   * - Liberty of both levels at SS, TT and FF
+     - ``make views-tile``, ``make views-mxu``
 
-Each Liberty view is written in a session of its own with one corner's cell
-and tile libraries, from the functional constraints without the port
-drivers.
+The SPEF is sign-off's own extraction of each level, from a run of its
+parasitics check alone, and the Liberty views are written from that SPEF,
+so that a timing run on the views sees the same wires as one on the netlist
+and SPEF. Each Liberty view is written in a session of its own with one
+corner's cell libraries, the top's with the tile's view of that corner,
+from the functional constraints without the port drivers. An output pin of
+a view carries the capacitance of the block's own wire to it, which the
+chip's timer adds to the load of the net that the pin drives.
