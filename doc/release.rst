@@ -175,3 +175,38 @@ levels. Since then:
 - ``make release``, the committed views, the view check, the chain balance
   check, a planted fault for every own check, and the completed integration
   notes.
+
+Release 1.1
+-----------
+
+Release 1.1 keeps the layout of both levels as release 1.0 has it, and a
+rebuild from commit 33951b0 gives the same layout (run top-15). It corrects
+two parts of the hand-off.
+
+- Timing views. Release 1.0's Liberty views were written from the flow's
+  extraction, and its SPEF is sign-off's, whose extractor finds 6% (top) to
+  10% (tile) less wire capacitance on the same layout and rules. The top's
+  hold arcs then read up to 13 ps optimistic against the shipped SPEF, so a
+  chip timed on the views could pass a hold path into ``tok_*`` that the
+  SPEF fails. The Liberty views of both levels are now written from the
+  shipped SPEF, which a run of sign-off's parasitics check alone writes
+  (``make extraction``). The view check reads an output arc at the pin's
+  own capacitance plus the port load, as the timer does, and its tolerance
+  is 2 ps (specification, section Timing views). On run top-15 the views
+  agree with the shipped netlist and SPEF within 1.2 ps at every corner,
+  where those of release 1.0 differed by up to 13.0 ps. The GDS, LEF, SDC,
+  chain views, netlists and SPEF are those of release 1.0.
+- Tile-position record. The worst crossbar and reduction path of every
+  tile position is committed in ``runs/tile_record.csv``, written by
+  ``make tile-record`` from the shipped netlists and SPEF, with setup slack
+  at SS, hold slack at FF, start and end points and the routed length of
+  each path's own wires beside the whole length of its nets. Every position
+  meets timing. The worst crossbar path is +57.8 ps at r3_c1 and the worst
+  reduction path +427.2 ps at r0_c3.
+
+The near-west crossbar paths run 535 to 647 um, because each of their
+operand bits reaches the spine at the end of a repeater chain that loops
+through both column channels and the south margin. They meet timing, and a
+later layout would give the operand bits branch buffers placed by script, as
+the weight bus has, which is a change of the layout and not part of this
+release.

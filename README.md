@@ -68,6 +68,8 @@ Closed:
 - Hand-off views of both levels from `make release`, with a manifest, and
   the LEF, Liberty, SDC and chain views committed in `views/` and compared
   with the rebuilt ones at every sign-off run.
+- The tile-position record of release 1.1, committed in
+  `runs/tile_record.csv`: every position meets timing (run top-15).
 - The own checks: block scan shift simulation through the four chains that
   run through the top and all sixteen tiles, four-state reset check of the
   RTL and netlists, flat timing across both levels with insertion and skew,
@@ -96,11 +98,16 @@ Known weaknesses:
   buffers. Their sharper edge makes the tiles' inner trees faster than the
   180 ps that the top's padding assumes, so the tiles' registers sit a
   little early against the top's. It is 19 ps inside the limit.
-- The view check compares the Liberty views, written from the flow's
-  extraction, with timing on sign-off's extraction, which finds 6 to 10%
-  less wire capacitance. The top's hold arcs read up to 13 ps optimistic
-  against sign-off's wires (run top-14), inside the 15 ps tolerance. The
-  resets' arcs are not compared, because their bounds are path exceptions.
+- The Liberty views of release 1.0 were written from the flow's
+  extraction, which finds 6 to 10% more wire capacitance than sign-off's,
+  and read the top's hold arcs up to 13 ps optimistic against the shipped
+  SPEF. Release 1.1 writes them from sign-off's extraction, and they agree
+  with the shipped netlist and SPEF within 1.2 ps (run top-15,
+  `doc/release.rst`). The resets' arcs are not compared, because their
+  bounds are path exceptions.
+- The near-west tiles' crossbar paths run up to 647 um, behind a repeater
+  chain that loops through both column channels (run top-15). They meet
+  timing, with +57.8 ps at r3_c1 the thinnest.
 - Cell counts are far below the estimates (6,067 a tile, about 131,000
   placed in all against 370,000). No logic was added to reach them.
 
@@ -119,7 +126,9 @@ which also says which tool runs each step.
 | `make signoff-tile`, `make signoff-mxu` | the whole sign-off run of one level |
 | `make checks-placed` | the own checks on the placed design |
 | `make release` | the hand-off views of both levels in `build/release/handoff`, with their manifest |
-| `make check-views` | the Liberty views against timing of their extracted netlists, arc by arc |
+| `make extraction` | sign-off's extraction of both levels alone, the SPEF that the hand-off ships |
+| `make check-views` | the hand-off Liberty views against timing of the hand-off netlists and SPEF, arc by arc |
+| `make tile-record RECORD_RUN=NAME` | the tile-position record, `runs/tile_record.csv` |
 | `make integration-figures` | the figures of the integration notes, from the build |
 
 `make signoff` in a clean checkout of commit 2ead678 took 6,161 s (103
