@@ -24,6 +24,11 @@ recorded in `runs/README.rst` and `doc/release.rst`. The RTL is frozen from
 commit c7d60d1 on: a change needs a reason from a report, a review or a
 failing test.
 
+Release 1.1 keeps that layout, which a rebuild from commit 33951b0
+reproduces (run top-15), and corrects the hand-off: the Liberty views of
+both levels are written from sign-off's extraction, the SPEF that ships,
+and the tile-position record is committed (`doc/release.rst`).
+
 | Target | Limit | Measured (run top-14) |
 |---|---|---|
 | Core clock | 1.0 GHz, SS, 5% OCV, 30 ps setup uncertainty | tile +36.6 ps; top +18.7 ps at SS (sign-off) |
