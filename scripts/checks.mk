@@ -3,7 +3,7 @@
 CHECKS = build/checks
 CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 
-.PHONY: tile-record checks checks-placed check-xcheck check-xcheck-netlist check-xcheck-bad check-slvt check-slvt-placed \
+.PHONY: tile-record picture-record-path checks checks-placed check-xcheck check-xcheck-netlist check-xcheck-bad check-slvt check-slvt-placed \
     check-slvt-bad check-flat check-flat-placed check-flat-bad check-clock-slew check-clock-slew-bad \
     check-record check-record-placed check-record-bad check-chains check-chains-bad report-block-clock-pins
 
@@ -237,6 +237,16 @@ tile-record: $(RECORD_SPEFS)
 	$(call wire_lengths,mxu_tile,block)
 	python3 scripts/tile_record_table.py --record $(RECORD_DIR)/release.csv --top $(RECORD_WIRES)_top.tsv \
 	    --block $(RECORD_WIRES)_block.tsv --run $(RECORD_RUN) --output $(RECORD_TABLE)
+
+# Picture of one path of the record on the routed top, its nets alone
+RECORD_PATH = r3_c1 crossbar
+RECORD_PICTURE = runs/tile_record_$(subst $(space),_,$(RECORD_PATH)).png
+space := $(subst ,, )
+picture-record-path:
+	python3 scripts/path_def.py --def $(TOP_FINAL_DEF) --wires $(RECORD_WIRES)_top.tsv --path "$(RECORD_PATH)" \
+	    --output $(RECORD_DIR)/path.def
+	env PICTURE_DEF=$(RECORD_DIR)/path.def PICTURE=$(RECORD_PICTURE) PICTURE_WIDTH=900 PICTURE_LEFS=$(TILE_LEF) \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/picture.tcl > $(RECORD_DIR)/picture.log 2>&1
 
 # Chain balance: the tile's chains, the top's own chains and the four block
 # chains, each set within 10% of its shortest chain
