@@ -232,4 +232,6 @@ hold slack at FF, start and end points and routed length. It is written by
 ``signoff run --record``. ``mxu.png`` (the final top) and ``mxu_tile.png``
 (the routed tile) are drawn by ``make pictures``, and ``mxu_routed.png`` (the
 detailed route of top-6 with its violations) by ``make picture-routed``, all
-with ``scripts/picture.tcl``.
+with ``scripts/picture.tcl``. ``tile_record_r3_c1_crossbar.png`` (the nets
+of r3_c1's worst crossbar path alone on the routed top of top-15) is drawn
+by ``make picture-record-path`` with the same script.

@@ -211,10 +211,17 @@ About 480 um of wire lie before the last branch, against roughly 200 um of
 Manhattan distance from the register to the r3_c1 mux. The router adds
 little of its own: each wire is within 20 um of the Manhattan distance
 between its two pins. So the cause is the order and placement of the
-repeaters, not the route. Drawn alone on the routed top (the DEF cut down to
-the path's nets, with ``scripts/picture.tcl``'s view), the wires climb the
-west channel, cross above row channel 0/1 to the east channel, come back
-along the south margin and climb the west channel again.
+repeaters, not the route.
+
+.. image:: tile_record_r3_c1_crossbar.png
+   :width: 450
+
+The picture (``make picture-record-path``) draws the top-level nets of the
+r3_c1 path alone on the routed top. From the port register in the south
+margin the wire climbs the west column channel to row channel 0/1, crosses
+it to the east column channel, comes down that channel and back west along
+the south margin, climbs the west channel a second time, and only then runs
+north on M7 over tiles r1_c1 and r2_c1 to the row mux beside r3_c1.
 
 The near-east paths of rows 2 and 3 come off similar chains (r3_c2, 520 um,
 crosses from the west channel to the spine and out to the east channel
