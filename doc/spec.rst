@@ -582,7 +582,7 @@ check run the same timer, so only the reading of the tables is left:
 Each arc is read one way or the other, so the larger figure bounds the
 check, and the tolerance is that 1.2 ps rounded up to 2 ps, 0.2% of the core
 period. The figures come from run top-15. A view that is written from
-another extraction does not pass: the views of release 1.0, written from the
+another extraction does not pass. The views of release 1.0, written from the
 flow's extraction, read the top's hold arcs up to 13 ps optimistic against
 sign-off's SPEF. The resets are left out, because their bounds are path
 exceptions that a view does not carry.

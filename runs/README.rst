@@ -223,9 +223,9 @@ Records
   release 1.0 (top-15): the tile-position record and the near-west crossbar
   paths, the two extractions, and the view check before and after.
 
-``tile_record.csv`` is the tile-position record: for each of the sixteen
-positions, the worst crossbar and reduction path with setup slack at SS,
-hold slack at FF, start and end points and routed length. It is written by
+``tile_record.csv`` is the tile-position record. For each of the sixteen
+positions it gives the worst crossbar and reduction path with setup slack at
+SS, hold slack at FF, start and end points and routed length. It is written by
 ``make tile-record`` and names its run in its first line.
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run, written by

@@ -176,7 +176,7 @@ of the same nets, which the record check adds up, stays beside it.
 Every position meets timing on both paths. The slacks equal those of the
 record check on the same build (r3_c1 +57.8 ps, r3_c3 +211.3 ps). The own
 length is at most 18% shorter than the whole nets, so the near-west figures
-are not an artefact of counting branches: those paths really run 535 to
+are not an artefact of counting branches. Those paths really run 535 to
 647 um on a 246 um die.
 
 Why the near-west crossbar paths are the longest
@@ -209,7 +209,7 @@ margin, back west along the margin, up the west channel once more, and only
 then turns east into the spine, where the near-west tiles' row muxes stand.
 About 480 um of wire lie before the last branch, against roughly 200 um of
 Manhattan distance from the register to the r3_c1 mux. The router adds
-little of its own: each wire is within 20 um of the Manhattan distance
+little of its own, and each wire is within 20 um of the Manhattan distance
 between its two pins. So the cause is the order and placement of the
 repeaters, not the route.
 
@@ -231,15 +231,15 @@ close to its Manhattan length (r3_c3, 326 um). The near-west tiles are last
 on the chains of their bits, which makes them the longest and slowest.
 
 A later layout would give the operand buses what the weight bus already has
-in ``flow/mxu/buses.tcl``: for every operand bit, a scripted buffer at the
-foot of each column channel for the far tiles and one in the spine for each
-row of near tiles, placed by query and kept from repair, so that no bit's
-chain can run through the other half of the die. The near-west paths would
+in ``flow/mxu/buses.tcl``. Every operand bit would get a buffer at the foot
+of each column channel for the far tiles and one in the spine for each row
+of near tiles, placed by query and kept from repair, so that no bit's chain
+can run through the other half of the die. The near-west paths would
 then come down to about their Manhattan length, as the far tiles' paths
 already do. That changes the layout, so it is not part of release 1.1.
 
-Extraction: flow against sign-off
----------------------------------
+Flow and sign-off extraction
+----------------------------
 
 The flow's SPEF comes from the router's own extractor (``extract_parasitics
 -ext_model_file`` with the platform's ``rcx_patterns.rules``, in the tile's
@@ -275,7 +275,7 @@ nothing else set, gave sign-off's capacitance on every one of the tile's
 differ. The router's extractor gave the same result with ``-cc_model 10
 -context_depth 5`` (OpenRCX's defaults) and with a coupling threshold of
 0.1 fF. The capacitance gap is therefore the router's extraction engine
-itself. It is not uniform: per net it ranges from 0.6 to 1.2 of the flow's
+itself. It is not uniform, and per net it ranges from 0.6 to 1.2 of the flow's
 figure, with a median of 0.90 in the tile. The resistance differs by 1 to
 2%. Sign-off sets the cut layers' resistances itself, and without them
 OpenRCX gave the tile only 897 kohm, so vias carry more than half of it. The
@@ -339,7 +339,7 @@ Writing the views from sign-off's SPEF alone brought every hold arc within
 9.8 ps low in the tile (``psum[16]``). These were not interpolation. The view
 gives an output pin the capacitance of the block's own wire to it (2.74 fF
 at ``psum[16]``), and its load index starts there. The timer adds that
-capacitance to the net's load: a one-cell netlist with the tile's view and
+capacitance to the net's load, so a one-cell netlist with the tile's view and
 4 fF on ``psum[16]`` reads a load of 6.74 fF. The check looked the table up
 at 4 fF alone. Read at 6.74 fF, the arc agrees within 0.25 ps. With that
 fixed in ``scripts/view_check.py``, the tolerance is derived at 2 ps in the

@@ -74,7 +74,7 @@ Closed:
   the LEF, Liberty, SDC and chain views committed in `views/` and compared
   with the rebuilt ones at every sign-off run.
 - The tile-position record of release 1.1, committed in
-  `runs/tile_record.csv`: every position meets timing (run top-15).
+  `runs/tile_record.csv`, in which every position meets timing (run top-15).
 - The own checks: block scan shift simulation through the four chains that
   run through the top and all sixteen tiles, four-state reset check of the
   RTL and netlists, flat timing across both levels with insertion and skew,
