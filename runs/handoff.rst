@@ -361,6 +361,21 @@ the ``FINAL_VIEWS=flow`` form too (fault ``view_arc_shift``).
 Planted faults
 --------------
 
+Sign-off's faults check, run alone at both levels on this build, passed
+every fault, ``record_tight_clock`` and ``view_arc_shift`` among them:
+
+.. code-block:: text
+
+   PASS  faults       8 of 8 items passed, 107 s     (mxu)
+           pass record_tight_clock: the command exited with 2 and printed 'negative slack'
+           pass view_arc_shift: the command exited with 2 and printed 'FAIL: view check'
+   PASS  faults       2 of 2 items passed, 8 s       (mxu_tile)
+
+Its copies leave out files over 1 MB once the project passes 3 GB. A first
+run failed six faults so, because the copied build also held 1.4 GB of
+folders that this branch does not make. The extraction run's folder does
+not count, as a run with 3.3 GB in the build, that folder included, passed.
+
 ``make check-record-bad`` still fails with negative slack at every position,
 and ``make check-record FINAL_VIEWS=flow`` with the constraints of
 ``tests/faults/record_tight_clock.patch`` fails with all 32 paths negative,
@@ -384,7 +399,13 @@ shorter, which is its date line, so the parasitics-only run gives the SPEF
 of a whole run. The manifest of this build is not committed, because a
 release run writes it.
 
-Not run: a whole sign-off run of either level, so the ``[[rebuilt]]``
-comparison of the new views and the ``faults`` check were not run by the
-sign-off command itself, and the flat timing, clock slew and integration
-figures on this build.
+Sign-off's ``rebuilt`` check, run alone, passed at both levels (7 and 8
+items) with the new views committed.
+
+Not run: a whole sign-off run of either level, and the flat timing, clock
+slew and integration figures on this build. The top's sign-off configuration
+still times the tiles with the views that the top's layout stages read,
+which come from the flow's extraction. Against sign-off's extraction of the
+tile their setup and hold arcs differ by at most 4.2 ps (the before column
+above), so the top's signed-off slack rests on tile arcs that much apart
+from the tile's shipped views.
