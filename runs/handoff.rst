@@ -406,6 +406,6 @@ Not run: a whole sign-off run of either level, and the flat timing, clock
 slew and integration figures on this build. The top's sign-off configuration
 still times the tiles with the views that the top's layout stages read,
 which come from the flow's extraction. Against sign-off's extraction of the
-tile their setup and hold arcs differ by at most 4.2 ps (the before column
-above), so the top's signed-off slack rests on tile arcs that much apart
+tile their setup and hold arcs differ by at most 4.2 ps (release 1.0's
+check on this build, at SS), so the top's signed-off slack rests on tile arcs that much apart
 from the tile's shipped views.
