@@ -201,17 +201,28 @@ um, wire to the next pin):
    max_length63400       (70, 71)   west column channel    54, 107 and 164 um
    row mux of r1_c1, r2_c1, r3_c1   spine, beside each tile
 
-The repeaters that the placement's repair put on this bit form one chain,
-which serves the far tiles' feeders in both column channels on its way.
-From the port register it climbs the west channel to row channel 0/1,
-crosses the spine to the east channel, runs down that channel to the south
-margin, back west along the margin, up the west channel once more, and only
-then turns east into the spine, where the near-west tiles' row muxes stand.
-About 480 um of wire lie before the last branch, against roughly 200 um of
-Manhattan distance from the register to the r3_c1 mux. The router adds
-little of its own, and each wire is within 20 um of the Manhattan distance
-between its two pins. So the cause is the order and placement of the
-repeaters, not the route.
+These nine repeaters form a chain in which each drives only the next, and
+only the last one fans out, to the three near-west row muxes. From the port
+register the chain climbs the west channel to row channel 0/1, crosses the
+spine to the east channel, runs down that channel to the south margin, back
+west along the margin and up the west channel once more, and only then turns
+east into the spine. About 470 um of wire lie before the last repeater,
+against roughly 200 um of Manhattan distance from the register to the r3_c1
+mux. The router adds little of its own, and each wire is within 20 um of
+the Manhattan distance between its two pins.
+
+The repeaters are misplaced, and the stage DEFs show when. At placement the
+chain already ran east along the south margin to 177 um and back, about
+100 um out of its way. The clock-tree stage's legalization then moved its
+repeaters out of the spine and the south margin into the column channels:
+``load_slew63379`` from (119, 19) to (72, 69), ``max_length63400`` from
+(118, 64) to (72, 71), ``max_length63399`` from (127, 19) to (174, 40) and
+``load_slew61176`` from (177, 19) to (183, 43). The repair after the tree
+bridged the new gaps with ``max_length63584`` in the spine and
+``max_length63585`` in the east channel, and the ECO added ``wire126483``
+and ``wire136186``. That stage moved 125 of the top's cells by more than
+40 um (up to 152 um), 118 of them repeaters, most of them from the spine
+into a column channel.
 
 .. image:: tile_record_r3_c1_crossbar.png
    :width: 450
@@ -223,20 +234,22 @@ it to the east column channel, comes down that channel and back west along
 the south margin, climbs the west channel a second time, and only then runs
 north on M7 over tiles r1_c1 and r2_c1 to the row mux beside r3_c1.
 
-The near-east paths of rows 2 and 3 come off similar chains (r3_c2, 520 um,
-crosses from the west channel to the spine and out to the east channel
-before its mux), while the far tiles' muxes stand in their own column
-channel, which the chains reach early, so a far tile's crossbar path is
-close to its Manhattan length (r3_c3, 326 um). The near-west tiles are last
-on the chains of their bits, which makes them the longest and slowest.
+The near-east paths of rows 2 and 3 take similar loops (r3_c2, 520 um,
+runs from the west channel to the spine and out to the east channel before
+its mux). A far tile's row muxes stand in its own column channel, and its
+worst path runs nearly straight up that channel (r3_c3, 326 um). The
+near-west tiles' bit hangs on the longest loop, which makes them the longest
+and slowest.
 
-A later layout would give the operand buses what the weight bus already has
-in ``flow/mxu/buses.tcl``. Every operand bit would get a buffer at the foot
-of each column channel for the far tiles and one in the spine for each row
-of near tiles, placed by query and kept from repair, so that no bit's chain
-can run through the other half of the die. The near-west paths would
-then come down to about their Manhattan length, as the far tiles' paths
-already do. That changes the layout, so it is not part of release 1.1.
+A later layout would remove the loops in two ways. The operand buses would
+get what the weight bus already has in ``flow/mxu/buses.tcl``, a buffer at
+the foot of each column channel for the far tiles and one in the spine for
+each row of near tiles, placed by query and kept from repair and from the
+legalizer's moves. And the clock-tree stage would take out the repeaters
+that its legalization moves far and let the repair after the tree buffer
+those nets afresh. The near-west paths would then come down to about their
+Manhattan length, as the far tiles' paths already do. Both change the
+layout, so they are not part of release 1.1.
 
 Flow and sign-off extraction
 ----------------------------
