@@ -204,9 +204,11 @@ two parts of the hand-off.
   meets timing. The worst crossbar path is +57.8 ps at r3_c1 and the worst
   reduction path +427.2 ps at r0_c3.
 
-The near-west crossbar paths run 535 to 647 um, because each of their
-operand bits reaches the spine at the end of a repeater chain that loops
-through both column channels and the south margin. They meet timing, and a
-later layout would give the operand bits branch buffers placed by script, as
-the weight bus has, which is a change of the layout and not part of this
+The near-west crossbar paths run 535 to 647 um, because their operand bit
+reaches the spine at the end of a repeater chain that loops through both
+column channels and the south margin, after the clock-tree stage's
+legalization moved its repeaters out of the spine. They meet timing. A later
+layout would give the operand bits branch buffers placed by script, as the
+weight bus has, and buffer afresh the nets whose repeaters the clock-tree
+stage moves far. Both change the layout, so they are not part of this
 release.
