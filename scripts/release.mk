@@ -149,7 +149,7 @@ $(HANDOFF)/manifest.csv: $(HANDOFF_FILES) scripts/manifest.py
 # Every port arc of each hand-off Liberty view against the timing of the
 # hand-off netlist with the hand-off SPEF of its corner, under the functional
 # constraints that the view was written from. The top is timed with the
-# tile's hand-off view. The tolerance is derived in the specification.
+# tile's hand-off view.
 VIEW_CHECK_DIR = $(CHECKS)/views
 VIEW_TOLERANCE = 2
 VIEW_LOAD = 4
