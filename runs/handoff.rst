@@ -197,11 +197,12 @@ um, wire to the next pin):
    load_slew61176        (183, 43)                          25 um
    max_length63399       (181, 20)  south margin            81 um
    wire126483            (118, 20)  south margin           109 um
-   wire136186            (72, 65)   west column channel     11 um
+   wire136186            (72, 65)   west column channel      2 um
+   wire133096            (71, 65)   west column channel      9 um
    max_length63400       (70, 71)   west column channel    54, 107 and 164 um
    row mux of r1_c1, r2_c1, r3_c1   spine, beside each tile
 
-These nine repeaters form a chain in which each drives only the next, and
+These ten repeaters form a chain in which each drives only the next, and
 only the last one fans out, to the three near-west row muxes. From the port
 register the chain climbs the west channel to row channel 0/1, crosses the
 spine to the east channel, runs down that channel to the south margin, back
@@ -212,15 +213,16 @@ mux. The router adds little of its own, and each wire is within 20 um of
 the Manhattan distance between its two pins.
 
 The repeaters are misplaced, and the stage DEFs show when. At placement the
-chain already ran east along the south margin to 177 um and back, about
-100 um out of its way. The clock-tree stage's legalization then moved its
+chain already ran from (119, 19) east along the south margin to
+``load_slew61176`` at (177, 19) and back to (127, 19), about 100 um out of
+its way. The clock-tree stage's legalization then moved its
 repeaters out of the spine and the south margin into the column channels:
 ``load_slew63379`` from (119, 19) to (72, 69), ``max_length63400`` from
 (118, 64) to (72, 71), ``max_length63399`` from (127, 19) to (174, 40) and
 ``load_slew61176`` from (177, 19) to (183, 43). The repair after the tree
 bridged the new gaps with ``max_length63584`` in the spine and
-``max_length63585`` in the east channel, and the ECO added ``wire126483``
-and ``wire136186``. That stage moved 125 of the top's cells by more than
+``max_length63585`` in the east channel, and the ECO added ``wire126483``,
+``wire136186`` and ``wire133096``. That stage moved 125 of the top's cells by more than
 40 um (up to 152 um), 118 of them repeaters, most of them from the spine
 into a column channel.
 
