@@ -363,7 +363,9 @@ specification (section Timing views).
 ``make check-views`` passes at 2 ps on the hand-off views, and so does
 ``make check-views FINAL_VIEWS=flow`` (the flow's views against the flow's
 SPEF, the form that sign-off's fault copy runs), with at most 1.18 ps.
-``make check-views-bad`` still fails on the edited arc:
+``make check-views-bad`` fails on the edited arc before and after. With
+release 1.0's check and views it read the arc 60.16 ps off against 15 ps, and
+now 60.07 ps against 2 ps, so a shift of a few picoseconds no longer passes:
 
 .. code-block:: text
 
