@@ -27,6 +27,8 @@ TOP_FINAL_DEF ?= build/mxu/6_final.def
 TILE_PLACED_DEF ?= build/mxu_tile/4_3_place.def
 TOP_PLACED_DEF ?= build/mxu/4_3_place.def
 TOP_CONSTRAINTS ?= constraints/mxu
+CHECK_FUNC_SDC ?= $(TOP_CONSTRAINTS)/func.sdc
+CHECK_SHIFT_SDC ?= $(TOP_CONSTRAINTS)/shift.sdc
 
 # FINAL_VIEWS=flow reads the flow's final netlists and SPEF instead, because
 # the copies in which sign-off plants its faults leave out its out folders.
@@ -122,8 +124,8 @@ define flat_run
 endef
 
 check-flat:
-	$(call flat_run,$(FINAL_ENV),func,$(TOP_CONSTRAINTS)/func.sdc,final_func)
-	$(call flat_run,$(FINAL_ENV),shift,$(TOP_CONSTRAINTS)/shift.sdc,final_shift)
+	$(call flat_run,$(FINAL_ENV),func,$(CHECK_FUNC_SDC),final_func)
+	$(call flat_run,$(FINAL_ENV),shift,$(CHECK_SHIFT_SDC),final_shift)
 	@grep -q '^PASS' $(FLAT_DIR)/final_func.log && grep -q '^PASS' $(FLAT_DIR)/final_shift.log
 
 # Before routing, each level's placed DEF gives a netlist and parasitics
@@ -146,15 +148,15 @@ PLACED_ENV = $(FLAT_ENV) CLOCKS=ideal FLAT_NETLISTS="$(PLACED_DIR)/mxu.v $(PLACE
     PARASITICS="ss block $(PLACED_DIR)/mxu_tile.spef ss top $(PLACED_DIR)/mxu.spef ff block $(PLACED_DIR)/mxu_tile.spef ff top $(PLACED_DIR)/mxu.spef"
 
 check-flat-placed: $(PLACED_DIR)/mxu_tile.v $(PLACED_DIR)/mxu.v
-	$(call flat_run,$(PLACED_ENV),func,$(TOP_CONSTRAINTS)/func.sdc,placed_func)
-	$(call flat_run,$(PLACED_ENV),shift,$(TOP_CONSTRAINTS)/shift.sdc,placed_shift)
+	$(call flat_run,$(PLACED_ENV),func,$(CHECK_FUNC_SDC),placed_func)
+	$(call flat_run,$(PLACED_ENV),shift,$(CHECK_SHIFT_SDC),placed_shift)
 	@grep -q '^PASS' $(FLAT_DIR)/placed_func.log && grep -q '^PASS' $(FLAT_DIR)/placed_shift.log
 
 # Final views with the core clock 700 ps late at the block's pin
 check-flat-bad:
 	@mkdir -p $(FLAT_DIR)
 	@echo "flat timing with a late clock"
-	@! env $(FINAL_ENV) BASE_SDC=$(TOP_CONSTRAINTS)/func.sdc MODE=func SDC_FILE=tests/cases/flat_late_clock.sdc \
+	@! env $(FINAL_ENV) BASE_SDC=$(CHECK_FUNC_SDC) MODE=func SDC_FILE=tests/cases/flat_late_clock.sdc \
 	    INSERTION_CLOCK=clk REPORT=$(FLAT_DIR)/bad_func.txt $(PNR_RUN) scripts/flat_timing.tcl > $(FLAT_DIR)/bad_func.log 2>&1
 	@grep -h -E '^(func |FAIL)' $(FLAT_DIR)/bad_func.log
 	@grep -q '^FAIL.*insertion at ss' $(FLAT_DIR)/bad_func.log
@@ -171,7 +173,7 @@ SLEW_LINES = '^(func clock slew|PASS|FAIL|Error)'
 check-clock-slew:
 	@mkdir -p $(FLAT_DIR)
 	@echo "flat clock slew tt"
-	@env $(SLEW_ENV) SDC_FILE=$(TOP_CONSTRAINTS)/func.sdc $(PNR_RUN) scripts/flat_clock_slew.tcl > $(FLAT_DIR)/clock_slew.log 2>&1 || \
+	@env $(SLEW_ENV) SDC_FILE=$(CHECK_FUNC_SDC) $(PNR_RUN) scripts/flat_clock_slew.tcl > $(FLAT_DIR)/clock_slew.log 2>&1 || \
 	    { grep -E $(SLEW_LINES) $(FLAT_DIR)/clock_slew.log; exit 1; }
 	@grep -E $(SLEW_LINES) $(FLAT_DIR)/clock_slew.log
 
@@ -179,7 +181,7 @@ check-clock-slew:
 check-clock-slew-bad:
 	@mkdir -p $(FLAT_DIR)
 	@echo "flat clock slew with a slow edge"
-	@! env $(SLEW_ENV) BASE_SDC=$(TOP_CONSTRAINTS)/func.sdc SDC_FILE=tests/cases/flat_slow_clock_edge.sdc \
+	@! env $(SLEW_ENV) BASE_SDC=$(CHECK_FUNC_SDC) SDC_FILE=tests/cases/flat_slow_clock_edge.sdc \
 	    $(PNR_RUN) scripts/flat_clock_slew.tcl > $(FLAT_DIR)/clock_slew_bad.log 2>&1
 	@grep -E $(SLEW_LINES) $(FLAT_DIR)/clock_slew_bad.log
 	@grep -q '^func clock slew tt: .* at u_tile_r3_c3/active_weight\[0\]\$$_DFF_P_/CLK, 1 over' $(FLAT_DIR)/clock_slew_bad.log
@@ -196,16 +198,16 @@ define record_run
 endef
 
 check-record:
-	$(call record_run,$(FINAL_ENV),$(TOP_CONSTRAINTS)/func.sdc,top $(TOP_FINAL_DEF) block $(TILE_FINAL_DEF),tile_positions)
+	$(call record_run,$(FINAL_ENV),$(CHECK_FUNC_SDC),top $(TOP_FINAL_DEF) block $(TILE_FINAL_DEF),tile_positions)
 
 check-record-placed: $(PLACED_DIR)/mxu_tile.v $(PLACED_DIR)/mxu.v
-	$(call record_run,$(PLACED_ENV),$(TOP_CONSTRAINTS)/func.sdc,none,tile_positions_placed)
+	$(call record_run,$(PLACED_ENV),$(CHECK_FUNC_SDC),none,tile_positions_placed)
 
 # The placed views with 900 ps of setup uncertainty on the core clock
 check-record-bad: $(PLACED_DIR)/mxu_tile.v $(PLACED_DIR)/mxu.v
 	@mkdir -p $(RECORD_DIR)
 	@echo "tile record with a tight clock"
-	@! env $(PLACED_ENV) BASE_SDC=$(TOP_CONSTRAINTS)/func.sdc MODE=func SDC_FILE=tests/cases/record_tight_clock.sdc \
+	@! env $(PLACED_ENV) BASE_SDC=$(CHECK_FUNC_SDC) MODE=func SDC_FILE=tests/cases/record_tight_clock.sdc \
 	    LENGTH_DEFS=none RECORD=$(RECORD_DIR)/bad.csv $(PNR_RUN) scripts/tile_record.tcl > $(RECORD_DIR)/bad.log 2>&1
 	@grep -E $(RECORD_LINES) $(RECORD_DIR)/bad.log | tail -5
 	@grep -q 'negative slack' $(RECORD_DIR)/bad.log
@@ -233,7 +235,7 @@ report-block-clock-pins:
 	    case $$corner in ss) spefs="$(TILE_SPEF_SS) $(TOP_SPEF_SS)";; tt) spefs="$(TILE_SPEF_TT) $(TOP_SPEF_TT)";; \
 	        ff) spefs="$(TILE_SPEF_FF) $(TOP_SPEF_FF)";; esac; \
 	    set -- $$spefs; \
-	    env $(PIN_ENV) FLAT_CORNERS=$$corner PARASITICS="$$corner block $$1 $$corner top $$2" SDC_FILE=$(TOP_CONSTRAINTS)/func.sdc \
+	    env $(PIN_ENV) FLAT_CORNERS=$$corner PARASITICS="$$corner block $$1 $$corner top $$2" SDC_FILE=$(CHECK_FUNC_SDC) \
 	        $(PNR_RUN) scripts/block_clock_pins.tcl > $(FLAT_DIR)/block_clock_pins_$$corner.log 2>&1 || \
 	        { tail -5 $(FLAT_DIR)/block_clock_pins_$$corner.log; exit 1; }; \
 	    grep 'block clock pins' $(FLAT_DIR)/block_clock_pins_$$corner.log; \
