@@ -1,0 +1,51 @@
+# Own checks of the top of release 1.1
+
+ECO_CHECKS = build/checks_eco
+
+.PHONY: check-eco-clocks
+
+# Views
+# The flow's views of the changed top and of release 1.0's top by default.
+# Sign-off's can be given instead, for example
+# ECO_FINAL_NETLIST=build/signoff/mxu_eco/layout/final.v and its
+# parasitics/SS.spef, FF.spef and TT.spef.
+ECO_FINAL_NETLIST ?= $(ECO_RESULTS)/$(TOP).v
+ECO_SPEF_SS ?= $(ECO_SPEF)
+ECO_SPEF_FF ?= $(ECO_SPEF)
+ECO_SPEF_TT ?= $(ECO_SPEF)
+ECO_FINAL_DEF ?= $(ECO_RESULTS)/6_final.def
+RELEASED_NETLIST ?= $(TOP_RESULTS)/$(TOP).v
+RELEASED_SPEF_SS ?= $(TOP_SPEF)
+RELEASED_SPEF_FF ?= $(TOP_SPEF)
+RELEASED_SPEF_TT ?= $(TOP_SPEF)
+
+# Clock leaves of the added flops
+# Every added flop must reach its clock port with no clock gate on the way.
+# A leaf that gained sinks may take ECO_LEAF_CAP of them, keeps the clock
+# slew limit at TT, and its latest arrival at SS and FF may move by
+# ECO_ARRIVAL_BOUND from release 1.0's. The bound is half of what release
+# 1.0's flat skew at SS leaves of the specification's skew limit, because a
+# move at the earliest and at the latest leaf can widen the skew at both ends.
+ECO_ARRIVAL_BOUND = 9
+ECO_CLOCK_DIR = $(ECO_CHECKS)/clocks
+ECO_CLOCK_ENV = FLAT_TOP=$(TOP) FLAT_BLOCK=mxu_tile MODE=func CLOCKS=propagated FLAT_CORNERS="ss ff tt" \
+    SS_LIBS="$(SS_LIBS) $(TILE_SS_LIB)" FF_LIBS="$(FF_LIBS) $(TILE_FF_LIB)" TT_LIBS="$(TT_LIBS) $(TILE_TT_LIB)"
+ECO_CLOCK_COMPARE = python3 scripts/eco_clocks.py --cap $(ECO_LEAF_CAP) --arrival-bound $(ECO_ARRIVAL_BOUND) \
+    --slew-limit $(CLOCK_SLEW_LIMIT)
+
+# clock table of one top: its name, netlist, SS, FF and TT parasitics and SDC
+define eco_clock_table
+	@mkdir -p $(ECO_CLOCK_DIR)
+	@for file in $(2) $(3) $(4) $(5) $(6) $(TILE_SS_LIB) $(TILE_FF_LIB) $(TILE_TT_LIB); do \
+	    test -s $$file || { echo "FAIL eco clocks: no $$file"; exit 1; }; done
+	@echo "eco clock table $(1)"
+	@rm -f $(ECO_CLOCK_DIR)/$(1).tsv
+	@env $(ECO_CLOCK_ENV) FLAT_NETLISTS=$(2) PARASITICS="ss top $(3) ff top $(4) tt top $(5)" SDC_FILE=$(6) \
+	    CLOCK_TABLE=$(ECO_CLOCK_DIR)/$(1).tsv $(PNR_RUN) scripts/eco_clocks.tcl > $(ECO_CLOCK_DIR)/$(1).log 2>&1 || \
+	    { grep -E 'Error|eco clocks' $(ECO_CLOCK_DIR)/$(1).log; echo "FAIL eco clocks: no clock table of $(1)"; exit 1; }
+endef
+
+check-eco-clocks:
+	$(call eco_clock_table,released,$(RELEASED_NETLIST),$(RELEASED_SPEF_SS),$(RELEASED_SPEF_FF),$(RELEASED_SPEF_TT),$(TOP_FUNC_SDC))
+	$(call eco_clock_table,changed,$(ECO_FINAL_NETLIST),$(ECO_SPEF_SS),$(ECO_SPEF_FF),$(ECO_SPEF_TT),$(ECO_FUNC_SDC))
+	$(ECO_CLOCK_COMPARE) --report $(ECO_CHECKS)/eco_clocks.txt $(ECO_CLOCK_DIR)/released.tsv $(ECO_CLOCK_DIR)/changed.tsv
