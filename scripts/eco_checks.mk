@@ -2,7 +2,7 @@
 
 ECO_CHECKS = build/checks_eco
 
-.PHONY: check-eco-clocks
+.PHONY: check-eco-clocks check-eco-clocks-bad
 
 # Views
 # The flow's views of the changed top and of release 1.0's top by default.
@@ -49,3 +49,16 @@ check-eco-clocks:
 	$(call eco_clock_table,released,$(RELEASED_NETLIST),$(RELEASED_SPEF_SS),$(RELEASED_SPEF_FF),$(RELEASED_SPEF_TT),$(TOP_FUNC_SDC))
 	$(call eco_clock_table,changed,$(ECO_FINAL_NETLIST),$(ECO_SPEF_SS),$(ECO_SPEF_FF),$(ECO_SPEF_TT),$(ECO_FUNC_SDC))
 	$(ECO_CLOCK_COMPARE) --report $(ECO_CHECKS)/eco_clocks.txt $(ECO_CLOCK_DIR)/released.tsv $(ECO_CLOCK_DIR)/changed.tsv
+
+# A copy of the changed netlist in which the guard bit of tile 0 is clocked
+# behind the weight port's beat gate, where it would miss the clear in reset
+ECO_GATED_REGISTER = u_weight_port.active_defined[0]
+ECO_GATE = u_weight_port.u_gate_beat.u_cell
+check-eco-clocks-bad:
+	@mkdir -p $(ECO_CLOCK_DIR)
+	cp $(ECO_FINAL_NETLIST) $(ECO_CLOCK_DIR)/gated.v
+	python3 tests/faults/gate_clock_pin.py $(ECO_CLOCK_DIR)/gated.v '$(ECO_GATED_REGISTER)' $(ECO_GATE)
+	$(call eco_clock_table,released,$(RELEASED_NETLIST),$(RELEASED_SPEF_SS),$(RELEASED_SPEF_FF),$(RELEASED_SPEF_TT),$(TOP_FUNC_SDC))
+	$(call eco_clock_table,gated,$(ECO_CLOCK_DIR)/gated.v,$(ECO_SPEF_SS),$(ECO_SPEF_FF),$(ECO_SPEF_TT),$(ECO_FUNC_SDC))
+	! $(ECO_CLOCK_COMPARE) --report $(ECO_CLOCK_DIR)/gated.txt $(ECO_CLOCK_DIR)/released.tsv $(ECO_CLOCK_DIR)/gated.tsv
+	@grep -q '^FAIL eco clocks: .*1 of [0-9]* added flops behind a clock gate' $(ECO_CLOCK_DIR)/gated.txt
