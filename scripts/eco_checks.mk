@@ -2,13 +2,17 @@
 
 ECO_CHECKS = build/checks_eco
 
-.PHONY: check-eco-clocks check-eco-clocks-bad
+.PHONY: checks-eco check-eco-clocks check-eco-clocks-bad check-eco-flat check-eco-clock-slew check-eco-record \
+    check-eco-chains check-eco-xcheck-netlist check-eco-slvt
+
+checks-eco: check-eco-clocks check-eco-flat check-eco-clock-slew check-eco-record check-eco-chains \
+    check-eco-xcheck-netlist check-eco-slvt
 
 # Views
 # The flow's views of the changed top and of release 1.0's top by default.
 # Sign-off's can be given instead, for example
 # ECO_FINAL_NETLIST=build/signoff/mxu_eco/layout/final.v and its
-# parasitics/SS.spef, FF.spef and TT.spef.
+# parasitics/SS.spef, FF.spef and TT.spef. The tile is release 1.0's.
 ECO_FINAL_NETLIST ?= $(ECO_RESULTS)/$(TOP).v
 ECO_SPEF_SS ?= $(ECO_SPEF)
 ECO_SPEF_FF ?= $(ECO_SPEF)
@@ -18,6 +22,10 @@ RELEASED_NETLIST ?= $(TOP_RESULTS)/$(TOP).v
 RELEASED_SPEF_SS ?= $(TOP_SPEF)
 RELEASED_SPEF_FF ?= $(TOP_SPEF)
 RELEASED_SPEF_TT ?= $(TOP_SPEF)
+ECO_TILE_NETLIST ?= build/mxu_tile/mxu_tile.v
+ECO_TILE_SPEF_SS ?= build/mxu_tile/mxu_tile.spef
+ECO_TILE_SPEF_FF ?= build/mxu_tile/mxu_tile.spef
+ECO_TILE_SPEF_TT ?= build/mxu_tile/mxu_tile.spef
 
 # Clock leaves of the added flops
 # Every added flop must reach its clock port with no clock gate on the way.
@@ -62,3 +70,32 @@ check-eco-clocks-bad:
 	$(call eco_clock_table,gated,$(ECO_CLOCK_DIR)/gated.v,$(ECO_SPEF_SS),$(ECO_SPEF_FF),$(ECO_SPEF_TT),$(ECO_FUNC_SDC))
 	! $(ECO_CLOCK_COMPARE) --report $(ECO_CLOCK_DIR)/gated.txt $(ECO_CLOCK_DIR)/released.tsv $(ECO_CLOCK_DIR)/gated.tsv
 	@grep -q '^FAIL eco clocks: .*1 of [0-9]* added flops behind a clock gate' $(ECO_CLOCK_DIR)/gated.txt
+
+# Release 1.0's own checks on the changed top
+# Each runs in its own make with the changed top's views and constraints,
+# and writes under ECO_CHECKS. The changed top has its own functional SDC
+# only, and its other modes are release 1.0's.
+ECO_CHECK_VARIABLES = CHECKS=$(ECO_CHECKS) CHECK_FUNC_SDC=$(ECO_FUNC_SDC) CHECK_SHIFT_SDC=$(TOP_SHIFT_SDC) \
+    TOP_FINAL_NETLIST=$(ECO_FINAL_NETLIST) TOP_SPEF_SS=$(ECO_SPEF_SS) TOP_SPEF_FF=$(ECO_SPEF_FF) TOP_SPEF_TT=$(ECO_SPEF_TT) \
+    TOP_FINAL_DEF=$(ECO_FINAL_DEF) TILE_FINAL_NETLIST=$(ECO_TILE_NETLIST) TILE_SPEF_SS=$(ECO_TILE_SPEF_SS) \
+    TILE_SPEF_FF=$(ECO_TILE_SPEF_FF) TILE_SPEF_TT=$(ECO_TILE_SPEF_TT) \
+    CHAIN_FILES="build/mxu_tile/mxu_tile_chains.txt $(ECO_CHAINS) $(ECO_BLOCK_CHAINS)"
+ECO_CHECK_MAKE = $(MAKE) --no-print-directory $(ECO_CHECK_VARIABLES)
+
+check-eco-flat:
+	$(ECO_CHECK_MAKE) check-flat
+
+check-eco-clock-slew:
+	$(ECO_CHECK_MAKE) check-clock-slew
+
+check-eco-record:
+	$(ECO_CHECK_MAKE) check-record
+
+check-eco-chains:
+	$(ECO_CHECK_MAKE) check-chains
+
+check-eco-xcheck-netlist:
+	$(ECO_CHECK_MAKE) check-xcheck-netlist
+
+check-eco-slvt:
+	$(ECO_CHECK_MAKE) check-slvt
