@@ -9,10 +9,10 @@ checks-eco: check-eco-clocks check-eco-flat check-eco-clock-slew check-eco-recor
     check-eco-xcheck-netlist check-eco-slvt
 
 # Views
-# The flow's views of the changed top and of release 1.0's top by default.
-# Sign-off's can be given instead, for example
-# ECO_FINAL_NETLIST=build/signoff/mxu_eco/layout/final.v and its
-# parasitics/SS.spef, FF.spef and TT.spef. The tile is release 1.0's.
+# The flow's views of both tops and of the tile by default. Sign-off's can
+# be given instead, for example ECO_FINAL_NETLIST with
+# build/signoff/mxu_eco/layout/final.v and ECO_SPEF_SS with its
+# parasitics/SS.spef.
 ECO_FINAL_NETLIST ?= $(ECO_RESULTS)/$(TOP).v
 ECO_SPEF_SS ?= $(ECO_SPEF)
 ECO_SPEF_FF ?= $(ECO_SPEF)
