@@ -67,7 +67,10 @@ def main():
         reference = read_table(args.reference)
         changed = read_table(args.changed)
     except (OSError, Unread) as error:
-        print("FAIL eco clocks: %s" % error)
+        verdict = "FAIL eco clocks: %s" % error
+        with open(args.report, "w") as report:
+            report.write(verdict + "\n")
+        print(verdict)
         return 1
 
     lines = []
