@@ -54,6 +54,7 @@ define eco_clock_table
 endef
 
 check-eco-clocks:
+	@rm -f $(ECO_CHECKS)/eco_clocks.txt
 	$(call eco_clock_table,released,$(RELEASED_NETLIST),$(RELEASED_SPEF_SS),$(RELEASED_SPEF_FF),$(RELEASED_SPEF_TT),$(TOP_FUNC_SDC))
 	$(call eco_clock_table,changed,$(ECO_FINAL_NETLIST),$(ECO_SPEF_SS),$(ECO_SPEF_FF),$(ECO_SPEF_TT),$(ECO_FUNC_SDC))
 	$(ECO_CLOCK_COMPARE) --report $(ECO_CHECKS)/eco_clocks.txt $(ECO_CLOCK_DIR)/released.tsv $(ECO_CLOCK_DIR)/changed.tsv
@@ -64,6 +65,7 @@ ECO_GATED_REGISTER = u_weight_port.active_defined[0]
 ECO_GATE = u_weight_port.u_gate_beat.u_cell
 check-eco-clocks-bad:
 	@mkdir -p $(ECO_CLOCK_DIR)
+	@rm -f $(ECO_CLOCK_DIR)/gated.txt
 	cp $(ECO_FINAL_NETLIST) $(ECO_CLOCK_DIR)/gated.v
 	python3 tests/faults/gate_clock_pin.py $(ECO_CLOCK_DIR)/gated.v '$(ECO_GATED_REGISTER)' $(ECO_GATE)
 	$(call eco_clock_table,released,$(RELEASED_NETLIST),$(RELEASED_SPEF_SS),$(RELEASED_SPEF_FF),$(RELEASED_SPEF_TT),$(TOP_FUNC_SDC))
