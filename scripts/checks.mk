@@ -3,7 +3,7 @@
 CHECKS = build/checks
 CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 
-.PHONY: checks checks-placed check-xcheck check-xcheck-netlist check-xcheck-bad check-slvt check-slvt-placed \
+.PHONY: tile-record picture-record-path checks checks-placed check-xcheck check-xcheck-netlist check-xcheck-bad check-slvt check-slvt-placed \
     check-slvt-bad check-flat check-flat-placed check-flat-bad check-clock-slew check-clock-slew-bad \
     check-record check-record-placed check-record-bad check-chains check-chains-bad report-block-clock-pins
 
@@ -14,6 +14,7 @@ checks-placed: check-xcheck check-slvt-placed check-flat-placed check-record-pla
 # Final netlists and parasitics are those that the sign-off command writes
 # for each level. Routed lengths come from each level's final DEF.
 SIGNOFF_OUT = build/signoff
+EXTRACTION_OUT = build/signoff-parasitics
 TILE_FINAL_NETLIST ?= $(SIGNOFF_OUT)/mxu_tile/layout/final.v
 TOP_FINAL_NETLIST ?= $(SIGNOFF_OUT)/mxu/layout/final.v
 TILE_SPEF_SS ?= $(SIGNOFF_OUT)/mxu_tile/parasitics/SS.spef
@@ -27,6 +28,8 @@ TOP_FINAL_DEF ?= build/mxu/6_final.def
 TILE_PLACED_DEF ?= build/mxu_tile/4_3_place.def
 TOP_PLACED_DEF ?= build/mxu/4_3_place.def
 TOP_CONSTRAINTS ?= constraints/mxu
+CHECK_FUNC_SDC ?= $(TOP_CONSTRAINTS)/func.sdc
+CHECK_SHIFT_SDC ?= $(TOP_CONSTRAINTS)/shift.sdc
 
 # FINAL_VIEWS=flow reads the flow's final netlists and SPEF instead, because
 # the copies in which sign-off plants its faults leave out its out folders.
@@ -122,8 +125,8 @@ define flat_run
 endef
 
 check-flat:
-	$(call flat_run,$(FINAL_ENV),func,$(TOP_CONSTRAINTS)/func.sdc,final_func)
-	$(call flat_run,$(FINAL_ENV),shift,$(TOP_CONSTRAINTS)/shift.sdc,final_shift)
+	$(call flat_run,$(FINAL_ENV),func,$(CHECK_FUNC_SDC),final_func)
+	$(call flat_run,$(FINAL_ENV),shift,$(CHECK_SHIFT_SDC),final_shift)
 	@grep -q '^PASS' $(FLAT_DIR)/final_func.log && grep -q '^PASS' $(FLAT_DIR)/final_shift.log
 
 # Before routing, each level's placed DEF gives a netlist and parasitics
@@ -146,15 +149,15 @@ PLACED_ENV = $(FLAT_ENV) CLOCKS=ideal FLAT_NETLISTS="$(PLACED_DIR)/mxu.v $(PLACE
     PARASITICS="ss block $(PLACED_DIR)/mxu_tile.spef ss top $(PLACED_DIR)/mxu.spef ff block $(PLACED_DIR)/mxu_tile.spef ff top $(PLACED_DIR)/mxu.spef"
 
 check-flat-placed: $(PLACED_DIR)/mxu_tile.v $(PLACED_DIR)/mxu.v
-	$(call flat_run,$(PLACED_ENV),func,$(TOP_CONSTRAINTS)/func.sdc,placed_func)
-	$(call flat_run,$(PLACED_ENV),shift,$(TOP_CONSTRAINTS)/shift.sdc,placed_shift)
+	$(call flat_run,$(PLACED_ENV),func,$(CHECK_FUNC_SDC),placed_func)
+	$(call flat_run,$(PLACED_ENV),shift,$(CHECK_SHIFT_SDC),placed_shift)
 	@grep -q '^PASS' $(FLAT_DIR)/placed_func.log && grep -q '^PASS' $(FLAT_DIR)/placed_shift.log
 
 # Final views with the core clock 700 ps late at the block's pin
 check-flat-bad:
 	@mkdir -p $(FLAT_DIR)
 	@echo "flat timing with a late clock"
-	@! env $(FINAL_ENV) BASE_SDC=$(TOP_CONSTRAINTS)/func.sdc MODE=func SDC_FILE=tests/cases/flat_late_clock.sdc \
+	@! env $(FINAL_ENV) BASE_SDC=$(CHECK_FUNC_SDC) MODE=func SDC_FILE=tests/cases/flat_late_clock.sdc \
 	    INSERTION_CLOCK=clk REPORT=$(FLAT_DIR)/bad_func.txt $(PNR_RUN) scripts/flat_timing.tcl > $(FLAT_DIR)/bad_func.log 2>&1
 	@grep -h -E '^(func |FAIL)' $(FLAT_DIR)/bad_func.log
 	@grep -q '^FAIL.*insertion at ss' $(FLAT_DIR)/bad_func.log
@@ -171,7 +174,7 @@ SLEW_LINES = '^(func clock slew|PASS|FAIL|Error)'
 check-clock-slew:
 	@mkdir -p $(FLAT_DIR)
 	@echo "flat clock slew tt"
-	@env $(SLEW_ENV) SDC_FILE=$(TOP_CONSTRAINTS)/func.sdc $(PNR_RUN) scripts/flat_clock_slew.tcl > $(FLAT_DIR)/clock_slew.log 2>&1 || \
+	@env $(SLEW_ENV) SDC_FILE=$(CHECK_FUNC_SDC) $(PNR_RUN) scripts/flat_clock_slew.tcl > $(FLAT_DIR)/clock_slew.log 2>&1 || \
 	    { grep -E $(SLEW_LINES) $(FLAT_DIR)/clock_slew.log; exit 1; }
 	@grep -E $(SLEW_LINES) $(FLAT_DIR)/clock_slew.log
 
@@ -179,7 +182,7 @@ check-clock-slew:
 check-clock-slew-bad:
 	@mkdir -p $(FLAT_DIR)
 	@echo "flat clock slew with a slow edge"
-	@! env $(SLEW_ENV) BASE_SDC=$(TOP_CONSTRAINTS)/func.sdc SDC_FILE=tests/cases/flat_slow_clock_edge.sdc \
+	@! env $(SLEW_ENV) BASE_SDC=$(CHECK_FUNC_SDC) SDC_FILE=tests/cases/flat_slow_clock_edge.sdc \
 	    $(PNR_RUN) scripts/flat_clock_slew.tcl > $(FLAT_DIR)/clock_slew_bad.log 2>&1
 	@grep -E $(SLEW_LINES) $(FLAT_DIR)/clock_slew_bad.log
 	@grep -q '^func clock slew tt: .* at u_tile_r3_c3/active_weight\[0\]\$$_DFF_P_/CLK, 1 over' $(FLAT_DIR)/clock_slew_bad.log
@@ -196,19 +199,56 @@ define record_run
 endef
 
 check-record:
-	$(call record_run,$(FINAL_ENV),$(TOP_CONSTRAINTS)/func.sdc,top $(TOP_FINAL_DEF) block $(TILE_FINAL_DEF),tile_positions)
+	$(call record_run,$(FINAL_ENV),$(CHECK_FUNC_SDC),top $(TOP_FINAL_DEF) block $(TILE_FINAL_DEF),tile_positions)
 
 check-record-placed: $(PLACED_DIR)/mxu_tile.v $(PLACED_DIR)/mxu.v
-	$(call record_run,$(PLACED_ENV),$(TOP_CONSTRAINTS)/func.sdc,none,tile_positions_placed)
+	$(call record_run,$(PLACED_ENV),$(CHECK_FUNC_SDC),none,tile_positions_placed)
 
 # The placed views with 900 ps of setup uncertainty on the core clock
 check-record-bad: $(PLACED_DIR)/mxu_tile.v $(PLACED_DIR)/mxu.v
 	@mkdir -p $(RECORD_DIR)
 	@echo "tile record with a tight clock"
-	@! env $(PLACED_ENV) BASE_SDC=$(TOP_CONSTRAINTS)/func.sdc MODE=func SDC_FILE=tests/cases/record_tight_clock.sdc \
+	@! env $(PLACED_ENV) BASE_SDC=$(CHECK_FUNC_SDC) MODE=func SDC_FILE=tests/cases/record_tight_clock.sdc \
 	    LENGTH_DEFS=none RECORD=$(RECORD_DIR)/bad.csv $(PNR_RUN) scripts/tile_record.tcl > $(RECORD_DIR)/bad.log 2>&1
 	@grep -E $(RECORD_LINES) $(RECORD_DIR)/bad.log | tail -5
 	@grep -q 'negative slack' $(RECORD_DIR)/bad.log
+
+# Tile-position record of a release build, committed in runs/ with the name
+# of its run (RECORD_RUN). It times the hand-off netlists with the hand-off
+# SPEF, and gives each worst setup path the routed length of its own wires,
+# from each driver to the next pin of the path, measured in the final
+# database of each level. The whole length of the same nets stays beside it.
+RECORD_TABLE = runs/tile_record.csv
+RECORD_WIRES = $(RECORD_DIR)/wires
+RECORD_SPEFS = $(foreach corner,SS FF,$(EXTRACTION_OUT)/mxu_tile/parasitics/$(corner).spef $(EXTRACTION_OUT)/mxu/parasitics/$(corner).spef)
+RECORD_ENV = $(FLAT_ENV) CLOCKS=propagated FLAT_NETLISTS="build/mxu/mxu.v build/mxu_tile/mxu_tile.v" \
+    PARASITICS="$(foreach corner,SS FF,$(call lower,$(corner)) block $(EXTRACTION_OUT)/mxu_tile/parasitics/$(corner).spef \
+        $(call lower,$(corner)) top $(EXTRACTION_OUT)/mxu/parasitics/$(corner).spef)" WIRE_REQUESTS=$(RECORD_WIRES)
+
+define wire_lengths
+	@echo "tile record wires $(1)"
+	@env LAYOUT=build/$(1)/6_final.odb REQUESTS=$(RECORD_WIRES).$(2) LENGTHS=$(RECORD_WIRES)_$(2).tsv \
+	    $(PNR_RUN) scripts/path_wires.tcl > $(RECORD_DIR)/wires_$(2).log 2>&1 || { tail -5 $(RECORD_DIR)/wires_$(2).log; exit 1; }
+	@grep '^path wires' $(RECORD_DIR)/wires_$(2).log
+endef
+
+tile-record: $(RECORD_SPEFS)
+	@test -n '$(RECORD_RUN)' || { echo "tile-record: give the run's name as RECORD_RUN"; exit 1; }
+	$(call record_run,$(RECORD_ENV),$(TOP_CONSTRAINTS)/func.sdc,top $(TOP_FINAL_DEF) block $(TILE_FINAL_DEF),release)
+	$(call wire_lengths,mxu,top)
+	$(call wire_lengths,mxu_tile,block)
+	python3 scripts/tile_record_table.py --record $(RECORD_DIR)/release.csv --top $(RECORD_WIRES)_top.tsv \
+	    --block $(RECORD_WIRES)_block.tsv --run $(RECORD_RUN) --output $(RECORD_TABLE)
+
+# Picture of one path of the record on the routed top, its nets alone
+RECORD_PATH = r3_c1 crossbar
+RECORD_PICTURE = runs/tile_record_$(subst $(space),_,$(RECORD_PATH)).png
+space := $(subst ,, )
+picture-record-path:
+	python3 scripts/path_def.py --def $(TOP_FINAL_DEF) --wires $(RECORD_WIRES)_top.tsv --path "$(RECORD_PATH)" \
+	    --output $(RECORD_DIR)/path.def
+	env PICTURE_DEF=$(RECORD_DIR)/path.def PICTURE=$(RECORD_PICTURE) PICTURE_WIDTH=900 PICTURE_LEFS=$(TILE_LEF) \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/picture.tcl > $(RECORD_DIR)/picture.log 2>&1
 
 # Chain balance: the tile's chains, the top's own chains and the four block
 # chains, each set within 10% of its shortest chain
@@ -233,7 +273,7 @@ report-block-clock-pins:
 	    case $$corner in ss) spefs="$(TILE_SPEF_SS) $(TOP_SPEF_SS)";; tt) spefs="$(TILE_SPEF_TT) $(TOP_SPEF_TT)";; \
 	        ff) spefs="$(TILE_SPEF_FF) $(TOP_SPEF_FF)";; esac; \
 	    set -- $$spefs; \
-	    env $(PIN_ENV) FLAT_CORNERS=$$corner PARASITICS="$$corner block $$1 $$corner top $$2" SDC_FILE=$(TOP_CONSTRAINTS)/func.sdc \
+	    env $(PIN_ENV) FLAT_CORNERS=$$corner PARASITICS="$$corner block $$1 $$corner top $$2" SDC_FILE=$(CHECK_FUNC_SDC) \
 	        $(PNR_RUN) scripts/block_clock_pins.tcl > $(FLAT_DIR)/block_clock_pins_$$corner.log 2>&1 || \
 	        { tail -5 $(FLAT_DIR)/block_clock_pins_$$corner.log; exit 1; }; \
 	    grep 'block clock pins' $(FLAT_DIR)/block_clock_pins_$$corner.log; \
