@@ -343,6 +343,7 @@ clean:
 include flow/mxu/stages.mk
 include flow/mxu_eco/stages.mk
 include scripts/checks.mk
+include scripts/eco_checks.mk
 include scripts/release.mk
 
 # Early check of the top's constraints and taps on its placed layout

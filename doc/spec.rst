@@ -731,6 +731,11 @@ at 105, so the capture at 106 takes the tile's sum.
 The carry flops run on every edge, unlike the tile's gated product and
 partial-sum registers. That is safe because a beat's products and partial
 sum move on every edge too, with no stall between acceptance and capture.
+They stand beside the tile's ``tile_enable_q`` flop in the spine row, and
+one driven wire a tile brings ``active_defined`` from the weight port. The
+long wire then ends at a flop. With the carry flops beside the weight port
+instead, the wire came after them, ahead of the OR gate and the capture's
+AND gates, and that path missed setup by 114 ps.
 
 Register and mirror
 ~~~~~~~~~~~~~~~~~~~
@@ -751,9 +756,17 @@ and the root. A flop on a gated leaf would miss its edges: the weight port's
 beat register gate is closed while the core is in reset, so the synchronous
 clear would never happen, and it opens only on acceptance, so a lone swap
 beat at W would never clock W + 3. The carry flops would advance only when a
-token passed. A leaf takes at most four new sinks. A leaf of the top drives
-20 to 40 flops, so four more change its own arrival by a few ps and leave the
-other leaves alone.
+token passed. Each new flop hangs on the ungated leaf with room whose
+nearest sink stands nearest, within 30 um. The leaf keeps its wires, and
+only the branches to the new sinks are added, because a leaf routed anew
+moved its arrival by 10 to 20 ps. A leaf takes at most six new
+sinks. The ungated leaves near the weight port and the bridge drive 15 to
+45 flops, so six more change their own arrival by a few ps and leave the
+other leaves alone. A spine row has only one to three small ungated leaves
+(its ``tile_enable_q`` and ``whole_row_q`` flops), so each tile's carry
+flops stand beside its own ``tile_enable_q`` flop and share its leaf, and
+row 0, whose four enable flops share one leaf, also uses the south
+margin's leaves.
 
 Cost
 ~~~~
@@ -766,11 +779,12 @@ Cost
      - Gates
    * - ``shadow_defined``, ``active_defined`` (weight port)
      - 32
-     - 32, one complex gate per flop with the reset in it
+     - 48, one complex gate per flop with the reset in it, and a buffer per
+       tile that takes ``active_defined`` to its far loads
    * - carry and zero select (spine rows)
      - 32
-     - 48, a driver for the long run north, an inverter per carry and an OR
-       gate ahead of each enable's existing inverter
+     - 48, a driver for the long run north, an inverter between the carry
+       flops and an OR gate ahead of each enable's existing inverter
    * - snapshot bits (bridge, core side)
      - 16
      - 18
@@ -805,16 +819,20 @@ cell of it is used. The layout stage (``flow/mxu_eco/eco.tcl``) reads release
    and holds every other cell of release 1.0 where it is;
 3. adds the cells of the table above beside the logic that they serve, as
    the gate-level form of the patched RTL, and moves the loads of each tile
-   enable flop (its scan successor aside) onto the new OR gate;
+   enable flop (its scan path aside) onto the new OR gate;
 4. hangs each new flop on the nearest ungated leaf of its clock with room,
    and stitches it into the top's chain that has the fewest new flops among
    those on that leaf, right after that chain's last flop on the leaf, so
-   that the new shift hops launch and capture on one leaf and each chain
-   takes 24 of the 96 new flops;
+   that the new shift hop launches and captures on one leaf. Where every
+   chain on the leaf has its share, the flop joins the chain with the fewest
+   after that chain's nearest flop, and the hold repair covers the hop. Each
+   chain takes 24 of the 96 new flops;
 5. removes fill, places the new cells alone, and puts back every fill cell
    that no new cell covers, under its own name;
-6. reroutes incrementally only the nets whose pins changed, and mends the
-   router's markers;
+6. reroutes incrementally only the nets whose pins changed (a net that only
+   gained pins keeps its wires, which the router extends, so clock leaves
+   keep their shape), mends the router's markers, and repairs timing on
+   extracted wires with every cell of release 1.0 held and dont_touch;
 7. and writes the chain definitions again.
 
 The top's own scripts then fill, extract, write the GDS and the views, so
@@ -835,7 +853,8 @@ targets of its own, derived from the change:
      - Bound
      - Derived from
    * - cells added
-     - 96 flops and 184 gates, plus the fill that closes the gaps round them
+     - 96 flops and 200 gates, plus the buffers of the repair and the
+       fill that closes the gaps round the new cells
      - the cost table above
    * - cells moved
      - 0
@@ -847,5 +866,13 @@ targets of its own, derived from the change:
      - 0
      - the clocking rule above
    * - new sinks on one leaf
-     - at most 4
+     - at most 6
      - the clocking rule above
+   * - latest arrival of a leaf that gained sinks, against release 1.0
+     - at most 9 ps later, at SS and at FF
+     - release 1.0's flat skew at SS (81.1 ps in run top-14) leaves 18.9 ps
+       of the 100 ps limit, and a move at the earliest and at the latest
+       leaf could each widen it, so each leaf gets half
+   * - clock slew at the sinks of those leaves, TT
+     - at most 60 ps
+     - the clock slew limit

@@ -47,6 +47,11 @@ wait
 step function-mxu function_result mxu
 step function-tile function_result mxu_tile
 
+# Release 1.1's top: its patched RTL and bench, copied and patched by make
+step eco-sources make eco-sources
+function_level mxu_eco
+step function-eco function_result mxu_eco
+
 # Tile flow through global placement, and its netlist against the RTL
 step flow make ci-flow
 step equivalence make ci-equiv

@@ -2,10 +2,10 @@
 
 ECO_CHECKS = build/checks_eco
 
-.PHONY: checks-eco check-eco-clocks check-eco-clocks-bad check-eco-flat check-eco-clock-slew check-eco-record \
+.PHONY: checks-eco check-eco-four-state check-eco-clocks check-eco-clocks-bad check-eco-flat check-eco-clock-slew check-eco-record \
     check-eco-chains check-eco-xcheck-netlist check-eco-slvt
 
-checks-eco: check-eco-clocks check-eco-flat check-eco-clock-slew check-eco-record check-eco-chains \
+checks-eco: check-eco-clocks check-eco-flat check-eco-clock-slew check-eco-record check-eco-chains check-eco-four-state \
     check-eco-xcheck-netlist check-eco-slvt
 
 # Views
@@ -101,3 +101,34 @@ check-eco-xcheck-netlist:
 
 check-eco-slvt:
 	$(ECO_CHECK_MAKE) check-slvt
+
+# Four-state bench of release 1.1
+# The patched bench's own no-X checks (no unknown res_* bit once every slot
+# has reported, and none in a valid slot) bite only in four states, so the
+# guard and resets runs go through the four-state simulator as well. The
+# bench prints BENCH PASS last; anything else fails.
+ECO_FOUR_STATE_DIR = $(ECO_CHECKS)/four_state
+ECO_FOUR_STATE_RUNS = guard resets
+.PHONY: check-eco-four-state
+check-eco-four-state: $(ECO_SOURCES)/patched
+	@test -n '$(SIM_RUN)' || { echo "SIM_RUN is not defined by the tool include"; exit 1; }
+	@mkdir -p $(ECO_FOUR_STATE_DIR)
+	@{ printf '%s\n' $(KIT_MODELS); python3 -c "import json; print('\\n'.join(json.load(open('designs/$(ECO).json'))['files']))"; \
+	    echo $(ECO_BENCH); } > $(ECO_FOUR_STATE_DIR)/files.f
+	@status=0; for run in $(ECO_FOUR_STATE_RUNS); do \
+	    echo "four-state bench $$run"; \
+	    $(call SIM_RUN,$(ECO_FOUR_STATE_DIR)/files.f,mxu_tb) +test=$$run +period_ns=1 > $(ECO_FOUR_STATE_DIR)/$$run.log 2>&1; \
+	    tail -1 $(ECO_FOUR_STATE_DIR)/$$run.log; \
+	    test "$$(tail -1 $(ECO_FOUR_STATE_DIR)/$$run.log)" = "BENCH PASS" || status=1; \
+	done; exit $$status
+
+# The patched bench on release 1.0's RTL, which leaves the tiles' weights
+# unknown after reset: the guard run must fail there.
+.PHONY: check-eco-four-state-bad
+check-eco-four-state-bad: $(ECO_SOURCES)/patched
+	@mkdir -p $(ECO_FOUR_STATE_DIR)
+	@{ printf '%s\n' $(KIT_MODELS); python3 -c "import json; print('\\n'.join(json.load(open('designs/mxu.json'))['files']))"; \
+	    echo $(ECO_BENCH); } > $(ECO_FOUR_STATE_DIR)/files_release_1_0.f
+	@echo "four-state bench guard on release 1.0's RTL"
+	@! $(call SIM_RUN,$(ECO_FOUR_STATE_DIR)/files_release_1_0.f,mxu_tb) +test=guard +period_ns=1 > $(ECO_FOUR_STATE_DIR)/bad.log 2>&1
+	@grep -m2 -E 'BENCH FAIL|unknown' $(ECO_FOUR_STATE_DIR)/bad.log

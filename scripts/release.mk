@@ -3,6 +3,7 @@
 RELEASE = build/release
 VIEWS_BUILT = $(RELEASE)/views
 HANDOFF = $(RELEASE)/handoff
+HANDOFF_1_0 = $(RELEASE)/handoff-1.0
 RELEASE_LOGS = $(RELEASE)/logs
 HANDOFF_LIBS = $(RELEASE)/libs
 
@@ -110,15 +111,102 @@ $(eval $(call handoff_libs,ss,SS))
 $(eval $(call handoff_libs,tt,TT))
 $(eval $(call handoff_libs,ff,FF))
 
-# Release folder and its manifest
-HANDOFF_FILES = $(foreach file,$(TILE_VIEW_FILES) $(TOP_VIEW_FILES),$(HANDOFF)/$(notdir $(file))) \
+# Release folders and their manifests
+# Release 1.0's hand-off, as it went out, with the corrected Liberty and SPEF
+HANDOFF_FILES = $(foreach file,$(TILE_VIEW_FILES) $(TOP_VIEW_FILES),$(HANDOFF_1_0)/$(notdir $(file))) \
+    $(HANDOFF_1_0)/mxu_tile.gds $(HANDOFF_1_0)/mxu_tile.v $(foreach corner,ss tt ff,$(HANDOFF_1_0)/mxu_tile_$(corner).spef) \
+    $(HANDOFF_1_0)/$(TOP).gds $(HANDOFF_1_0)/$(TOP).v $(foreach corner,ss tt ff,$(HANDOFF_1_0)/$(TOP)_$(corner).spef)
+
+$(HANDOFF_1_0)/%: $(TILE_BUILT)/%
+	@mkdir -p $(HANDOFF_1_0)
+	cp $< $@
+$(HANDOFF_1_0)/%: $(TOP_BUILT)/%
+	@mkdir -p $(HANDOFF_1_0)
+	cp $< $@
+$(HANDOFF_1_0)/mxu_tile.gds: build/mxu_tile/mxu_tile.gds
+	@mkdir -p $(HANDOFF_1_0)
+	cp $< $@
+$(HANDOFF_1_0)/mxu_tile.v: build/mxu_tile/mxu_tile.v
+	@mkdir -p $(HANDOFF_1_0)
+	cp $< $@
+$(HANDOFF_1_0)/$(TOP).gds: $(TOP_GDS)
+	@mkdir -p $(HANDOFF_1_0)
+	cp $< $@
+$(HANDOFF_1_0)/$(TOP).v: $(TOP_RESULTS)/$(TOP).v
+	@mkdir -p $(HANDOFF_1_0)
+	cp $< $@
+lower = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
+define spef_copy
+$(HANDOFF_1_0)/$(1)_$(call lower,$(2)).spef: $(EXTRACTION_OUT)/$(1)/parasitics/$(2).spef
+	@mkdir -p $(HANDOFF_1_0)
+	cp $$< $$@
+endef
+$(foreach level,mxu_tile $(TOP),$(foreach corner,SS TT FF,$(eval $(call spef_copy,$(level),$(corner)))))
+
+release-1.0: $(HANDOFF_1_0)/manifest.csv
+$(HANDOFF_1_0)/manifest.csv: $(HANDOFF_FILES) scripts/manifest.py
+	python3 scripts/manifest.py --levels mxu_tile $(TOP) --output $@ $(HANDOFF_FILES)
+
+# Release 1.1: the changed top of the weight guard ECO with release 1.0's
+# tile. Its parasitics come from a parasitics-only sign-off run of its own
+# configuration, and its Liberty views are written from them with the
+# tile's hand-off views, as for release 1.0. The files keep the top's name.
+ECO_EXTRACTION = $(foreach corner,SS TT FF,$(EXTRACTION_OUT)/$(ECO)/parasitics/$(corner).spef)
+$(ECO_EXTRACTION) &: $(ECO_FINAL) $(ECO_SOURCES)/patched
+	signoff run signoff/$(ECO).toml --only parasitics --out $(EXTRACTION_OUT)/$(ECO)
+	@ls $(ECO_EXTRACTION) > /dev/null
+
+ECO_HANDOFF_LIBS = $(HANDOFF_LIBS)/$(ECO)
+define eco_handoff_lib
+$(ECO_HANDOFF_LIBS)/$(TOP)_$(1).lib: $(ECO_FINAL) $(EXTRACTION_OUT)/$(ECO)/parasitics/$(2).spef $(HANDOFF_LIBS)/mxu_tile_$(1).lib \
+    $(ECO_MODE_FILES) flow/common/abstract.tcl
+	@mkdir -p $(ECO_HANDOFF_LIBS) $(RELEASE_LOGS)
+	@echo "$(ECO) Liberty $(1)"
+	@env $(ECO_VIEW_ENV) VIEW=lib SDC_FILE=$(ECO_FUNC_SDC) SPEF=$(EXTRACTION_OUT)/$(ECO)/parasitics/$(2).spef \
+	    LIB_FILES="$($(2)_LIBS) $(HANDOFF_LIBS)/mxu_tile_$(1).lib" OUTPUT=$$@ \
+	    $(PNR_RUN) flow/common/abstract.tcl > $(RELEASE_LOGS)/lib_$(ECO)_$(1).log 2>&1 || \
+	    { tail -20 $(RELEASE_LOGS)/lib_$(ECO)_$(1).log; exit 1; }
+endef
+$(eval $(call eco_handoff_lib,ss,SS))
+$(eval $(call eco_handoff_lib,tt,TT))
+$(eval $(call eco_handoff_lib,ff,FF))
+
+ECO_SDC_DIR = $(RELEASE)/sdc/$(ECO)
+ECO_SDC_FILES = $(foreach mode,$(TOP_MODES),$(ECO_SDC_DIR)/$(TOP)_$(mode).sdc)
+$(ECO_SDC_FILES) &: $(ECO_FINAL) $(ECO_SPEF) $(ECO_MODE_FILES) scripts/release_sdc.tcl
+	@mkdir -p $(ECO_SDC_DIR) $(RELEASE_LOGS)
+	@echo "$(ECO) constraints of $(TOP_MODES)"
+	@env $(ECO_STAGE_ENV) SPEF=$(ECO_SPEF) OUTPUT_DIR=$(ECO_SDC_DIR) $(PNR_RUN) scripts/release_sdc.tcl \
+	    > $(RELEASE_LOGS)/sdc_$(ECO).log 2>&1 || { tail -20 $(RELEASE_LOGS)/sdc_$(ECO).log; exit 1; }
+
+ECO_BUILT = $(VIEWS_BUILT)/$(ECO)
+ECO_VIEW_FILES = $(ECO_BUILT)/$(TOP).lef $(ECO_BUILT)/$(TOP)_ss.lib $(ECO_BUILT)/$(TOP)_tt.lib $(ECO_BUILT)/$(TOP)_ff.lib \
+    $(foreach mode,$(TOP_MODES),$(ECO_BUILT)/$(TOP)_$(mode).sdc) $(ECO_BUILT)/$(TOP)_block_chains.txt
+
+.PHONY: views-eco views-eco-update release-1.0 extraction-eco
+extraction-eco: $(ECO_EXTRACTION)
+views-eco: $(ECO_VIEW_FILES)
+$(ECO_BUILT)/%.lef: $(ECO_RESULTS)/%.lef
+	$(call package,# LEF abstract of mxu, release 1.1, from flow/common/abstract.tcl (make views-eco))
+$(ECO_BUILT)/%.lib: $(ECO_HANDOFF_LIBS)/%.lib
+	$(call package,/* Liberty view of mxu, release 1.1, from flow/common/abstract.tcl on the sign-off extraction (make views-eco) */)
+$(ECO_BUILT)/%.sdc: $(ECO_SDC_DIR)/%.sdc
+	$(call package,# Constraints of mxu, release 1.1, as written from its final layout by scripts/release_sdc.tcl (make views-eco))
+$(ECO_BUILT)/$(TOP)_block_chains.txt: $(ECO_BLOCK_CHAINS)
+	$(call package,# Scan chains of the block, release 1.1, from flow/mxu/chains.tcl (make views-eco))
+
+views-eco-update: $(ECO_VIEW_FILES)
+	@mkdir -p views/$(ECO)
+	cp $(ECO_VIEW_FILES) views/$(ECO)/
+
+HANDOFF_FILES = $(foreach file,$(TILE_VIEW_FILES) $(ECO_VIEW_FILES),$(HANDOFF)/$(notdir $(file))) \
     $(HANDOFF)/mxu_tile.gds $(HANDOFF)/mxu_tile.v $(foreach corner,ss tt ff,$(HANDOFF)/mxu_tile_$(corner).spef) \
     $(HANDOFF)/$(TOP).gds $(HANDOFF)/$(TOP).v $(foreach corner,ss tt ff,$(HANDOFF)/$(TOP)_$(corner).spef)
 
 $(HANDOFF)/%: $(TILE_BUILT)/%
 	@mkdir -p $(HANDOFF)
 	cp $< $@
-$(HANDOFF)/%: $(TOP_BUILT)/%
+$(HANDOFF)/%: $(ECO_BUILT)/%
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 $(HANDOFF)/mxu_tile.gds: build/mxu_tile/mxu_tile.gds
@@ -127,23 +215,35 @@ $(HANDOFF)/mxu_tile.gds: build/mxu_tile/mxu_tile.gds
 $(HANDOFF)/mxu_tile.v: build/mxu_tile/mxu_tile.v
 	@mkdir -p $(HANDOFF)
 	cp $< $@
-$(HANDOFF)/$(TOP).gds: $(TOP_GDS)
+$(HANDOFF)/$(TOP).gds: $(ECO_GDS)
 	@mkdir -p $(HANDOFF)
 	cp $< $@
-$(HANDOFF)/$(TOP).v: $(TOP_RESULTS)/$(TOP).v
+$(HANDOFF)/$(TOP).v: $(ECO_RESULTS)/$(TOP).v
 	@mkdir -p $(HANDOFF)
 	cp $< $@
-lower = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
-define spef_copy
-$(HANDOFF)/$(1)_$(call lower,$(2)).spef: $(EXTRACTION_OUT)/$(1)/parasitics/$(2).spef
+define eco_spef_copy
+$(HANDOFF)/$(1)_$(call lower,$(2)).spef: $(EXTRACTION_OUT)/$(3)/parasitics/$(2).spef
 	@mkdir -p $(HANDOFF)
 	cp $$< $$@
 endef
-$(foreach level,mxu_tile $(TOP),$(foreach corner,SS TT FF,$(eval $(call spef_copy,$(level),$(corner)))))
+$(foreach corner,SS TT FF,$(eval $(call eco_spef_copy,mxu_tile,$(corner),mxu_tile)))
+$(foreach corner,SS TT FF,$(eval $(call eco_spef_copy,$(TOP),$(corner),$(ECO))))
 
 release: $(HANDOFF)/manifest.csv
-$(HANDOFF)/manifest.csv: $(HANDOFF_FILES) scripts/manifest.py
+$(HANDOFF)/manifest.csv: $(HANDOFF_FILES) scripts/manifest.py scripts/lef_pins.py
+	python3 scripts/lef_pins.py views/$(TOP)/$(TOP).lef $(HANDOFF)/$(TOP).lef
 	python3 scripts/manifest.py --levels mxu_tile $(TOP) --output $@ $(HANDOFF_FILES)
+
+# The LEF of release 1.1 keeps release 1.0's outline and pins, shape by
+# shape. The bad input is a copy with the west edge's pins 0.1 um inside.
+.PHONY: check-lef-pins check-lef-pins-bad
+check-lef-pins:
+	python3 scripts/lef_pins.py views/$(TOP)/$(TOP).lef $(ECO_RESULTS)/$(TOP).lef
+
+check-lef-pins-bad:
+	@mkdir -p $(CHECKS)
+	sed 's/RECT  0.000 /RECT  0.100 /' views/$(TOP)/$(TOP).lef > $(CHECKS)/moved_pins.lef
+	! python3 scripts/lef_pins.py views/$(TOP)/$(TOP).lef $(CHECKS)/moved_pins.lef
 
 # View check
 # Every port arc of each hand-off Liberty view against the timing of the

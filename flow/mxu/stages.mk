@@ -355,5 +355,5 @@ signoff-mxu: $(TOP_GDS) $(TOP_FINAL) views-mxu
 # A failing sign-off run still leaves its views and reports, so every step
 # runs, and the target fails at the end if any of them failed.
 signoff:
-	@status=0; for target in signoff-tile signoff-mxu top checks; do \
+	@status=0; for target in signoff-tile signoff-mxu top checks signoff-eco eco checks-eco check-lef-pins; do \
 	    $(MAKE) $$target || status=1; done; exit $$status
