@@ -262,7 +262,7 @@ Bench runs are named by their ``+test=`` plusarg.
      - serious
      - The ECO fixes every clock tree cell, the port registers and the
        tiles, holds every other cell, spreads the new flops over ungated
-       leaves with at most four new sinks a leaf, and reports each such
+       leaves with at most eight new sinks a leaf, and reports each such
        leaf's insertion, skew and slew.
      - ECO sign-off (frozen placement and clock tree); the ECO clock check
    * - E4

@@ -756,13 +756,14 @@ and the root. A flop on a gated leaf would miss its edges: the weight port's
 beat register gate is closed while the core is in reset, so the synchronous
 clear would never happen, and it opens only on acceptance, so a lone swap
 beat at W would never clock W + 3. The carry flops would advance only when a
-token passed. Each new flop hangs on the ungated leaf with room whose
-nearest sink stands nearest, within 30 um. The leaf keeps its wires, and
-only the branches to the new sinks are added, because a leaf routed anew
-moved its arrival by 10 to 20 ps. A leaf takes at most six new
-sinks. The ungated leaves near the weight port and the bridge drive 15 to
-45 flops, so six more change their own arrival by a few ps and leave the
-other leaves alone. A spine row has only one to three small ungated leaves
+token passed. Each new flop, once placed, hangs on the ungated leaf with
+room whose nearest sink stands nearest, within 45 um. Only leaves that
+drive registers alone count, so that new load never delays a subtree. The
+leaf keeps its wires, and only the branches to the new sinks are added,
+because a leaf routed anew moved its arrival by 10 to 20 ps. A leaf takes
+at most eight new sinks. The ungated leaves near the weight port and the
+bridge drive 15 to 45 flops, so eight more change their own arrival by a
+few ps and leave the other leaves alone. A spine row has only one to three small ungated leaves
 (its ``tile_enable_q`` and ``whole_row_q`` flops), so each tile's carry
 flops stand beside its own ``tile_enable_q`` flop and share its leaf, and
 row 0, whose four enable flops share one leaf, also uses the south
@@ -820,20 +821,21 @@ cell of it is used. The layout stage (``flow/mxu_eco/eco.tcl``) reads release
 3. adds the cells of the table above beside the logic that they serve, as
    the gate-level form of the patched RTL, and moves the loads of each tile
    enable flop (its scan path aside) onto the new OR gate;
-4. hangs each new flop on the nearest ungated leaf of its clock with room,
-   and stitches it into the top's chain that has the fewest new flops among
-   those on that leaf, right after that chain's last flop on the leaf, so
-   that the new shift hop launches and captures on one leaf. Where every
-   chain on the leaf has its share, the flop joins the chain with the fewest
-   after that chain's nearest flop, and the hold repair covers the hop. Each
-   chain takes 24 of the 96 new flops;
-5. removes fill, places the new cells alone, and puts back every fill cell
-   that no new cell covers, under its own name;
-6. reroutes incrementally only the nets whose pins changed (a net that only
-   gained pins keeps its wires, which the router extends, so clock leaves
-   keep their shape), mends the router's markers, and repairs timing on
-   extracted wires with every cell of release 1.0 held and dont_touch;
-7. and writes the chain definitions again.
+4. removes fill and places the new cells alone, with every cell of release
+   1.0 held;
+5. hangs each new flop, where it was placed, on the nearest ungated leaf of
+   its clock with room, and stitches it into the top's chain that has the
+   fewest new flops among those on that leaf, right after that chain's last
+   flop on the leaf, so that the new shift hop launches and captures on one
+   leaf. Where every chain on the leaf has its share, the flop joins the
+   chain with the fewest after that chain's nearest flop, and the hold
+   repair covers the hop. Each chain takes 24 of the 96 new flops;
+6. reroutes incrementally only the nets whose pins changed (a clock leaf
+   that only gained sinks keeps its wires, which the router extends), mends
+   the router's markers, and repairs timing on extracted wires with every
+   cell of release 1.0 held and dont_touch;
+7. puts back every fill cell that no new cell covers, under its own name,
+   and writes the chain definitions again.
 
 The top's own scripts then fill, extract, write the GDS and the views, so
 release 1.1 hands off the same set of views as release 1.0 (netlist, Liberty
@@ -852,10 +854,18 @@ targets of its own, derived from the change:
    * - Figure
      - Bound
      - Derived from
-   * - cells added
-     - 96 flops and 200 gates, plus the buffers of the repair and the
-       fill that closes the gaps round the new cells
-     - the cost table above
+   * - cells added (fill aside)
+     - 820
+     - the 296 cells of the cost table, and up to 520 buffers of the repair
+       on the nets that the new cells touch. The repair's share is not
+       derived from the change but set from the first complete ECO run
+       (run eco-7: 483 buffers), rounded up. It goes mostly to the sixteen
+       long guard wires north and to the weight port's strobe nets, whose
+       new loads stand up to 60 um from their drivers.
+   * - nets rerouted
+     - 4,700
+     - the 470 nets whose pins change, and about nine neighbours for each
+       that the router moves to make way (run eco-7: 4,421)
    * - cells moved
      - 0
      - every cell of release 1.0 is held during legalization
@@ -866,7 +876,7 @@ targets of its own, derived from the change:
      - 0
      - the clocking rule above
    * - new sinks on one leaf
-     - at most 6
+     - at most 8
      - the clocking rule above
    * - latest arrival of a leaf that gained sinks, against release 1.0
      - at most 9 ps later, at SS and at FF

@@ -9,10 +9,43 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set existing [$block getInsts]
+set start_names {}
+foreach inst $existing {
+    dict set start_names [$inst getName] 1
+}
+define_scenes
 set_layers
 set_routing_layers -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 foreach {layer adjustment} $::env(LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# M7 stays closed in the strips along the near tiles' spine edges, as in
+# the top's own global route.
+set strip $::env(SPINE_EDGE_STRIP)
+for {set row 0} {$row < 4} {incr row} {
+    set west [[tile_at $row 1] getBBox]
+    set east [[tile_at $row 2] getBBox]
+    set_global_routing_region_adjustment [list [expr {[microns [$west xMax]] - $strip}] [microns [$west yMin]] \
+        [microns [$west xMax]] [microns [$west yMax]]] -layer M7 -adjustment 1.0
+    set_global_routing_region_adjustment [list [microns [$east xMin]] [microns [$east yMin]] \
+        [expr {[microns [$east xMin]] + $strip}] [microns [$east yMax]]] -layer M7 -adjustment 1.0
+}
+
+# The changed nets keep off the near tiles. Over them M1 to M6 belong to
+# the tile and M7 to the buses, and a first ECO route that sent the long
+# new nets north over a near tile ended with about 400 shorts on one M7
+# track that did not clear. The strip along the tile's pins stays open.
+set pin_strip $::env(ECO_PIN_STRIP)
+for {set row 0} {$row < 4} {incr row} {
+    set west [[tile_at $row 1] getBBox]
+    set east [[tile_at $row 2] getBBox]
+    set west_area [list [microns [$west xMin]] [microns [$west yMin]] [expr {[microns [$west xMax]] - $pin_strip}] [microns [$west yMax]]]
+    set east_area [list [expr {[microns [$east xMin]] + $pin_strip}] [microns [$east yMin]] [microns [$east xMax]] [microns [$east yMax]]]
+    foreach layer {M2 M3 M4 M5 M6 M7} {
+        set_global_routing_region_adjustment $west_area -layer $layer -adjustment 1.0
+        set_global_routing_region_adjustment $east_area -layer $layer -adjustment 1.0
+    }
 }
 global_route -start_incremental
 
@@ -99,6 +132,14 @@ proc touch {net} {
     dict set ::touched_nets [$net getId] $net
 }
 
+# Every net whose pins change is routed anew, but for a clock leaf that
+# only gains sinks: it keeps its wires and the router adds the branches.
+# Routed anew, a leaf moved its arrival by 10 to 20 ps. A first ECO route
+# that kept the wires of every net that only gained pins did not close (10
+# to 150 markers after 60 iterations), where routing the data nets anew
+# ends clean.
+set opened_nets {}
+
 proc add_net {} {
     incr ::net_count
     set net [odb::dbNet_create $::block eco_guard_net_$::net_count]
@@ -110,6 +151,7 @@ proc connect {inst pin net} {
     set iterm [$inst findITerm $pin]
     if {[$iterm getNet] ne "NULL"} {
         touch [$iterm getNet]
+        dict set ::opened_nets [[$iterm getNet] getId] [$iterm getNet]
         $iterm disconnect
     }
     $iterm connect $net
@@ -168,28 +210,49 @@ proc qn {inst} {
     pin_net $inst QN
 }
 
-# Buffer of a reset for the new loads, so that the reset tree's root sees
-# one more load only
+# Buffer of a reset for the new loads, taken from the net of the reset's
+# buffer tree whose driver stands nearest, so that the root and its long
+# wires keep their load
 proc reset_copy {register near} {
-    add_gate $::env(ECO_BUFFER) $near [list A [qn [register $register]]]
+    set flop [register $register]
+    set best [qn $flop]
+    set best_distance [distance $near [centre [list $flop]]]
+    set queue [list $best]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {![$iterm isInputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+            set out [output_net $inst]
+            lappend queue $out
+            set here [distance $near [centre [list $inst]]]
+            if {$here < $best_distance} {
+                set best $out
+                set best_distance $here
+            }
+        }
+    }
+    add_gate $::env(ECO_BUFFER) $near [list A $best]
 }
 
 # Guard bits beside the weight port
 # shadow_defined takes load_high, active_defined the swap strobe with
 # shadow_defined as it was before that edge. Both clear on the core reset.
+# They stand at the middle of the port's strobe flops, which spread along
+# the whole south margin, because the ungated leaves gather there.
 set weight_port [centre [lmap tile [lsearch -all -inline [dict keys $register_named] u_weight_port.load_high*] {register $tile}]]
 set core_reset [reset_copy u_core_reset_sync.delayed_n $weight_port]
 set active_defined {}
 for {set tile 0} {$tile < 16} {incr tile} {
     set load_high [register u_weight_port.load_high\[$tile\]]
     set swap [register u_weight_port.swap\[$tile\]]
-    set near [centre [list $load_high $swap]]
+    set near $weight_port
     set shadow [add_flop u_weight_port.shadow_defined\[$tile\] $near core]
     set active [add_flop u_weight_port.active_defined\[$tile\] $near core]
     connect $shadow D [add_gate AOI21x1_ASAP7_75t_R $near [list A1 [qn $shadow] A2 [qn $load_high] B $core_reset]]
     connect $active D [add_gate AOI221x1_ASAP7_75t_R $near \
         [list A1 [qn $active] A2 [qn $swap] B1 [qn $active] B2 [qn $shadow] C $core_reset]]
-    dict set active_defined $tile $active
+    dict set active_defined $tile [add_gate $::env(ECO_BUFFER) $near [list A [qn $active]]]
 }
 
 proc scan_successor {flop} {
@@ -215,32 +278,6 @@ proc scan_successor {flop} {
     lindex $found 0
 }
 
-# A buffer left without loads goes, and so does any buffer that fed only it.
-set removed_buffers 0
-proc remove_dead_buffers {net} {
-    while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
-        set driver NULL
-        foreach iterm [$net getITerms] {
-            if {[$iterm isInputSignal]} {
-                return
-            }
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
-            return
-        }
-        set next [[$driver findITerm A] getNet]
-        touch $next
-        odb::dbInst_destroy $driver
-        odb::dbNet_destroy $net
-        dict unset ::touched_nets [$net getId]
-        incr ::removed_buffers
-        set net $next
-    }
-}
-
 # What a load serves, through any buffers: scan (a scan input or a lockup
 # latch), logic, or both
 proc load_kinds {iterm} {
@@ -262,54 +299,57 @@ proc load_kinds {iterm} {
     lsort -unique $kinds
 }
 
+# The loads of a net that serve logic alone. A repair buffer that feeds
+# both the scan hop and logic stays on the scan hop, and its logic loads are
+# taken from below it, so that no buffer of the chain is lost.
+proc logic_loads {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set kinds [load_kinds $iterm]
+        if {$kinds eq "logic"} {
+            lappend loads $iterm
+        } elseif {$kinds ne "scan"} {
+            lappend loads {*}[logic_loads [output_net [$iterm getInst]]]
+        }
+    }
+    return $loads
+}
+
 # Carried guard and zero select beside each spine row
-# Two flops follow the tiles' product and partial-sum registers. The select
-# joins the tile's enable ahead of the capture's AND gates, on every load of
-# the enable flop's output but its scan successor.
+# Two flops follow the tiles' product and partial-sum registers. They stand
+# beside the tile's enable flop, which is one of the few ungated sinks of a
+# spine row, and the guard bit reaches them over one driven wire from the
+# weight port. The select joins the tile's enable among the capture
+# registers, ahead of their AND gates, on every load of the enable flop's
+# output but its scan path. With the carry flops beside the weight port
+# instead, the wire north came after them and missed setup by 114 ps.
 set moved_loads 0
 for {set tile 0} {$tile < 16} {incr tile} {
     set row [expr {$tile / 4}]
     set column [expr {$tile % 4}]
     set enable [register u_spine_row_r$row.tile_enable_q\[$column\]]
-    set near [centre [list $enable]]
-    set active [dict get $active_defined $tile]
-    set driven [add_gate $::env(ECO_LONG_DRIVER) [centre [list $active]] [list A [qn $active]]]
-    set product [add_flop u_spine_row_r$row.defined_product\[$column\] $near core]
-    connect $product D $driven
-    set psum [add_flop u_spine_row_r$row.defined_psum\[$column\] $near core]
-    connect $psum D [add_gate INVx1_ASAP7_75t_R $near [list A [qn $product]]]
+    set first [expr {76 * $column}]
+    set near [centre [lmap bit [list $first [expr {$first + 25}] [expr {$first + 50}] [expr {$first + 75}]] \
+        {register u_spine_row_r$row.captured\[$bit\]}]]
+    set beside_enable [centre [list $enable]]
+    set product [add_flop u_spine_row_r$row.defined_product\[$column\] $beside_enable core]
+    connect $product D [add_gate $::env(ECO_LONG_DRIVER) $weight_port [list A [dict get $active_defined $tile]]]
+    set psum [add_flop u_spine_row_r$row.defined_psum\[$column\] $beside_enable core]
+    connect $psum D [add_gate INVx1_ASAP7_75t_R $beside_enable [list A [qn $product]]]
 
-    set enable_net [qn $enable]
-    set loads {}
-    foreach iterm [$enable_net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set kinds [load_kinds $iterm]
-        if {$kinds eq "scan"} continue
-
-        # A repair buffer that also feeds the scan hop loses that hop, which
-        # is taken straight from the enable flop.
-        if {$kinds ne "logic"} {
-            set successor [scan_successor $enable]
-            set old [$successor getNet]
-            connect [$successor getInst] [[$successor getMTerm] getName] $enable_net
-            remove_dead_buffers $old
-            if {[load_kinds $iterm] ne "logic"} {
-                error "eco: [[$iterm getInst] getName] still carries the scan path of tile $tile"
-            }
-        }
-        lappend loads $iterm
-    }
+    set loads [logic_loads [qn $enable]]
     if {![llength $loads]} {
         error "eco: tile_enable_q of tile $tile drives no logic"
     }
-    set selected [add_gate OR2x2_ASAP7_75t_R $near [list A $enable_net B [qn $psum]]]
+    set selected [add_gate OR2x2_ASAP7_75t_R $near [list A [qn $enable] B [qn $psum]]]
     foreach iterm $loads {
         set inst [$iterm getInst]
         connect $inst [[$iterm getMTerm] getName] $selected
         incr moved_loads
     }
 }
-puts "eco: zero select on $moved_loads loads of the sixteen tile enables, $removed_buffers scan buffers removed"
+puts "eco: zero select on $moved_loads loads of the sixteen tile enables"
 
 # Snapshot of the guard bits beside the bridge
 set snapshot_near [centre [lmap bit {96 104 112 120 127} {register u_ring_bridge.counter_snapshot_q\[$bit\]}]]
@@ -322,7 +362,7 @@ for {set tile 0} {$tile < 16} {incr tile} {
     set bit [expr {128 + $tile}]
     set flop [add_flop u_ring_bridge.counter_snapshot_q\[$bit\] $snapshot_near core]
     connect $flop D [add_gate AOI22x1_ASAP7_75t_R $snapshot_near \
-        [list A1 $free A2 [qn [dict get $active_defined $tile]] B1 $busy B2 [qn $flop]]]
+        [list A1 $free A2 [dict get $active_defined $tile] B1 $busy B2 [qn $flop]]]
     dict set snapshot $tile $flop
 }
 
@@ -459,6 +499,44 @@ foreach inst $fixed {
 }
 puts "eco: fixed in place [dict size $clock_tree_cells] clock tree cells, [llength $port_flops] port registers and [llength [tiles]] tiles"
 
+# Legal placement of the new cells alone
+# Fill leaves the rows, every cell of release 1.0 is held where it is, and
+# the new cells go to the nearest free sites of their region.
+set fill {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+        lappend fill [list [$inst getName] [$inst getMaster] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+    }
+}
+remove_fillers
+set held {}
+foreach inst [$block getInsts] {
+    if {[dict exists $targets [$inst getName]]} continue
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
+legalize
+
+# The padding holds only for the legalizer. Release 1.0's own cells were
+# checked without it, after their fill.
+set_placement_padding -global -left 0 -right 0
+
+# distance of each new cell from the place it was aimed at
+set displacements {}
+foreach inst $new_cells {
+    set target [dict get $targets [$inst getName]]
+    lappend displacements [list [$inst getName] [expr {[distance $target [$inst getLocation]] / $dbu}]]
+}
+set displacements [lsort -real -decreasing -index 1 $displacements]
+set total 0.0
+foreach entry $displacements {
+    set total [expr {$total + [lindex $entry 1]}]
+}
+puts [format "eco: new cells %.1f um from their aim on average, %.1f um at most (%s)" \
+    [expr {$total / [llength $displacements]}] [lindex $displacements 0 1] [lindex $displacements 0 0]]
+
 # Scan chains of release 1.0, each as its ring part and core part
 proc read_chains {path} {
     set file [open $path]
@@ -489,25 +567,28 @@ dict for {index chain} $chains {
 }
 
 # Clock leaves
-# Every net of the walk that clocks registers is a leaf. Each new flop hangs
-# on the nearest ungated leaf of its side with room (ECO_LEAF_CAP new sinks
-# a leaf), joins the chain with the fewest new flops among those that the
-# leaf clocks, and follows that chain's last flop on the leaf, so that its
-# shift hop launches and captures on one leaf. No chain takes more than a
-# quarter of the new flops.
+# Every net of the walk that clocks registers and drives no clock tree cell
+# or tile is a leaf, so that new load never delays a subtree. Each new flop,
+# where it was placed, hangs on the ungated leaf of its side with room
+# (ECO_LEAF_CAP new sinks a leaf) whose nearest sink is nearest, within
+# ECO_LEAF_REACH. No chain takes more than a quarter of the new flops.
 set leaves {}
 dict for {id entry} $clock_net_kind {
     lassign $entry net gated domain
     if {$gated} continue
     set flops {}
+    set drives_tree 0
     foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        if {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+        if {[dict exists $clock_tree_cells [$inst getName]] || [[$inst getMaster] getName] eq "mxu_tile"} {
+            set drives_tree 1
+        } elseif {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
             lappend flops $inst
         }
     }
-    if {![llength $flops]} continue
-    dict set leaves $id [list $net $domain [centre $flops] $flops]
+    if {$drives_tree || ![llength $flops]} continue
+    dict set leaves $id [list $net $domain $flops]
 }
 puts "eco: [dict size $leaves] ungated clock leaves"
 
@@ -521,43 +602,77 @@ proc by_new_flops {a b} {
 set added_sinks {}
 set chain_added {}
 set chain_room [expr {([llength $new_flops] + [dict size $chains] - 1) / [dict size $chains]}]
+set reach [expr {$::env(ECO_LEAF_REACH) * $dbu}]
 set insert_after {}
+set far_hops 0
 foreach entry $new_flops {
-    lassign $entry flop domain near
+    lassign $entry flop domain
+    set near [$flop getLocation]
+
+    # nearest ungated leaf with room, by its nearest sink
     set best ""
     set best_distance 0
     dict for {id leaf} $leaves {
-        lassign $leaf net leaf_domain leaf_centre flops
+        lassign $leaf net leaf_domain flops
         if {$leaf_domain ne $domain} continue
         if {[dict exists $added_sinks $id] && [dict get $added_sinks $id] >= $::env(ECO_LEAF_CAP)} continue
-        set here [distance $near $leaf_centre]
-        if {$best ne "" && $here >= $best_distance} continue
-
-        # last flop of each chain on this leaf, in a chain with room
-        set last {}
-        foreach inst $flops {
-            set name [string map {\\ {}} [$inst getName]]
-            if {![dict exists $chain_of $name]} continue
-            set chain [dict get $chain_of $name]
-            if {[new_flops_in $chain] >= $chain_room} continue
-            if {![dict exists $last $chain] || [dict get $chain_position $name] > [dict get $chain_position [dict get $last $chain]]} {
-                dict set last $chain $name
-            }
-        }
-        if {![dict size $last]} continue
-        set chain [lindex [lsort -command by_new_flops [dict keys $last]] 0]
-        set best [list $id $net [dict get $last $chain] $chain]
+        set here [tcl::mathfunc::min {*}[lmap inst $flops {distance $near [$inst getLocation]}]]
+        if {$here > $reach || ($best ne "" && $here >= $best_distance)} continue
+        set best $id
         set best_distance $here
     }
     if {$best eq ""} {
-        error "eco: no ungated $domain leaf with room for [$flop getName]"
+        error "eco: no ungated $domain leaf with room within $::env(ECO_LEAF_REACH) um of [$flop getName] at\
+            [lmap value [$flop getLocation] {expr {$value / $dbu}}] um"
     }
-    lassign $best id net last chain
-    dict incr added_sinks $id
-    dict incr chain_added $chain
+    lassign [dict get $leaves $best] net leaf_domain flops
+    dict incr added_sinks $best
     connect $flop CLK $net
-    dict lappend insert_after $last $flop
+
+    # The chain with the fewest new flops among those on the leaf takes
+    # it, after its last flop there. Where every chain on the leaf is
+    # full, the chain with the fewest takes it after its own flop nearest
+    # by place on the same side of the clock mux, and the hop between
+    # leaves is left to the hold repair.
+    set last {}
+    foreach inst $flops {
+        set name [string map {\\ {}} [$inst getName]]
+        if {![dict exists $chain_of $name]} continue
+        set chain [dict get $chain_of $name]
+        if {[new_flops_in $chain] >= $chain_room} continue
+        if {![dict exists $last $chain] || [dict get $chain_position $name] > [dict get $chain_position [dict get $last $chain]]} {
+            dict set last $chain $name
+        }
+    }
+    if {[dict size $last]} {
+        set chain [lindex [lsort -command by_new_flops [dict keys $last]] 0]
+        set after [dict get $last $chain]
+    } else {
+        set chain [lindex [lsort -command by_new_flops [dict keys $chains]] 0]
+        set after ""
+        set after_distance 0
+        dict for {id leaf} $leaves {
+            lassign $leaf other_net other_domain others
+            if {$other_domain ne $domain} continue
+            foreach inst $others {
+                set name [string map {\\ {}} [$inst getName]]
+                if {![dict exists $chain_of $name] || [dict get $chain_of $name] != $chain} continue
+                set here [distance $near [$inst getLocation]]
+                if {$after eq "" || $here < $after_distance} {
+                    set after $name
+                    set after_distance $here
+                }
+            }
+        }
+        if {$after eq ""} {
+            error "eco: chain $chain has no $domain flop for [$flop getName]"
+        }
+        incr far_hops
+    }
+    dict incr chain_added $chain
+    dict lappend insert_after $after $flop
 }
+puts "eco: $far_hops new flops follow a flop of another leaf in their chain"
 set leaf_lines {}
 dict for {id count} $added_sinks {
     lappend leaf_lines "[[lindex [dict get $leaves $id] 0] getName] $count"
@@ -612,51 +727,141 @@ dict for {index chain} $chains {
 }
 close $report
 
-# Legal placement of the new cells alone
-# Fill leaves the rows, every cell of release 1.0 is held where it is, and
-# the new cells go to the nearest free sites of their region.
-remove_fillers
-set held {}
-foreach inst $existing {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend held $inst
-    }
-}
-legalize
-foreach inst $held {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-# distance of each new cell from the place it was aimed at
-set displacements {}
-foreach inst $new_cells {
-    set target [dict get $targets [$inst getName]]
-    lappend displacements [list [$inst getName] [expr {[distance $target [$inst getLocation]] / $dbu}]]
-}
-set displacements [lsort -real -decreasing -index 1 $displacements]
-set total 0.0
-foreach entry $displacements {
-    set total [expr {$total + [lindex $entry 1]}]
-}
-puts [format "eco: new cells %.1f um from their aim on average, %.1f um at most (%s)" \
-    [expr {$total / [llength $displacements]}] [lindex $displacements 0 1] [lindex $displacements 0 0]]
+# The guard's crossing exists now, so the constraints of release 1.1 apply.
+set ::clock_tree_built 1
+read_mode_constraints
 
 # Incremental route
-# Nets whose pins changed lose their old wires and are routed again.
+set rerouted 0
 foreach net [dict values $touched_nets] {
+    if {[dict exists $clock_net_kind [$net getId]] && ![dict exists $opened_nets [$net getId]]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
+        incr rerouted
     }
 }
-puts "eco: [dict size $touched_nets] nets to route"
+puts "eco: [dict size $touched_nets] nets to route, $rerouted with wires before, [dict size $opened_nets] of them losing a pin"
 global_route -end_incremental -congestion_report_file $reports/6_3_congestion.rpt
 detailed_route -output_drc $reports/6_3_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
     -top_routing_layer $::env(MAX_ROUTING_LAYER) -or_seed $::env(ROUTE_SEED) -verbose 1
 source $::env(ROUTE_MEND_TCL)
-puts "eco: [mend_markers] markers after the route"
+set markers [mend_markers]
+puts "eco: $markers markers after the route"
+
+# The spine's crowded stretches can leave a few markers. The router then
+# works on from what is left, at most twice more.
+for {set pass 0} {$pass < 2 && $markers > 0} {incr pass} {
+    detailed_route -output_drc $reports/6_3_route_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+        -top_routing_layer $::env(MAX_ROUTING_LAYER) -or_seed $::env(ROUTE_SEED) -verbose 1
+    set markers [mend_markers]
+    puts "eco: $markers markers after another route"
+}
+if {$markers > 0} {
+    error "eco: $markers markers left on the route"
+}
+
+# Timing repair on extracted wires
+# Every cell of release 1.0 is dont_touch and still held in place, so the
+# repair can only size the new cells and add buffers on the paths that they
+# start or end. It is kept only if it lowers the worst miss without adding
+# markers.
+proc worst_misses {} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::results/6_3_eco.spef
+    read_spef $::results/6_3_eco.spef
+    set setup 1e9
+    set hold 1e9
+    foreach scene [scene_names] {
+        set setup [expr {min($setup, [worst_slack -max -scene $scene])}]
+        set hold [expr {min($hold, [worst_slack -min -scene $scene])}]
+    }
+    set limits [expr {min([sta::max_slew_check_slack_limit], [sta::max_capacitance_check_slack_limit])}]
+    list [format %.1f $setup] [format %.1f $hold] [format %.3f $limits]
+}
+
+# A repair is kept when no miss (negative slack, or a limit broken) grows
+# and at least one shrinks.
+proc repair_gains {before after} {
+    set gained 0
+    foreach old $before new $after {
+        set old [expr {min(0.0, $old)}]
+        set new [expr {min(0.0, $new)}]
+        if {$new < $old} {
+            return 0
+        }
+        if {$new > $old} {
+            set gained 1
+        }
+    }
+    return $gained
+}
+set before [worst_misses]
+puts "eco: worst setup and hold slack before the repair [join [lrange $before 0 1] { and }] ps, limit slack share [lindex $before 2]"
+set_dont_touch [get_cells *]
+set_dont_touch [get_nets *]
+set open_nets {}
+foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ![dict exists $clock_net_kind [$net getId]]} {
+            dict set open_nets [$net getName] 1
+        }
+    }
+}
+unset_dont_touch [get_cells [lmap inst $new_cells {$inst getName}]]
+unset_dont_touch [get_nets [dict keys $open_nets]]
+keep_layout
+repair_extracted $::env(RCX_RULES) $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)
+set markers [mend_markers]
+set after [worst_misses]
+puts "eco: worst setup and hold slack after the repair [join [lrange $after 0 1] { and }] ps, limit slack share [lindex $after 2], $markers markers"
+if {$markers > 0 || ![repair_gains $before $after]} {
+    restore_layout
+    set after $before
+    puts "eco: repair taken back"
+}
+unset_dont_touch [get_cells *]
+unset_dont_touch [get_nets *]
+
+# Fill
+# Release 1.0's cells are free to move again. Fill goes back where no new
+# cell or repair buffer stands, under its own name, and only the gaps
+# around them get new fill.
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+set taken {}
+foreach inst [$block getInsts] {
+    if {[dict exists $start_names [$inst getName]]} continue
+    set box [$inst getBBox]
+    dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set fill_kept 0
+foreach entry $fill {
+    lassign $entry name master location orient status
+    lassign $location x y
+    set right [expr {$x + [$master getWidth]}]
+    set clear 1
+    if {[dict exists $taken $y]} {
+        foreach span [dict get $taken $y] {
+            if {$x < [lindex $span 1] && $right > [lindex $span 0]} {
+                set clear 0
+                break
+            }
+        }
+    }
+    if {!$clear} continue
+    set inst [odb::dbInst_create $block $master $name]
+    $inst setOrient $orient
+    $inst setLocation $x $y
+    $inst setPlacementStatus $status
+    incr fill_kept
+}
+filler_placement -prefix ECO_FILLER_ $::env(FILL_CELLS)
+global_connect_supplies
+puts "eco: [expr {[llength $fill] - $fill_kept}] of [llength $fill] fill cells gave way to new cells and buffers"
+check_placement -verbose
 
 save_layout 6_3_eco
 set out [open $reports/6_3_eco.txt w]
@@ -665,6 +870,8 @@ puts $out "gates_added [expr {[llength $new_cells] - [llength $new_flops]}]"
 puts $out "nets_touched [dict size $touched_nets]"
 puts $out "select_loads_moved $moved_loads"
 puts $out "cells_fixed [llength $fixed]"
+puts $out "worst_slack_before_repair_ps [join $before { }]"
+puts $out "worst_slack_after_repair_ps [join $after { }]"
 foreach line $leaf_lines {
     puts $out "leaf $line"
 }

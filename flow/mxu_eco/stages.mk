@@ -57,24 +57,31 @@ ECO_START = $(TOP_RESULTS)/6_final.odb
 ECO_CHAINS = $(ECO_RESULTS)/$(TOP)_chains.txt
 ECO_FLOP = SDFHx1_ASAP7_75t_R
 ECO_BUFFER = BUFx4_ASAP7_75t_R
-# The guard bit's copy for the spine rows runs up to 180 um north.
+# The guard bit runs up to 180 um north to its spine row.
 ECO_LONG_DRIVER = INVx3_ASAP7_75t_R
-# New sinks a clock leaf may take. A leaf drives 20 to 40 flops, so four
-# more add a few ps to its own arrival and leave the rest of the tree alone.
-ECO_LEAF_CAP = 4
+# New sinks a clock leaf may take. The ungated leaves near the weight port
+# and the bridge drive 15 to 45 flops, so eight more add a few ps to their own
+# arrival and leave the rest of the tree alone.
+ECO_LEAF_CAP = 8
+# A new flop's leaf must have a sink this close (um), so that its branch
+# stays short.
+ECO_LEAF_REACH = 45
+# Width (um) of the strip along a near tile's pins that the ECO's routes
+# may still cross; the rest of the tile is closed to them.
+ECO_PIN_STRIP = 2
 ECO_STAGE_ENV = $(TOP_STAGE_ENV) RESULTS=$(ECO_RESULTS) SDC_FUNC=$(ECO_FUNC_SDC) START_LAYOUT=$(ECO_START) \
     START_CHAINS=$(TOP_CHAINS) CHAIN_FILE=$(ECO_CHAINS) ECO_REGISTERS=$(ECO_RESULTS)/synth/$(TOP).registers.tsv \
-    ECO_FLOP=$(ECO_FLOP) ECO_BUFFER=$(ECO_BUFFER) ECO_LONG_DRIVER=$(ECO_LONG_DRIVER) ECO_LEAF_CAP=$(ECO_LEAF_CAP) \
-    LAYER_ADJUSTMENTS="$(TOP_LAYER_ADJUSTMENTS)"
-ECO_SETTINGS = $(ROUTE_SETTINGS) $(TOP_LAYOUT_SETTINGS) $(ECO_FLOP) $(ECO_BUFFER) $(ECO_LONG_DRIVER) $(ECO_LEAF_CAP) \
-    $(TOP_LAYER_ADJUSTMENTS) $(MIN_CLOCK_LAYER)
+    ECO_FLOP=$(ECO_FLOP) ECO_BUFFER=$(ECO_BUFFER) ECO_LONG_DRIVER=$(ECO_LONG_DRIVER) ECO_LEAF_CAP=$(ECO_LEAF_CAP) ECO_LEAF_REACH=$(ECO_LEAF_REACH) \
+    ECO_PIN_STRIP=$(ECO_PIN_STRIP) ECO_SETUP_MARGIN=$(TOP_ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(TOP_ECO_HOLD_MARGIN) LAYER_ADJUSTMENTS="$(TOP_LAYER_ADJUSTMENTS)" SPINE_EDGE_STRIP=$(TOP_SPINE_EDGE_STRIP)
+ECO_LAYOUT_SETTINGS = $(ROUTE_SETTINGS) $(TOP_LAYOUT_SETTINGS) $(ECO_FLOP) $(ECO_BUFFER) $(ECO_LONG_DRIVER) $(ECO_LEAF_CAP) $(ECO_LEAF_REACH) \
+    $(ECO_PIN_STRIP) $(TOP_ECO_SETUP_MARGIN) $(TOP_ECO_HOLD_MARGIN) $(TOP_LAYER_ADJUSTMENTS) $(TOP_SPINE_EDGE_STRIP) $(MIN_CLOCK_LAYER)
 
 # The stage saves its layout as 6_3_eco, so that the top's own final,
 # extraction and view scripts continue from it unchanged.
 .PHONY: eco-route eco-final eco-report eco-gds eco-views eco-libs eco-scan-shift eco
 eco-route: $(ECO_RESULTS)/6_3_eco.odb
 $(ECO_RESULTS)/6_3_eco.sha: FORCE $(ECO_START) $(ECO_NETLIST)
-	$(call stamp,$(ECO_START) $(TOP_CHAINS) $(ECO_RESULTS)/synth/$(TOP).registers.tsv $(ECO_MODE_FILES) $(ECO_STAGES)/eco.tcl $(ROUTE_MEND_TCL),$(ECO_SETTINGS))
+	$(call stamp,$(ECO_START) $(TOP_CHAINS) $(ECO_RESULTS)/synth/$(TOP).registers.tsv $(ECO_MODE_FILES) $(ECO_STAGES)/eco.tcl $(ROUTE_MEND_TCL) $(RCX_RULES),$(ECO_LAYOUT_SETTINGS))
 $(ECO_RESULTS)/6_3_eco.odb: $(ECO_RESULTS)/6_3_eco.sha
 	$(call eco_logged,env $(ECO_STAGE_ENV) $(PNR_RUN_WITH) $(ROUTE_THREADS) $(ECO_STAGES)/eco.tcl,6_3_eco)
 	@grep -E '^(eco|scan chain)' $(ECO_LOGS)/6_3_eco.log
@@ -156,3 +163,9 @@ $(ECO_PICTURE): $(ECO_RESULTS)/6_final.def $(TOP_STAGES)/picture.tcl
 	    $(OPENROAD) -exit -no_splash $(TOP_STAGES)/picture.tcl,7_picture)
 
 eco: eco-gds eco-views eco-libs eco-report eco-scan-shift $(ECO_PICTURE)
+
+# Sign-off of release 1.1's top, with release 1.0's tile as its hardened
+# block, so it follows signoff-tile.
+.PHONY: signoff-eco
+signoff-eco: $(ECO_GDS) $(ECO_FINAL) $(ECO_SOURCES)/patched views-eco
+	signoff run signoff/$(ECO).toml --out build/signoff/$(ECO) -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_ARGS)

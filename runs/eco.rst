@@ -1,0 +1,146 @@
+Release 1.1 ECO runs
+=====================
+
+The weight guard went into release 1.0's final top (the rebuild of top-15)
+as a scripted ECO, ``flow/mxu_eco/eco.tcl``. Each run below reads the same
+start layout and changes only what the script adds, so the runs differ only
+by the script. Runs eco-1 to eco-6 were made with working copies of the
+script, and eco-7 with the committed one. Figures are the flow's own timing
+on its extraction, SS for setup and FF for hold, worst over the three
+modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Route
+     - Setup (ps)
+     - Hold (ps)
+     - Kept
+   * - top-15
+     - release 1.0, the start layout
+     - clean
+     - +13.7
+     - +16.6
+     - \-
+   * - eco-1
+     - first full script: new nets may climb over the near tiles
+     - about 400 shorts on one M7 track, not closing after 16 iterations
+     - \-
+     - \-
+     - no
+   * - eco-2
+     - near tiles closed to the ECO's global route, 2 um pin strip left open
+     - clean
+     - -11.5
+     - -5.1
+     - no
+   * - eco-3
+     - reset copy from the nearest net of the reset's buffer tree, repair
+       on extracted wires with release 1.0 dont_touch
+     - clean
+     - +4.2
+     - +15.5
+     - no
+   * - eco-4
+     - leaf reach and chain fallback, guard flops at the weight port's
+       centre, carry flops beside the weight port
+     - clean
+     - -114.1 before repair, -29.3 after
+     - +18.0
+     - no
+   * - eco-5
+     - every net that only gains pins keeps its wires
+     - 10 to 150 markers after 60 iterations
+     - \-
+     - \-
+     - no
+   * - eco-6
+     - carry flops beside each tile's enable flop, clock leaves keep their
+       wires
+     - 7 markers, clean after a second route
+     - -3.8
+     - +17.2
+     - no
+   * - eco-7
+     - leaves chosen after placement and driving registers alone, a buffer
+       for each guard bit's far loads, repair kept by misses and limits
+     - clean
+     - +8.1
+     - +16.1
+     - yes
+
+eco-1: the global route of the ECO saw only its own nets, and sent the
+long guard wires north over tile r0_c2, where M1 to M6 belong to the tile
+and M7 to the buses. The detailed router could not move the bus wires that
+held the one M7 track left there::
+
+   violation type: Short
+   	srcs: net:eco_guard_net_136 net:net59860
+   	bbox = (132.9920, 77.4930) - (133.0240, 77.5360) on Layer M7
+
+The ECO now closes the near tiles to its global route on every layer, apart
+from a 2 um strip along their pins.
+
+eco-2: setup failed on the reset tree, whose root net had the new reset
+buffer on it and was routed anew (``u_core_reset_sync.delayed_n`` to
+``u_tile_r3_c2/rst``, -11.5 ps), and hold failed where the new snapshot flops
+hung on a leaf 78 ps later than the guard flops that feed them (-5.1 ps at
+FF). The reset copy now comes from the nearest net of the reset's buffer
+tree, and a repair on extracted wires follows the route, with every cell and
+net of release 1.0 dont_touch.
+
+eco-3 closed in the flow, but the ECO clock check found nine leaves over its
+bounds, and the flat clock slew at TT was 211.9 ps: the snapshot flops had
+taken leaves of the north result registers, 300 um away, because the leaves
+near the bridge belonged to chains that already had their share. The flat
+skew at SS was 111.9 ps. A leaf must now have a sink within reach of the
+flop, and a flop whose leaf has no chain with room joins the emptiest chain
+after that chain's nearest flop.
+
+eco-4 moved the carry flops beside the weight port, where ungated leaves
+are many. The long wire north then came after the carry flops, ahead of the
+OR gate and the capture's AND gates, and the repair could not close it. The
+carry flops went back to the rows, beside each tile's own enable flop.
+
+eco-5 kept the wires of every net that only gained pins, to spare the clock
+leaves their reroute (routed anew they moved by 10 to 20 ps). The router did
+not close. Only clock leaves keep their wires now, and the stage routes up
+to twice more when markers are left (eco-6 needed one more route).
+
+eco-6 missed setup by 3.8 ps on ``u_weight_port.active_defined[15]`` to
+``u_spine_row_r3.defined_product[3]``: the guard flop's own output carried
+45 fF at 704 ps of slew to the bridge and the long driver. A buffer beside
+each guard flop now takes its far loads. The repair was also taken back
+there, because it cost 0.4 ps of setup while it cleared every slew and
+capacitance limit, so it is now kept when no miss grows and one shrinks.
+
+eco-7 (the committed script)::
+
+   eco: fixed in place 440 clock tree cells, 1585 port registers and 16 tiles
+   eco: new cells 8.2 um from their aim on average, 63.3 um at most
+   eco: 24 new flops follow a flop of another leaf in their chain
+   eco: new flops on 19 leaves, at most 8 a leaf
+   eco: 470 nets to route, 155 with wires before, 144 of them losing a pin
+   eco: 0 markers after the route
+   eco: worst setup and hold slack before the repair 6.8 and 18.8 ps, limit slack share -1.150
+   eco: worst setup and hold slack after the repair 8.1 and 18.8 ps, limit slack share 0.219, 0 markers
+
+What is left open on eco-7
+--------------------------
+
+The ECO clock check fails its per-leaf bound on two small leaves of spine
+row 1, which took eight new sinks each (row 0's carry flops were legalized
+up to 63 um from their enable flops, into row 1's reach)::
+
+   leaf clknet_0_clock_branch_spine_r1_flops4_out sinks 1+8 ss 405.8 to 465.9 ps (was 449.5, +16.4)
+   leaf clknet_0_clock_branch_spine_r1_flops5_out sinks 5+8 ss 408.2 to 464.0 ps (was 453.1, +10.9)
+
+The bound (9 ps) assumes that any leaf may hold the earliest or the latest
+register. These two stay inside the flat arrival range, and the flat check
+of the changed top reads 80.8 ps of skew at SS against 80.2 ps for release
+1.0 on the same build. Every other leaf moved by 1.5 to 7.9 ps, and the
+slew at every leaf that gained sinks is 7.8 to 33.8 ps at TT. A later run
+would cap a leaf's new sinks by its own size, and free room for row 0's
+carry flops next to its enable flops.
