@@ -187,13 +187,13 @@ ECO_VIEW_FILES = $(ECO_BUILT)/$(TOP).lef $(ECO_BUILT)/$(TOP)_ss.lib $(ECO_BUILT)
 extraction-eco: $(ECO_EXTRACTION)
 views-eco: $(ECO_VIEW_FILES)
 $(ECO_BUILT)/%.lef: $(ECO_RESULTS)/%.lef
-	$(call package,# LEF abstract of mxu, release 1.1, from flow/common/abstract.tcl (make views-eco))
+	$(call package,# LEF abstract of mxu in release 1.1 from flow/common/abstract.tcl (make views-eco))
 $(ECO_BUILT)/%.lib: $(ECO_HANDOFF_LIBS)/%.lib
-	$(call package,/* Liberty view of mxu, release 1.1, from flow/common/abstract.tcl on the sign-off extraction (make views-eco) */)
+	$(call package,/* Liberty view of mxu in release 1.1 from flow/common/abstract.tcl on the sign-off extraction (make views-eco) */)
 $(ECO_BUILT)/%.sdc: $(ECO_SDC_DIR)/%.sdc
-	$(call package,# Constraints of mxu, release 1.1, as written from its final layout by scripts/release_sdc.tcl (make views-eco))
+	$(call package,# Constraints of mxu in release 1.1 as written from its final layout by scripts/release_sdc.tcl (make views-eco))
 $(ECO_BUILT)/$(TOP)_block_chains.txt: $(ECO_BLOCK_CHAINS)
-	$(call package,# Scan chains of the block, release 1.1, from flow/mxu/chains.tcl (make views-eco))
+	$(call package,# Scan chains of the block in release 1.1 from flow/mxu/chains.tcl (make views-eco))
 
 views-eco-update: $(ECO_VIEW_FILES)
 	@mkdir -p views/$(ECO)

@@ -1,4 +1,4 @@
-# Constraints of mxu
+# Constraints of mxu in release 1.1 as written from its final layout by scripts/release_sdc.tcl (make views-eco)
 ###############################################################################
 # Created by write_sdc
 ###############################################################################
