@@ -132,3 +132,10 @@ check-eco-four-state-bad: $(ECO_SOURCES)/patched
 	@echo "four-state bench guard on release 1.0's RTL"
 	@! $(call SIM_RUN,$(ECO_FOUR_STATE_DIR)/files_release_1_0.f,mxu_tb) +test=guard +period_ns=1 > $(ECO_FOUR_STATE_DIR)/bad.log 2>&1
 	@grep -m2 -E 'BENCH FAIL|unknown' $(ECO_FOUR_STATE_DIR)/bad.log
+
+# Tile-position record of release 1.1, from the changed top's final layout
+# and sign-off's extraction of it
+.PHONY: tile-record-eco
+tile-record-eco:
+	$(MAKE) --no-print-directory tile-record RECORD_TOP=$(ECO) RECORD_TABLE=runs/tile_record_eco.csv \
+	    TOP_CONSTRAINTS=constraints/$(ECO) TOP_FINAL_DEF=$(ECO_RESULTS)/6_final.def CHECKS=$(ECO_CHECKS) RECORD_RUN=$(RECORD_RUN)
