@@ -270,6 +270,14 @@ the first token: one weight beat per tile, with ``wt_swap`` set on the beats
 that complete a segment, so that every tile of the segment copies its shadow
 set to its active set. Sixteen beats refill the array in 32 cycles.
 
+In release 1.1 a tile whose weights were not loaded since ``rst_n`` adds
+zero to every sum instead of an undefined share, and the ring register
+``ACTIVE_DEFINED`` (0x08) shows which tiles are loaded. Boot code, and the
+recovery after a warm reset of the core alone, loads every tile that
+``TILE_ENABLE`` names, reads ``ACTIVE_DEFINED`` until those tiles' bits are
+set, and only then releases traffic. A zeroed share still gives a wrong sum,
+so the register must be checked, not only the results.
+
 Test
 ----
 
@@ -477,6 +485,9 @@ The far positions (columns 0 and 3) have the longer reduction paths, up to
 216 um and down to +427 ps, while in rows 1 to 3 the near positions have
 the longest and slowest crossbar paths, down to +57.8 ps over 647 um at
 r3_c1. These paths lie inside the block and need nothing from the chip.
+Release 1.1's record, measured again on the changed top (run eco-7, kept in
+``runs/tile_record_eco.csv``), is within 6 ps of release 1.0's at every
+position, with +53.5 ps at r3_c1 the thinnest.
 
 Hand-off views
 --------------
