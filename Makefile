@@ -363,6 +363,8 @@ pictures:
 	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/picture.tcl > build/picture_tile.log 2>&1
 	env PICTURE_DEF=$(TOP_PICTURE_DEF) PICTURE=runs/mxu.png PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_LEFS=$(TILE_LEF) \
 	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/picture.tcl > build/picture_top.log 2>&1
+	env PICTURE_DEF=build/mxu_eco/6_final.def PICTURE=runs/mxu_eco.png PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_LEFS=$(TILE_LEF) \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/picture.tcl > build/picture_eco.log 2>&1
 
 # The top's layout after detailed route, before its ECO
 picture-routed: build/mxu/6_2_route.def

@@ -212,3 +212,27 @@ layout would give the operand bits branch buffers placed by script, as the
 weight bus has, and buffer afresh the nets whose repeaters the clock-tree
 stage moves far. Both change the layout, so they are not part of this
 release.
+
+The weight guard
+~~~~~~~~~~~~~~~~
+
+Release 1.1 also changes the top's function, as a functional ECO on release
+1.0's final top (specification, section Release 1.1: the weight guard). A
+tile adds zero to every sum until a swap has copied a fully written shadow
+set into its active set since ``rst_n``, and the ring register
+``ACTIVE_DEFINED`` (0x08) shows which tiles are loaded. Ports, pins, the
+outline, the tiles and the clock tree's cells and places are those of
+release 1.0, and the latency stays 8 cycles. The chip's boot code must read
+``ACTIVE_DEFINED`` before it releases traffic (integration notes, section
+Resets, configuration and weights).
+
+The tile's views are release 1.0's. The top's views are new: its GDS,
+netlist, SPEF, Liberty at SS, TT and FF, SDC and block chains come from the
+changed top (run eco-7, ``runs/eco.rst``), and its LEF keeps release 1.0's
+outline and every pin shape, which ``make release`` checks against the
+committed LEF of release 1.0 (``scripts/lef_pins.py``). The block chains are
+24 flops longer each (5,953 and 5,971 flops). ``make release`` builds
+release 1.1 into ``build/release/handoff`` and ``make release-1.0`` builds
+release 1.0's hand-off, with the corrected Liberty and SPEF, into
+``build/release/handoff-1.0``. The views that the chip's flow reads are
+committed in ``views/mxu_eco/``.
