@@ -199,6 +199,25 @@ Area is the die area. A dash means the stage was not reached.
      - 0 (router)
      - 60,501
 
+   * - eco-7 (release 1.1: the weight guard by ECO on top-15's final top)
+     - 851c0cd
+     - routed, GDS, views
+     - +8.1
+     - 0
+     - +16.1 (FF)
+     - \-
+     - 0 (router)
+     - 60,501
+   * - top-16 (sign-off runs of the tile, release 1.0's top and eco-7, in the working build)
+     - 65dd02a
+     - signed off: tile and release 1.0's top; ECO as in ``eco.rst``
+     - +18.7 (sign-off, release 1.0's top)
+     - 0
+     - +18.9 (sign-off, FF)
+     - \-
+     - 0
+     - 60,501
+
 Rows tile-1, tile-2 and top-1 to top-4 were built at ``COLUMNS`` = 6.
 
 Records
@@ -223,10 +242,15 @@ Records
   release 1.0 (top-15): the tile-position record and the near-west crossbar
   paths, the two extractions, and the view check before and after.
 
+- ``eco.rst``: the weight guard's ECO on the final top, runs eco-1 to
+  eco-7, and its sign-off (top-16).
+
 ``tile_record.csv`` is the tile-position record. For each of the sixteen
 positions it gives the worst crossbar and reduction path with setup slack at
 SS, hold slack at FF, start and end points and routed length. It is written by
 ``make tile-record`` and names its run in its first line.
+``tile_record_eco.csv`` is the same record of release 1.1's changed top,
+written by ``make tile-record-eco``. ``mxu_eco.png`` is release 1.1's top.
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run, written by
 ``signoff run --record``. ``mxu.png`` (the final top) and ``mxu_tile.png``

@@ -13,21 +13,27 @@ ring on its own clock.
 
 ## Status
 
-Release 1.0. Both levels give **SIGNOFF PASS** in every mode and corner.
-Figures come from `make signoff SIGNOFF_ARGS=--record` in a clean checkout
-of commit 2ead678 (run top-14 in `runs/`), which rebuilt both levels from
-RTL to GDS, ran both whole sign-off runs with the committed views compared
-and every own check's planted fault caught, ran the own checks, and wrote
-`runs/signoff.csv`. The release run, `signoff run --release` at both levels
-on commit 77bd4d4 (which adds only that file, documents and pictures), is
-recorded in `runs/README.rst` and `doc/release.rst`. The RTL is frozen from
-commit c7d60d1 on: a change needs a reason from a report, a review or a
-failing test.
+Release 1.0, and release 1.1 in progress. Release 1.0 is the block that
+went to chip integration: both levels gave **SIGNOFF PASS** in every mode
+and corner in run top-14, a clean `make signoff SIGNOFF_ARGS=--record` of
+commit 2ead678, and in the release run on commit 77bd4d4 (`runs/README.rst`,
+`doc/release.rst`). Its RTL, bench and flow are frozen, and `make` still
+rebuilds its layout exactly (run top-15).
 
-Release 1.1 keeps that layout, which a rebuild from commit 33951b0
-reproduces (run top-15), and corrects the hand-off: the Liberty views of
-both levels are written from sign-off's extraction, the SPEF that ships,
-and the tile-position record is committed (`doc/release.rst`).
+Release 1.1 corrects release 1.0's hand-off (Liberty views written from the
+SPEF that ships, and the committed tile-position record) and adds the
+weight guard: a tile adds zero to every sum until its weights were loaded
+and swapped since `rst_n`, and the ring register `ACTIVE_DEFINED` shows
+which tiles are loaded. The guard is a functional ECO on release 1.0's
+final top (`flow/mxu_eco/eco.tcl`, patches in `eco/`), with its own sign-off
+configuration `signoff/mxu_eco.toml` (run eco-7, `runs/eco.rst`).
+
+The release 1.1 figures below come from the working build of commit
+65dd02a, in which `make signoff-tile`, `make signoff-mxu` and `make
+signoff-eco` ran with `--record` one after the other (run top-16): the tile
+and release 1.0's top gave SIGNOFF PASS again with the corrected views, and
+the ECO's result is given under Open. A clean-checkout `make signoff` of
+release 1.1 has not been run.
 
 | Target | Limit | Measured (run top-14) |
 |---|---|---|
@@ -73,8 +79,20 @@ Closed:
 - Hand-off views of both levels from `make release`, with a manifest, and
   the LEF, Liberty, SDC and chain views committed in `views/` and compared
   with the rebuilt ones at every sign-off run.
-- The tile-position record of release 1.1, committed in
-  `runs/tile_record.csv`, in which every position meets timing (run top-15).
+- The tile-position record, committed for release 1.0's layout
+  (`runs/tile_record.csv`, run top-15) and for release 1.1's changed top
+  (`runs/tile_record_eco.csv`, run eco-7); every position meets timing.
+- Release 1.1's weight guard: specification section, interface outcomes,
+  review rows E1 to E5, the reference model with release 1.0's behaviour
+  still selectable, the RTL and bench patches (twelve runs, a new `guard`
+  run among them, passing in the sign-off bench check and in four-state
+  simulation), and the scripted ECO stage on release 1.0's final top with
+  its own sign-off configuration, frozen table and goals. Every new flop is
+  on an ungated clock leaf, the top's four chains take 24 new flops each,
+  and the block scan shift through the changed chains passes (47,800 bits).
+- Release 1.1's hand-off from `make release`, with the top's LEF checked
+  against release 1.0's outline and pins, and its views committed in
+  `views/mxu_eco/`.
 - The own checks: block scan shift simulation through the four chains that
   run through the top and all sixteen tiles, four-state reset check of the
   RTL and netlists, flat timing across both levels with insertion and skew,
@@ -124,16 +142,18 @@ which also says which tool runs each step.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: model tests, lock, design, bench, coverage and mutants at both levels, the tile flow through global placement with its checks, equivalence, early sign-off checks, floorplan and scan check |
+| `make ci` | the test command: model tests, lock, design, bench, coverage and mutants at both levels and for release 1.1's top, the tile flow through global placement with its checks, equivalence, early sign-off checks, floorplan and scan check |
 | `make` | the tile from RTL to GDS, views and scan shift simulation |
 | `make top` | the top to GDS, views, Liberty at SS, TT and FF, extraction (refused while the route has shorts), block scan shift simulation and picture |
-| `make signoff` | both levels from RTL to GDS, their whole sign-off runs and the own checks (`scripts/checks.mk`) |
-| `make signoff-tile`, `make signoff-mxu` | the whole sign-off run of one level |
+| `make eco` | release 1.1's top: the patched RTL and bench, their synthesis, the ECO stage on release 1.0's final top, fill, extraction, GDS, views, block scan shift and picture |
+| `make signoff` | both levels and the ECO from RTL to GDS, the three whole sign-off runs and the own checks of both releases (`scripts/checks.mk`, `scripts/eco_checks.mk`) |
+| `make signoff-tile`, `make signoff-mxu`, `make signoff-eco` | the whole sign-off run of one level or of release 1.1's top |
+| `make checks-eco` | release 1.0's own checks on the changed top, the ECO clock check and the four-state bench of the guard |
 | `make checks-placed` | the own checks on the placed design |
-| `make release` | the hand-off views of both levels in `build/release/handoff`, with their manifest |
+| `make release` | release 1.1's hand-off in `build/release/handoff`, with its manifest and the LEF check against release 1.0 (`make release-1.0` gives release 1.0's) |
 | `make extraction` | sign-off's extraction of both levels alone, the SPEF that the hand-off ships |
 | `make check-views` | the hand-off Liberty views against timing of the hand-off netlists and SPEF, arc by arc |
-| `make tile-record RECORD_RUN=NAME` | the tile-position record, `runs/tile_record.csv` |
+| `make tile-record RECORD_RUN=NAME` | the tile-position record, `runs/tile_record.csv` (`make tile-record-eco` for release 1.1) |
 | `make integration-figures` | the figures of the integration notes, from the build |
 
 `make signoff` in a clean checkout of commit 2ead678 took 6,161 s (103
@@ -148,6 +168,7 @@ both levels and a pass of every own check (run top-14).
 |---|---|
 | `rtl/` | Verilog of both levels, one module per file |
 | `tb/` | the testbench |
+| `eco/` | release 1.1's RTL and bench changes, as patches that make applies to copies |
 | `model/` | the reference model and the generator of its replay case |
 | `tests/cases/`, `tests/faults/` | inputs that the project writes itself, and the planted faults of the own checks |
 | `constraints/` | SDC of each level and mode |
@@ -155,6 +176,6 @@ both levels and a pass of every own check (run top-14).
 | `scripts/` | own checks, GDS merge, scan shift simulation, release packaging, CI |
 | `signoff/`, `designs/` | sign-off configurations, design files and the pending list |
 | `doc/` | specification, interface, integration notes, design review |
-| `views/` | the LEF, Liberty, SDC and chain views that the chip's flow reads, as `make release` builds them |
+| `views/` | the LEF, Liberty, SDC and chain views that the chip's flow reads, as `make release` builds them (`views/mxu_eco/` for release 1.1's top) |
 | `runs/` | run table, run records, pictures and recorded sign-off figures |
 | `tools/` | everything that names the team's tools |
