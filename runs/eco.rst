@@ -144,3 +144,59 @@ of the changed top reads 80.8 ps of skew at SS against 80.2 ps for release
 slew at every leaf that gained sinks is 7.8 to 33.8 ps at TT. A later run
 would cap a leaf's new sinks by its own size, and free room for row 0's
 carry flops next to its enable flops.
+
+Sign-off of eco-7 (run top-16)
+------------------------------
+
+``make signoff-eco SIGNOFF_ARGS=--record`` ran in the working build of commit
+65dd02a, after ``make signoff-tile`` and ``make signoff-mxu`` had given
+SIGNOFF PASS for the tile and release 1.0's top there. The ECO's run::
+
+   PASS  frozen       7 of 7 items passed, 160 s
+   PASS  equiv        6 of 6 items passed, 797 s
+   PASS  slack        54 of 54 items passed, 1173 s
+   PASS  drc          3 of 3 items passed, 3975 s
+   PASS  mutants      2 of 2 items passed, 3985 s
+   PASS  goals        7 of 7 items passed, 0 s
+   ERROR faults       1 of 2 items passed, 18 s
+           error eco_guard_flop_gated: the command fails without the fault: make[1]: *** [scripts/eco_checks.mk:60: check-eco-clocks] Error 1
+   SIGNOFF FAIL mxu_eco (not signed off): 31 passed; failed: faults; not applicable: antenna, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0's top (top-16)
+     - Release 1.1's top (top-16)
+   * - Setup slack, SS (ps)
+     - +18.7
+     - +15.7
+   * - Hold slack, FF (ps)
+     - +18.9
+     - +18.7
+   * - Clock slew at TT (ps)
+     - 28.6
+     - 32.6
+   * - Port skew (ps)
+     - 17.5
+     - 19.1
+   * - Static IR drop (%)
+     - 1.33
+     - 1.32
+   * - Cells added, moved, resized
+     - \-
+     - 779, 0, 0
+   * - Nets rerouted
+     - \-
+     - 4,421
+
+The faults check fails because the ECO clock check fails on the design
+itself (the two leaves above), so its planted fault cannot show a change.
+The fault's own message was seen by hand with ``make check-eco-clocks-bad``.
+Both stand in ``signoff/pending``. The own checks of release 1.0 on the
+changed top pass: flat timing (setup +7.7 ps at SS, hold +10.7 ps at FF,
+insertion 474.2 ps, skew 80.8 ps), flat clock slew (33.8 ps), the tile
+record (every position, +53.5 ps at r3_c1 the thinnest), chain balance
+(0.2% and 0.3%), the four-state netlist check, the SLVT share (6.4%), the
+four-state bench of the guard and the LEF check. These read the flow's
+extraction, not sign-off's, apart from the tile record.
