@@ -113,7 +113,7 @@ $(eval $(call handoff_libs,ff,FF))
 
 # Release folders and their manifests
 # Release 1.0's hand-off, as it went out, with the corrected Liberty and SPEF
-HANDOFF_FILES = $(foreach file,$(TILE_VIEW_FILES) $(TOP_VIEW_FILES),$(HANDOFF_1_0)/$(notdir $(file))) \
+HANDOFF_1_0_FILES = $(foreach file,$(TILE_VIEW_FILES) $(TOP_VIEW_FILES),$(HANDOFF_1_0)/$(notdir $(file))) \
     $(HANDOFF_1_0)/mxu_tile.gds $(HANDOFF_1_0)/mxu_tile.v $(foreach corner,ss tt ff,$(HANDOFF_1_0)/mxu_tile_$(corner).spef) \
     $(HANDOFF_1_0)/$(TOP).gds $(HANDOFF_1_0)/$(TOP).v $(foreach corner,ss tt ff,$(HANDOFF_1_0)/$(TOP)_$(corner).spef)
 
@@ -135,17 +135,19 @@ $(HANDOFF_1_0)/$(TOP).gds: $(TOP_GDS)
 $(HANDOFF_1_0)/$(TOP).v: $(TOP_RESULTS)/$(TOP).v
 	@mkdir -p $(HANDOFF_1_0)
 	cp $< $@
+# SPEF of level $(2) at corner $(3) into hand-off folder $(1), from the
+# extraction run $(4)
 lower = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
 define spef_copy
-$(HANDOFF_1_0)/$(1)_$(call lower,$(2)).spef: $(EXTRACTION_OUT)/$(1)/parasitics/$(2).spef
-	@mkdir -p $(HANDOFF_1_0)
+$(1)/$(2)_$(call lower,$(3)).spef: $(EXTRACTION_OUT)/$(4)/parasitics/$(3).spef
+	@mkdir -p $(1)
 	cp $$< $$@
 endef
-$(foreach level,mxu_tile $(TOP),$(foreach corner,SS TT FF,$(eval $(call spef_copy,$(level),$(corner)))))
+$(foreach level,mxu_tile $(TOP),$(foreach corner,SS TT FF,$(eval $(call spef_copy,$(HANDOFF_1_0),$(level),$(corner),$(level)))))
 
 release-1.0: $(HANDOFF_1_0)/manifest.csv
-$(HANDOFF_1_0)/manifest.csv: $(HANDOFF_FILES) scripts/manifest.py
-	python3 scripts/manifest.py --levels mxu_tile $(TOP) --output $@ $(HANDOFF_FILES)
+$(HANDOFF_1_0)/manifest.csv: $(HANDOFF_1_0_FILES) scripts/manifest.py
+	python3 scripts/manifest.py --levels mxu_tile $(TOP) --output $@ $(HANDOFF_1_0_FILES)
 
 # Release 1.1: the changed top of the weight guard ECO with release 1.0's
 # tile. Its parasitics come from a parasitics-only sign-off run of its own
@@ -221,13 +223,8 @@ $(HANDOFF)/$(TOP).gds: $(ECO_GDS)
 $(HANDOFF)/$(TOP).v: $(ECO_RESULTS)/$(TOP).v
 	@mkdir -p $(HANDOFF)
 	cp $< $@
-define eco_spef_copy
-$(HANDOFF)/$(1)_$(call lower,$(2)).spef: $(EXTRACTION_OUT)/$(3)/parasitics/$(2).spef
-	@mkdir -p $(HANDOFF)
-	cp $$< $$@
-endef
-$(foreach corner,SS TT FF,$(eval $(call eco_spef_copy,mxu_tile,$(corner),mxu_tile)))
-$(foreach corner,SS TT FF,$(eval $(call eco_spef_copy,$(TOP),$(corner),$(ECO))))
+$(foreach corner,SS TT FF,$(eval $(call spef_copy,$(HANDOFF),mxu_tile,$(corner),mxu_tile)))
+$(foreach corner,SS TT FF,$(eval $(call spef_copy,$(HANDOFF),$(TOP),$(corner),$(ECO))))
 
 release: $(HANDOFF)/manifest.csv
 $(HANDOFF)/manifest.csv: $(HANDOFF_FILES) scripts/manifest.py scripts/lef_pins.py
