@@ -732,7 +732,10 @@ The carry flops run on every edge, unlike the tile's gated product and
 partial-sum registers. That is safe because a beat's products and partial
 sum move on every edge too, with no stall between acceptance and capture.
 They stand beside the tile's ``tile_enable_q`` flop in the spine row, and
-one driven wire a tile brings ``active_defined`` from the weight port. The
+one driven wire a tile brings ``active_defined`` from the weight port.
+Row 0's spine strip has no free site of a flop's width (release 1.0 fills
+it), so row 0's carry flops stand in the free rows of the south margin just
+east of the spine's foot, about 20 um from their enable flops. The
 long wire then ends at a flop. With the carry flops beside the weight port
 instead, the wire came after them, ahead of the OR gate and the capture's
 AND gates, and that path missed setup by 114 ps.
@@ -764,10 +767,14 @@ because a leaf routed anew moved its arrival by 10 to 20 ps. A leaf takes
 at most eight new sinks. The ungated leaves near the weight port and the
 bridge drive 15 to 45 flops, so eight more change their own arrival by a
 few ps and leave the other leaves alone. A spine row has only one to three small ungated leaves
-(its ``tile_enable_q`` and ``whole_row_q`` flops), so each tile's carry
-flops stand beside its own ``tile_enable_q`` flop and share its leaf, and
-row 0, whose four enable flops share one leaf, also uses the south
-margin's leaves.
+(its ``tile_enable_q`` and ``whole_row_q`` flops). In rows 1 to 3 each
+tile's carry flops stand beside its own ``tile_enable_q`` flop and share its
+leaf. Row 0's carry flops, in the south margin, take that margin's ungated
+leaves, which run within 10 ps of row 0's enable leaf at SS. Placed where
+the router must make way at the spine's foot, they moved the south clock
+arm's wires there and delayed every leaf below it by 6 to 8 ps (run
+eco-8); placed 40 um north, they took row 1's small leaves and delayed them
+by up to 16.4 ps (run eco-7).
 
 Cost
 ~~~~

@@ -324,6 +324,18 @@ proc logic_loads {net} {
 # registers, ahead of their AND gates, on every load of the enable flop's
 # output but its scan path. With the carry flops beside the weight port
 # instead, the wire north came after them and missed setup by 114 ps.
+# Row 0's spine strip has no free run of a flop's width beside its enable
+# flops (release 1.0 fills it), and the legalizer keeps a cell in the region
+# that it joins. Aimed at the strip, row 0's carry flops went to the strip's
+# channel box 40 um north and hung on row 1's clock leaves (run eco-7);
+# aimed at the south margin right below the strip, they crowded the foot of
+# the spine, where the router then moved the south clock arm's wires and
+# delayed every leaf below it by 6 to 8 ps at SS (run eco-8). They aim at
+# the free rows of the south margin east of the foot instead, 10 um east of
+# the strip and 2 um below the margin's top edge.
+set south_top [[lindex [[[$block findGroup south] getRegion] getBoundaries] 0] yMax]
+set strip_east [[lindex [[[$block findGroup spine_row_r0] getRegion] getBoundaries] 0] xMax]
+set row0_aim [list [expr {$strip_east + 10 * $dbu}] [expr {$south_top - 2 * $dbu}]]
 set moved_loads 0
 for {set tile 0} {$tile < 16} {incr tile} {
     set row [expr {$tile / 4}]
@@ -333,6 +345,9 @@ for {set tile 0} {$tile < 16} {incr tile} {
     set near [centre [lmap bit [list $first [expr {$first + 25}] [expr {$first + 50}] [expr {$first + 75}]] \
         {register u_spine_row_r$row.captured\[$bit\]}]]
     set beside_enable [centre [list $enable]]
+    if {$row == 0} {
+        set beside_enable $row0_aim
+    }
     set product [add_flop u_spine_row_r$row.defined_product\[$column\] $beside_enable core]
     connect $product D [add_gate $::env(ECO_LONG_DRIVER) $weight_port [list A [dict get $active_defined $tile]]]
     set psum [add_flop u_spine_row_r$row.defined_psum\[$column\] $beside_enable core]
