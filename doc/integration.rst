@@ -485,9 +485,9 @@ The far positions (columns 0 and 3) have the longer reduction paths, up to
 216 um and down to +427 ps, while in rows 1 to 3 the near positions have
 the longest and slowest crossbar paths, down to +57.8 ps over 647 um at
 r3_c1. These paths lie inside the block and need nothing from the chip.
-Release 1.1's record, measured again on the changed top (run eco-7, kept in
-``runs/tile_record_eco.csv``), is within 6 ps of release 1.0's at every
-position, with +53.5 ps at r3_c1 the thinnest.
+Release 1.1's record, measured again on the changed top (run eco-10, kept
+in ``runs/tile_record_eco.csv``), is within 10 ps of release 1.0's at every
+position, with +49.3 ps at r3_c1 the thinnest.
 
 Hand-off views
 --------------

@@ -228,7 +228,7 @@ Resets, configuration and weights).
 
 The tile's views are release 1.0's. The top's views are new: its GDS,
 netlist, SPEF, Liberty at SS, TT and FF, SDC and block chains come from the
-changed top (run eco-7, ``runs/eco.rst``), and its LEF keeps release 1.0's
+changed top (run eco-10, ``runs/eco.rst``), and its LEF keeps release 1.0's
 outline and every pin shape, which ``make release`` checks against the
 committed LEF of release 1.0 (``scripts/lef_pins.py``). The block chains are
 24 flops longer each (5,953 and 5,971 flops). ``make release`` builds

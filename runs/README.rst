@@ -217,6 +217,33 @@ Area is the die area. A dash means the stage was not reached.
      - \-
      - 0
      - 60,501
+   * - eco-8 (row 0's carry flops below the spine strip, each carry flop on its enable's leaf)
+     - working copy of 038f670
+     - routed, GDS, views
+     - +0.5
+     - 0
+     - +14.6 (FF)
+     - \-
+     - 0 (router)
+     - 60,501
+   * - eco-9 (eco-8 with the clock nets routed first)
+     - working copy of 038f670
+     - routed, GDS, views
+     - +0.5
+     - 0
+     - +14.6 (FF)
+     - \-
+     - 0 (router)
+     - 60,501
+   * - eco-10 (row 0's carry flops east of the spine's foot)
+     - 038f670
+     - routed, GDS, views; sign-off's slack, frozen and goals checks alone
+     - +1.1 (flow); +14.2 (sign-off)
+     - 0
+     - +18.2 (flow, FF); +16.4 (sign-off, FF)
+     - \-
+     - 0 (router)
+     - 60,501
 
 Rows tile-1, tile-2 and top-1 to top-4 were built at ``COLUMNS`` = 6.
 
@@ -243,7 +270,7 @@ Records
   paths, the two extractions, and the view check before and after.
 
 - ``eco.rst``: the weight guard's ECO on the final top, runs eco-1 to
-  eco-7, and its sign-off (top-16).
+  eco-10, and the sign-off of eco-7 (top-16).
 
 ``tile_record.csv`` is the tile-position record. For each of the sixteen
 positions it gives the worst crossbar and reduction path with setup slack at

@@ -5,7 +5,7 @@ The weight guard went into release 1.0's final top (the rebuild of top-15)
 as a scripted ECO, ``flow/mxu_eco/eco.tcl``. Each run below reads the same
 start layout and changes only what the script adds, so the runs differ only
 by the script. Runs eco-1 to eco-6 were made with working copies of the
-script, and eco-7 with the committed one. Figures are the flow's own timing
+script, and eco-10 with the committed one. Figures are the flow's own timing
 on its extraction, SS for setup and FF for hold, worst over the three
 modes.
 
@@ -69,6 +69,27 @@ modes.
      - clean
      - +8.1
      - +16.1
+     - no
+   * - eco-8
+     - row 0's carry flops aimed just below the spine strip, in the south
+       margin, each carry flop on its enable flop's leaf
+     - clean
+     - +0.5
+     - +14.6
+     - no
+   * - eco-9
+     - eco-8 with the router told to route every clock net first and to
+       move its wires last
+     - clean
+     - +0.5
+     - +14.6
+     - no
+   * - eco-10
+     - row 0's carry flops aimed at the free rows of the south margin east
+       of the spine's foot, every new flop on the nearest ungated leaf
+     - clean
+     - +1.1
+     - +18.2
      - yes
 
 eco-1: the global route of the ECO saw only its own nets, and sent the
@@ -127,26 +148,79 @@ eco-7 (the committed script)::
    eco: worst setup and hold slack before the repair 6.8 and 18.8 ps, limit slack share -1.150
    eco: worst setup and hold slack after the repair 8.1 and 18.8 ps, limit slack share 0.219, 0 markers
 
-What is left open on eco-7
---------------------------
+What eco-7 left open, and eco-8 to eco-10
+-----------------------------------------
 
-The ECO clock check fails its per-leaf bound on two small leaves of spine
-row 1, which took eight new sinks each (row 0's carry flops were legalized
-up to 63 um from their enable flops, into row 1's reach)::
+The ECO clock check failed its per-leaf bound on eco-7, on two small leaves
+of spine row 1, which took eight new sinks each::
 
    leaf clknet_0_clock_branch_spine_r1_flops4_out sinks 1+8 ss 405.8 to 465.9 ps (was 449.5, +16.4)
    leaf clknet_0_clock_branch_spine_r1_flops5_out sinks 5+8 ss 408.2 to 464.0 ps (was 453.1, +10.9)
 
-The bound (9 ps) assumes that any leaf may hold the earliest or the latest
-register. These two stay inside the flat arrival range, and the flat check
-of the changed top reads 80.8 ps of skew at SS against 80.2 ps for release
-1.0 on the same build. Every other leaf moved by 1.5 to 7.9 ps, and the
-slew at every leaf that gained sinks is 7.8 to 33.8 ps at TT. A later run
-would cap a leaf's new sinks by its own size, and free room for row 0's
-carry flops next to its enable flops.
+Row 0's eight carry flops had been aimed at their enable flops, in the
+spine strip beside tile row 0. Release 1.0 fills that strip: in the rows
+measured (20 to 24.6 um) no free run is longer than 1.24 um, and the
+legalizer found room for none of the eight flops there. It keeps a
+cell inside the region that it joins, so the flops went to the region's
+other box, the channel 40 um north, where row 1's leaves were nearest, and
+row 1's own carry flops then took row 1's other leaf.
+
+eco-8 aimed row 0's carry flops at the top of the south margin right below
+the strip, and hung every carry flop on its own enable flop's leaf. Row 0's
+leaf then moved +16.6 ps, and every leaf of the south arm moved 6 to 12 ps,
+those that gained no sink too. A path report of one register of each kind,
+against release 1.0, put the step on one net: the south clock arm's output
+(``clock_arm_south_out``) gave its loads 6 ps more delay. Its wires had
+been moved at the spine's foot, the most crowded place of the die (up to
+136% of the tracks near 119.7, 29.6 um in the ECO's global route), which
+the new carry wires crossed. 40 clock nets had other wires than in release
+1.0, about 20 of them nets that gained no sink.
+
+eco-9 repeated eco-8 with the router told to route every net of the clock
+tree first and to move its wires last. The same 40 clock nets changed and
+the slack was the same to 0.1 ps, so that setting was taken out again.
+
+eco-10 aims row 0's carry flops at the free rows of the south margin 10 um
+east of the strip and 2 um below the margin's top edge, away from the foot,
+and every new flop again takes the nearest ungated leaf with room. Row 0's
+carry flops took the south margin's leaves, which run within 10 ps of row
+0's enable leaf. The script's report::
+
+   eco: fixed in place 440 clock tree cells, 1585 port registers and 16 tiles
+   eco: new cells 6.5 um from their aim on average, 51.5 um at most (eco_guard_67)
+   eco: 26 new flops follow a flop of another leaf in their chain
+   eco: new flops on 20 leaves, at most 8 a leaf
+   eco: 473 nets to route, 157 with wires before, 144 of them losing a pin
+   eco: 0 markers after the route
+   eco: worst setup and hold slack before the repair 8.2 and 18.9 ps, limit slack share -2.547
+   eco: worst setup and hold slack after the repair 1.1 and 18.2 ps, limit slack share 0.220, 0 markers
+
+The repair cleared every slew and capacitance limit at the cost of 7.1 ps
+of the flow's setup slack, which the stage's rule allows (no miss grows).
+The ECO clock check on eco-10 (``make check-eco-clocks``)::
+
+   eco clocks: 96 added flops traced to their clock ports, 0 behind a clock gate, 0 untraced
+   leaf clknet_leaf_3_clock_branch_south_flops5_out sinks 26+8 ss 399.2 to 456.5 ps (was 448.9, +7.6) skew 2.1 ff 242.3 to 276.6 ps (was 271.9, +4.7) skew 2.2 tt slew 27.0 ps
+   PASS eco clocks: 96 added flops on 20 leaves, arrival moved 7.6 ps at most (bound 9.0), cap 8, slew limit 60.0 ps
+
+The other leaves that gained sinks moved 1.4 to 7.4 ps at SS, with 7.8 to
+30.1 ps of clock slew at TT. Release 1.0's own checks on eco-10's top, on
+the flow's extraction: flat timing setup +0.7 ps at SS and hold +10.7 ps at
+FF, insertion 474.6 ps and skew 81.3 ps at SS (release 1.0: 80.2 ps),
+flat clock slew 31.5 ps, chain balance 0.2% and 0.3%, the four-state
+benches and netlist check, and the SLVT share pass. Sign-off's own
+timing on eco-10 (``--only slack``, in the working build) read setup
++14.2 ps and hold +16.4 ps, and its frozen and goals items read 784 cells
+added (488 of them buffers of the repair), none moved, removed or resized,
+and 4,649 nets rerouted. The tile-position record
+(``runs/tile_record_eco.csv``) was written from eco-10 and sign-off's
+extraction of it.
 
 Sign-off of eco-7 (run top-16)
 ------------------------------
+
+This run judged eco-7, which eco-10 replaced.
+
 
 ``make signoff-eco SIGNOFF_ARGS=--record`` ran in the working build of commit
 65dd02a, after ``make signoff-tile`` and ``make signoff-mxu`` had given

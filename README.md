@@ -26,32 +26,33 @@ weight guard: a tile adds zero to every sum until its weights were loaded
 and swapped since `rst_n`, and the ring register `ACTIVE_DEFINED` shows
 which tiles are loaded. The guard is a functional ECO on release 1.0's
 final top (`flow/mxu_eco/eco.tcl`, patches in `eco/`), with its own sign-off
-configuration `signoff/mxu_eco.toml` (run eco-7, `runs/eco.rst`).
+configuration `signoff/mxu_eco.toml` (run eco-10, `runs/eco.rst`).
 
-The release 1.1 figures below come from the working build of commit
-65dd02a, in which `make signoff-tile`, `make signoff-mxu` and `make
-signoff-eco` ran with `--record` one after the other (run top-16): the tile
-and release 1.0's top gave SIGNOFF PASS again with the corrected views, and
-the ECO's run failed only its faults check, as given under Open. A clean-checkout `make signoff` of
-release 1.1 has not been run.
+The release 1.1 figures below come from run eco-10 in the working build of
+commit 9979122: the ECO clock check and release 1.0's own checks on the
+changed top, and sign-off's slack, frozen and goals checks run alone
+(`--only`). The release run, `make signoff SIGNOFF_ARGS="--record
+--release"` in a clean checkout of commit 9979122, had not ended when this
+was written; until its result is recorded here, release 1.1's top is not
+signed off.
 
-| Target | Limit | Release 1.0 (run top-14) | Release 1.1 top (run top-16) |
+| Target | Limit | Release 1.0 (run top-14) | Release 1.1 top (run eco-10) |
 |---|---|---|---|
-| Core clock | 1.0 GHz, SS, 5% OCV, 30 ps setup uncertainty | tile +36.6 ps; top +18.7 ps at SS (sign-off) | +15.7 ps at SS (sign-off) |
-| Hold, SS, TT and FF | 10 ps uncertainty | tile +10.4 ps; top +18.9 ps at FF (sign-off); +10.4 ps flat, inside the tiles | +18.7 ps at FF (sign-off); +10.7 ps flat (flow's extraction) |
+| Core clock | 1.0 GHz, SS, 5% OCV, 30 ps setup uncertainty | tile +36.6 ps; top +18.7 ps at SS (sign-off) | +14.2 ps at SS (sign-off's slack check alone) |
+| Hold, SS, TT and FF | 10 ps uncertainty | tile +10.4 ps; top +18.9 ps at FF (sign-off); +10.4 ps flat, inside the tiles | +16.4 ps at FF (sign-off's slack check alone); +10.7 ps flat (flow's extraction) |
 | Throughput, non-colliding masks | 512 MACs per cycle | 512 MACs per cycle (bench, at the ports) | 512 (bench) |
 | Latency, acceptance to segment sums | at most 10 cycles | 8 cycles, fixed (bench) | 8 cycles (bench) |
-| Clock insertion, pin to any flop | 590 ps | 477 ps at SS, 281 ps at FF (flat timing over both levels) | 474 ps at SS, 282 ps at FF (flat, flow's extraction) |
-| Clock skew, nominal | 100 ps | 81.1 ps at SS, 43.6 ps at FF (flat timing) | 80.8 ps at SS, 48.2 ps at FF (flat, flow's extraction) |
-| Clock slew at the registers, TT | 60 ps | 28.6 ps (sign-off); 28.6 ps through the hierarchy (flat) | 32.6 ps (sign-off); 33.8 ps (flat) |
+| Clock insertion, pin to any flop | 590 ps | 477 ps at SS, 281 ps at FF (flat timing over both levels) | 475 ps at SS, 280 ps at FF (flat, flow's extraction) |
+| Clock skew, nominal | 100 ps | 81.1 ps at SS, 43.6 ps at FF (flat timing) | 81.3 ps at SS, 46.4 ps at FF (flat, flow's extraction) |
+| Clock slew at the registers, TT | 60 ps | 28.6 ps (sign-off); 28.6 ps through the hierarchy (flat) | 31.5 ps (flat, flow's extraction) |
 | SLVT share | at most 32% of cells | 6.4% of the block's cells | 6.4% |
-| Static IR drop | 1% tile, 2% top | tile 0.26%; top 1.33% VDD, 1.30% VSS at the feed pads | top 1.32% |
+| Static IR drop | 1% tile, 2% top | tile 0.26%; top 1.33% VDD, 1.30% VSS at the feed pads | from the release run |
 | Tile utilization | 58% | 59.6% routed | the tile of release 1.0 |
 | Channels between tiles | at most 12 um | 11.99 um between columns, 11.94 um between rows | unchanged (frozen outline and tile places) |
 | Scan | 4 chains a tile and 4 in the top, within 10% | chains within 0.3%; block chains through all 16 tiles; shift simulation of the routed netlists passes (47,608 bits) | top chains 1,297 to 1,299 (0.2%); block shift passes (47,800 bits) |
 | Routing, DRC and LVS | clean | both levels clean | clean |
 | Die (goal) | 1,914 um2 tile, 60,502 um2 top | 43.74 x 43.74 um = 1,913 um2; 245.97 x 245.97 um = 60,501 um2 | 60,501 um2, release 1.0's outline |
-| Cells | about 22,000 a tile, 370,000 in all (estimates) | tile 6,067 synthesized; top 14,965 synthesized, 35,297 placed | 779 added (96 flops, 200 gates, 483 repair buffers), none moved or resized |
+| Cells | about 22,000 a tile, 370,000 in all (estimates) | tile 6,067 synthesized; top 14,965 synthesized, 35,297 placed | 784 added (96 flops, 200 gates, 488 repair buffers), none moved, removed or resized; 4,649 nets rerouted (sign-off's goals) |
 
 ## What is closed and what is open
 
@@ -81,7 +82,7 @@ Closed:
   with the rebuilt ones at every sign-off run.
 - The tile-position record, committed for release 1.0's layout
   (`runs/tile_record.csv`, run top-15) and for release 1.1's changed top
-  (`runs/tile_record_eco.csv`, run eco-7); every position meets timing.
+  (`runs/tile_record_eco.csv`, run eco-10); every position meets timing.
 - Release 1.1's weight guard: specification section, interface outcomes,
   review rows E1 to E5, the reference model with release 1.0's behaviour
   still selectable, the RTL and bench patches (twelve runs, a new `guard`
@@ -103,19 +104,11 @@ Closed:
 
 Open:
 
-- Release 1.1's top is **not signed off**. Its whole sign-off run (run
-  top-16) passed 31 checks, timing, DRC, LVS, equivalence, frozen table and
-  goals among them, and failed one: the faults check, because the planted
-  fault of the ECO clock check cannot show a change while that check
-  already fails on the changed top. The check fails by its own per-leaf
-  bound: two small clock leaves of spine row 1 took eight new sinks each
-  and moved their arrival by +16.4 and +10.9 ps at SS against 9 ps. The
-  flat skew is unchanged (80.8 ps against 80.2 ps on the same build). Both
-  stand in `signoff/pending`, and `runs/eco.rst` says what a next ECO run
-  would change.
-- The sign-off runs of release 1.1 ran in the working build of commit
-  65dd02a, not from a clean checkout. The release 1.0 tile and top gave
-  SIGNOFF PASS there again with the corrected views.
+- Release 1.1's top is **not signed off** until its release run has ended
+  with SIGNOFF PASS. Run eco-10 meets the ECO clock check's per-leaf bound
+  (7.6 ps at most against 9 ps), which eco-7 missed on two small leaves of
+  spine row 1 (+16.4 and +10.9 ps), so `signoff/pending` is empty again.
+  Sign-off's slack, frozen and goals checks pass on eco-10 when run alone.
 - The thinnest margins of release 1.0: hold inside the tiles at FF
   (+10.4 ps, flat and at the tile's own sign-off) and IR drop at the top
   (1.33% of 2%).
