@@ -218,7 +218,7 @@ Area is the die area. A dash means the stage was not reached.
      - 0
      - 60,501
    * - eco-8 (row 0's carry flops below the spine strip, each carry flop on its enable's leaf)
-     - working copy of 038f670
+     - working copy of edc998f
      - routed, GDS, views
      - +0.5
      - 0
@@ -227,7 +227,7 @@ Area is the die area. A dash means the stage was not reached.
      - 0 (router)
      - 60,501
    * - eco-9 (eco-8 with the clock nets routed first)
-     - working copy of 038f670
+     - working copy of edc998f
      - routed, GDS, views
      - +0.5
      - 0
