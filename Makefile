@@ -11,7 +11,7 @@ include tools/tools.mk
 
 export DESIGN THREADS RESULTS
 
-.PHONY: ci early-mxu pictures picture-routed all synth floorplan pdn scan place cts repair groute route eco final gds views scan-shift scan-shift-broken timing ci-flow ci-equiv check-floorplan signoff-tile early-tile clean FORCE
+.PHONY: ci early-mxu pictures picture-eco-spine picture-routed all synth floorplan pdn scan place cts repair groute route eco final gds views scan-shift scan-shift-broken timing ci-flow ci-equiv check-floorplan signoff-tile early-tile clean FORCE
 all: timing gds views scan-shift
 
 # Platform
@@ -365,6 +365,16 @@ pictures:
 	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/picture.tcl > build/picture_top.log 2>&1
 	env PICTURE_DEF=build/mxu_eco/6_final.def PICTURE=runs/mxu_eco.png PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_LEFS=$(TILE_LEF) \
 	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/picture.tcl > build/picture_eco.log 2>&1
+	$(MAKE) --no-print-directory picture-eco-spine
+
+# The spine and south margin of release 1.1's top, with a mark for each cell
+# that its ECO added (red flops, orange gates, blue repair buffers) over the
+# tiles' outlines. The area reaches from the near tiles' outer channels
+# across the spine, over the whole height.
+ECO_SPINE_AREA = 55 0 191 246
+picture-eco-spine: build/mxu/6_final.def build/mxu_eco/6_final.def scripts/picture_eco.py
+	$(KLAYOUT_PYTHON) scripts/picture_eco.py build/mxu/6_final.def build/mxu_eco/6_final.def runs/mxu_eco_spine.png \
+	    --area $(ECO_SPINE_AREA) --block-size 43.74 43.74 --width $(PICTURE_WIDTH)
 
 # The top's layout after detailed route, before its ECO
 picture-routed: build/mxu/6_2_route.def

@@ -195,6 +195,17 @@ carry flops took the south margin's leaves, which run within 10 ps of row
    eco: worst setup and hold slack before the repair 8.2 and 18.9 ps, limit slack share -2.547
    eco: worst setup and hold slack after the repair 1.1 and 18.2 ps, limit slack share 0.220, 0 markers
 
+Where eco-10 put the new cells (``make picture-eco-spine``, from the final
+DEFs of release 1.0 and eco-10; each mark is 1.2 um wide, far wider than
+its cell): red the 96 flops, orange the 200 gates, blue the 488 buffers of
+the repair, over the outlines of the near tiles and the inner edges of the
+far ones. The weight port's guard flops and row 0's carry flops stand in
+the south margin below the spine, the other rows' carry flops beside their
+enable flops in the channels between tile rows, and the repair's buffers
+along the long guard wires north and in the south margin.
+
+.. image:: mxu_eco_spine.png
+
 The repair cleared every slew and capacitance limit at the cost of 7.1 ps
 of the flow's setup slack, which the stage's rule allows (no miss grows).
 The ECO clock check on eco-10 (``make check-eco-clocks``)::
