@@ -339,4 +339,10 @@ built = "build/release/views/mxu/*.txt"
 name = "view_arc_shift"
 build = "python3 tests/cases/liberty_arc_shift.py build/mxu_tile/mxu_tile_ss.lib build/mxu_tile/mxu_tile_ss.lib act_valid setup_rising 60"
 command = "make check-views FINAL_VIEWS=flow"
+# The copy of the project that the faults check makes leaves out large
+# built files that the run itself does not read, and the flow's views are
+# among them.
+needs = ["build/mxu/mxu_ss.lib", "build/mxu/mxu_tt.lib", "build/mxu/mxu_ff.lib", "build/mxu/mxu.v", "build/mxu/mxu.spef",
+    "build/mxu_tile/mxu_tile_ss.lib", "build/mxu_tile/mxu_tile_tt.lib", "build/mxu_tile/mxu_tile_ff.lib",
+    "build/mxu_tile/mxu_tile.v", "build/mxu_tile/mxu_tile.spef"]
 says = "FAIL: view check"

@@ -305,12 +305,18 @@ max = 4700
 name = "eco_guard_flop_gated"
 build = "python3 tests/faults/gate_clock_pin.py build/mxu_eco/mxu.v 'u_weight_port.active_defined[0]' u_weight_port.u_gate_beat.u_cell"
 command = "make check-eco-clocks"
+# The faults check's copy of the project leaves out large built files that
+# the run itself does not read: the clock check's netlists and SPEF are
+# among them.
+needs = ["build/mxu/mxu.v", "build/mxu/mxu.spef", "build/mxu_eco/mxu.v", "build/mxu_eco/mxu.spef",
+    "build/mxu_tile/mxu_tile_ss.lib", "build/mxu_tile/mxu_tile_tt.lib", "build/mxu_tile/mxu_tile_ff.lib"]
 says = "added flops behind a clock gate"
 
 [[fault]]
 name = "eco_lef_pins_moved"
 build = "sed -i 's/RECT  0.000 /RECT  0.100 /' build/mxu_eco/mxu.lef"
 command = "make check-lef-pins"
+needs = ["build/mxu_eco/mxu.lef"]
 says = "FAIL lef pins"
 
 # The committed hand-off views of release 1.1 must equal the copies that
