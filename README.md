@@ -31,10 +31,11 @@ configuration `signoff/mxu_eco.toml` (run eco-10, `runs/eco.rst`).
 The release 1.1 figures below come from run eco-10 in the working build of
 commit 9979122: the ECO clock check and release 1.0's own checks on the
 changed top, and sign-off's slack, frozen and goals checks run alone
-(`--only`). The release run, `make signoff SIGNOFF_ARGS="--record
---release"` in a clean checkout of commit 9979122, had not ended when this
-was written; until its result is recorded here, release 1.1's top is not
-signed off.
+(`--only`). The release run (run top-17) is under way in a clean checkout:
+`make signoff SIGNOFF_ARGS=--record` on commit 9979122, then `signoff run
+--release` on each configuration on commit 8df0448, which differs only in
+two faults' lists of built files (see Open). Until its results are written
+here, release 1.1's top is not signed off.
 
 | Target | Limit | Release 1.0 (run top-14) | Release 1.1 top (run eco-10) |
 |---|---|---|---|
@@ -105,7 +106,13 @@ Closed:
 Open:
 
 - Release 1.1's top is **not signed off** until its release run has ended
-  with SIGNOFF PASS. Run eco-10 meets the ECO clock check's per-leaf bound
+  with SIGNOFF PASS. In the clean checkout of 9979122, the tile gave
+  SIGNOFF PASS and release 1.0's top passed every check but faults: its
+  view check's planted fault could not run, because sign-off's copy of a
+  project past 3 GB leaves out the flow's Liberty views (4.5 MB each), which
+  the fault's command reads. The faults of the view check and of the ECO's
+  clock and LEF checks now list the built files they read (commit 8df0448),
+  and the faults check alone then passed on both tops in that checkout. Run eco-10 meets the ECO clock check's per-leaf bound
   (7.6 ps at most against 9 ps), which eco-7 missed on two small leaves of
   spine row 1 (+16.4 and +10.9 ps), so `signoff/pending` is empty again.
   Sign-off's slack, frozen and goals checks pass on eco-10 when run alone.
