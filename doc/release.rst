@@ -236,3 +236,95 @@ release 1.1 into ``build/release/handoff`` and ``make release-1.0`` builds
 release 1.0's hand-off, with the corrected Liberty and SPEF, into
 ``build/release/handoff-1.0``. The views that the chip's flow reads are
 committed in ``views/mxu_eco/``.
+
+What changes for the chip's owner
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- A new read-only ring register, ``ACTIVE_DEFINED`` at 0x08, one bit a
+  tile (bit 4r + c), and tokens sent before a tile's first swap after
+  ``rst_n`` give that tile's share as zero (interface, section Release 1.1).
+- The top's views are delivered again: GDS, netlist, SPEF and Liberty at
+  SS, TT and FF, SDC of the three modes, block chains and LEF. The tile's
+  views are release 1.0's, with the corrected Liberty and SPEF.
+- The top's four chains are 24 flops longer each (1,297 and 1,299 flops in
+  the top, 5,953 and 5,971 through the block).
+- Ports, pin shapes and order, the outline, the tiles' places and the
+  clock tree's cells and places are release 1.0's.
+
+Release 1.1 figures
+~~~~~~~~~~~~~~~~~~~
+
+From run top-17, the release run in a clean checkout (``runs/release_1_1.rst``);
+the flat figures read the flow's extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.1's top
+     - Run
+   * - Core clock, setup at SS with 5% OCV
+     - 1.0 GHz, 30 ps uncertainty
+     - +14.2 ps (release 1.0: +18.7 ps)
+     - top-17, sign-off
+   * - Hold at SS, TT and FF
+     - 10 ps uncertainty
+     - +16.4 ps at FF; +10.7 ps flat, inside the tiles
+     - top-17, sign-off and flat timing
+   * - Throughput and latency
+     - 512 MACs per cycle, at most 10 cycles
+     - 512 MACs per cycle, 8 cycles fixed
+     - top-17, bench
+   * - Clock insertion and skew, nominal
+     - 590 ps, 100 ps
+     - 474.6 ps and 81.3 ps at SS, 280.2 ps and 46.4 ps at FF
+     - top-17, flat timing
+   * - Clock slew at the registers, TT
+     - 60 ps
+     - 30.8 ps (sign-off), 31.5 ps (flat)
+     - top-17
+   * - Port skew
+     - 50 ps
+     - 19.4 ps
+     - top-17, sign-off
+   * - Static IR drop
+     - 2% top
+     - 1.33% VDD, 1.29% VSS
+     - top-17, sign-off
+   * - Power at the sustained workload, TT
+     - none
+     - 89.72 mW
+     - top-17, sign-off
+   * - The ECO's clock leaves
+     - no added flop behind a gate, 8 sinks a leaf, 9 ps, 60 ps
+     - 96 flops on 20 ungated leaves, 8 at most, 7.6 ps at most, 31.5 ps
+     - top-17, own check
+   * - Cells added, moved, resized; nets rerouted
+     - 820, 0, 0; 4,700
+     - 784 (96 flops, 200 gates, 488 repair buffers), 0, 0; 4,649
+     - top-17, sign-off goals
+   * - Scan chains, balance
+     - within 10%
+     - 0.2% and 0.3% apart; block shift passes (47,800 bits)
+     - top-17, own checks
+   * - Routing, DRC and LVS
+     - clean
+     - clean
+     - top-17, sign-off
+
+Pending and weaknesses of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/pending`` is empty. Beside the weaknesses of release 1.0 above:
+
+- The ECO's flat setup slack on the flow's extraction is +0.7 ps at SS
+  (sign-off's extraction: +14.2 ps). The timing repair spent 7.1 ps of it
+  to clear every slew and capacitance limit.
+- The ECO's nets rerouted, 4,649, stand 51 under their bound, and its
+  repair's share of cells was set from run eco-7 rather than derived
+  (specification, section ECO targets).
+- The router moves clock wires of release 1.0 near the ECO's nets: 52 of
+  the 442 clock nets have other wires than in release 1.0, and the leaves
+  below the south arm that gained one or two sinks arrive about 3.5 ps
+  later (run eco-10).

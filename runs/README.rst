@@ -244,6 +244,15 @@ Area is the die area. A dash means the stage was not reached.
      - \-
      - 0 (router)
      - 60,501
+   * - top-17 (release run of release 1.1: a clean checkout's record pass, then release runs)
+     - 9979122, then 8df0448
+     - signed off: tile and release 1.1's top on 9979122; release 1.0's top failed only its faults check there (``release_1_1.rst``)
+     - +14.2 (sign-off, release 1.1's top); +18.7 (release 1.0's top)
+     - 0
+     - +16.4 (sign-off, FF)
+     - \-
+     - 0
+     - 60,501
 
 Rows tile-1, tile-2 and top-1 to top-4 were built at ``COLUMNS`` = 6.
 
@@ -271,6 +280,9 @@ Records
 
 - ``eco.rst``: the weight guard's ECO on the final top, runs eco-1 to
   eco-10, and the sign-off of eco-7 (top-16).
+- ``release_1_1.rst``: the release run of release 1.1 (top-17), with short
+  sign-off excerpts, and ``release_1_1_manifest.csv``, its hand-off's
+  manifest as ``make release`` wrote it (``scripts/manifest.py``).
 
 ``tile_record.csv`` is the tile-position record. For each of the sixteen
 positions it gives the worst crossbar and reduction path with setup slack at

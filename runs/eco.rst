@@ -215,7 +215,7 @@ The ECO clock check on eco-10 (``make check-eco-clocks``)::
    PASS eco clocks: 96 added flops on 20 leaves, arrival moved 7.6 ps at most (bound 9.0), cap 8, slew limit 60.0 ps
 
 The other leaves that gained sinks moved 1.4 to 7.4 ps at SS, with 7.8 to
-30.1 ps of clock slew at TT. Release 1.0's own checks on eco-10's top, on
+31.5 ps of clock slew at TT. Release 1.0's own checks on eco-10's top, on
 the flow's extraction: flat timing setup +0.7 ps at SS and hold +10.7 ps at
 FF, insertion 474.6 ps and skew 81.3 ps at SS (release 1.0: 80.2 ps),
 flat clock slew 31.5 ps, chain balance 0.2% and 0.3%, the four-state

@@ -22,19 +22,19 @@ mxu_eco,bench_latency_cycles,8
 mxu_eco,bench_macs_per_cycle,512
 mxu_eco,bench_window_end_ns,4283.5
 mxu_eco,bench_window_start_ns,283.5
-mxu_eco,cell_area_um2,5300.19
+mxu_eco,cell_area_um2,5301.3
 mxu_eco,core_area_um2,59971.1
 mxu_eco,die_area_um2,60501.2
 mxu_eco,excepted_endpoints,392
 mxu_eco,exceptions,22
-mxu_eco,hold_slack_ns,0.018699
+mxu_eco,hold_slack_ns,0.016364
 mxu_eco,max_delays_ns,6
 mxu_eco,period_ns,1
-mxu_eco,power_mw,89.7191
-mxu_eco,setup_slack_ns,0.015707
+mxu_eco,power_mw,89.7161
+mxu_eco,setup_slack_ns,0.014193
 mxu_eco,synth_cells,15306
 mxu_eco,timed_endpoints,43344
-mxu_eco,wire_length_um,627232
+mxu_eco,wire_length_um,627100
 mxu_tile,bench_cycles,4383
 mxu_tile,bench_latency_cycles,8
 mxu_tile,bench_macs_per_cycle,512

@@ -1,0 +1,85 @@
+Release 1.1 release run (run top-17)
+====================================
+
+A fresh clone of the repository at commit 9979122, outside the working
+tree and with an empty ``build/`` folder, ran ``make signoff
+SIGNOFF_ARGS=--record``: it rebuilt the tile and release 1.0's top from
+their sources, applied the patches and ran the weight guard's ECO on that
+top, and ran the three sign-off configurations and the own checks of both
+releases. Sign-off's lock check reads N/A there, because the clone has no
+copy of the locked files beside it; ``signoff lock`` in the working tree at
+commit 8df0448 gave LOCK PASS (0 of 17 locked files missing or changed, 0
+pending rows off the locked list).
+
+Record pass on 9979122, verdicts::
+
+   SIGNOFF PASS mxu_tile: 28 passed; not applicable: lock, frozen, macros, antenna, levels, record
+   SIGNOFF FAIL mxu (not signed off): 29 passed; failed: faults; not applicable: lock, frozen, antenna, record
+   SIGNOFF PASS mxu_eco: 31 passed; not applicable: lock, antenna, record
+
+Release 1.0's top failed only its faults check::
+
+   ERROR faults       7 of 8 items passed, 29 s
+           error view_arc_shift: the command fails without the fault: make[2]: *** [scripts/release.mk:305: check-views] Error 1
+
+The faults check runs each planted fault in a copy of the project, and past
+3 GB that copy leaves out built files over 1 MB that the run itself does
+not read. The view check's fault compares the flow's own Liberty views of
+the top (4.5 MB each), which were left out::
+
+   view check mxu SS: FAIL, the view can't be read ([Errno 2] No such file or directory: 'build/mxu/mxu_ss.lib')
+
+Commit 8df0448 lists the built files that the faults of the view check and
+of the ECO's clock and LEF checks read (``needs``). The faults check alone
+then passed in the same clone: 8 of 8 on release 1.0's top, 2 of 2 on
+release 1.1's. The clone was brought to 8df0448 (which changes only the
+two sign-off configurations, the README, the run records and the picture
+target), and ``signoff run --release`` ran on each configuration into
+``build/signoff-release/NAME``.
+
+Own checks of the record pass, all passing: the tile's scan shift; release
+1.0's top: block scan shift, four-state reset check of RTL and netlist,
+SLVT share 5.45%, flat timing and clock slew (28.6 ps), tile record, chain
+balance; release 1.1's top: the ECO clock check (96 flops on 20 leaves,
+7.6 ps at most against 9 ps), flat timing (setup +0.7 ps at SS and hold
++10.7 ps at FF on the flow's extraction, skew 81.3 ps at SS), flat clock
+slew 31.5 ps, tile record, chain balance (1,297 to 1,299 flops, block
+chains 5,953 and 5,971), the four-state benches and netlist check, SLVT
+share, and the LEF check (1,671 pins and the outline of release 1.0).
+``make signoff`` ended with exit status 2, for the faults check of release
+1.0's top alone.
+
+Release 1.1's top, record pass (excerpt)::
+
+   PASS  frozen       7 of 7 items passed, 158 s
+   PASS  equiv        6 of 6 items passed, 937 s
+   PASS  slack        54 of 54 items passed, 1052 s
+   PASS  bench        16 of 16 items passed, 1496 s
+   PASS  clocks       18 of 18 items passed, 2120 s
+   PASS  ir           2 of 2 items passed, 2306 s
+   PASS  drc          3 of 3 items passed, 3914 s
+   PASS  mutants      2 of 2 items passed, 3929 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 29 s
+   figures: ... power_mw=89.716 period_ns=1 setup_slack_ns=0.014193 hold_slack_ns=0.016364 ...
+   SIGNOFF PASS mxu_eco: 31 passed; not applicable: lock, antenna, record
+
+Its goals::
+
+   cells_moved 0 (at most 0), cells_resized 0 (at most 0)
+   cells_added 784 (at most 820), nets_rerouted 4649 (at most 4700)
+
+Release runs on 8df0448
+-----------------------
+
+The tile::
+
+   PASS  faults       2 of 2 items passed, 16 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS mxu_tile: 29 passed; not applicable: lock, frozen, macros, antenna, levels
+
+RELEASE_TOPS
+
+``make release`` then built release 1.1's hand-off into
+``build/release/handoff`` and passed its LEF check; its manifest is
+``release_1_1_manifest.csv`` (25 files, written by ``scripts/manifest.py``).

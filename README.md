@@ -28,26 +28,25 @@ which tiles are loaded. The guard is a functional ECO on release 1.0's
 final top (`flow/mxu_eco/eco.tcl`, patches in `eco/`), with its own sign-off
 configuration `signoff/mxu_eco.toml` (run eco-10, `runs/eco.rst`).
 
-The release 1.1 figures below come from run eco-10 in the working build of
-commit 9979122: the ECO clock check and release 1.0's own checks on the
-changed top, and sign-off's slack, frozen and goals checks run alone
-(`--only`). The release run (run top-17) is under way in a clean checkout:
-`make signoff SIGNOFF_ARGS=--record` on commit 9979122, then `signoff run
---release` on each configuration on commit 8df0448, which differs only in
-two faults' lists of built files (see Open). Until its results are written
-here, release 1.1's top is not signed off.
+The release 1.1 figures below come from run top-17, the release run in a
+clean clone of commit 9979122 (`runs/release_1_1.rst`): `make signoff
+SIGNOFF_ARGS=--record` rebuilt both releases and gave SIGNOFF PASS for the
+tile and release 1.1's top, and release 1.0's top passed every check but
+faults (see Open). Commit 8df0448 mends that, and `signoff run --release`
+then ran on each configuration: the tile gave SIGNOFF PASS; the verdicts of
+both tops are given under Open.
 
-| Target | Limit | Release 1.0 (run top-14) | Release 1.1 top (run eco-10) |
+| Target | Limit | Release 1.0 (run top-14) | Release 1.1 top (run top-17) |
 |---|---|---|---|
-| Core clock | 1.0 GHz, SS, 5% OCV, 30 ps setup uncertainty | tile +36.6 ps; top +18.7 ps at SS (sign-off) | +14.2 ps at SS (sign-off's slack check alone) |
-| Hold, SS, TT and FF | 10 ps uncertainty | tile +10.4 ps; top +18.9 ps at FF (sign-off); +10.4 ps flat, inside the tiles | +16.4 ps at FF (sign-off's slack check alone); +10.7 ps flat (flow's extraction) |
+| Core clock | 1.0 GHz, SS, 5% OCV, 30 ps setup uncertainty | tile +36.6 ps; top +18.7 ps at SS (sign-off) | +14.2 ps at SS (sign-off) |
+| Hold, SS, TT and FF | 10 ps uncertainty | tile +10.4 ps; top +18.9 ps at FF (sign-off); +10.4 ps flat, inside the tiles | +16.4 ps at FF (sign-off); +10.7 ps flat (flow's extraction) |
 | Throughput, non-colliding masks | 512 MACs per cycle | 512 MACs per cycle (bench, at the ports) | 512 (bench) |
 | Latency, acceptance to segment sums | at most 10 cycles | 8 cycles, fixed (bench) | 8 cycles (bench) |
 | Clock insertion, pin to any flop | 590 ps | 477 ps at SS, 281 ps at FF (flat timing over both levels) | 475 ps at SS, 280 ps at FF (flat, flow's extraction) |
 | Clock skew, nominal | 100 ps | 81.1 ps at SS, 43.6 ps at FF (flat timing) | 81.3 ps at SS, 46.4 ps at FF (flat, flow's extraction) |
-| Clock slew at the registers, TT | 60 ps | 28.6 ps (sign-off); 28.6 ps through the hierarchy (flat) | 31.5 ps (flat, flow's extraction) |
+| Clock slew at the registers, TT | 60 ps | 28.6 ps (sign-off); 28.6 ps through the hierarchy (flat) | 30.8 ps (sign-off); 31.5 ps (flat) |
 | SLVT share | at most 32% of cells | 6.4% of the block's cells | 6.4% |
-| Static IR drop | 1% tile, 2% top | tile 0.26%; top 1.33% VDD, 1.30% VSS at the feed pads | from the release run |
+| Static IR drop | 1% tile, 2% top | tile 0.26%; top 1.33% VDD, 1.30% VSS at the feed pads | top 1.33% VDD, 1.29% VSS |
 | Tile utilization | 58% | 59.6% routed | the tile of release 1.0 |
 | Channels between tiles | at most 12 um | 11.99 um between columns, 11.94 um between rows | unchanged (frozen outline and tile places) |
 | Scan | 4 chains a tile and 4 in the top, within 10% | chains within 0.3%; block chains through all 16 tiles; shift simulation of the routed netlists passes (47,608 bits) | top chains 1,297 to 1,299 (0.2%); block shift passes (47,800 bits) |
