@@ -104,17 +104,15 @@ Closed:
 
 Open:
 
-- Release 1.1's top is **not signed off** until its release run has ended
-  with SIGNOFF PASS. In the clean checkout of 9979122, the tile gave
-  SIGNOFF PASS and release 1.0's top passed every check but faults: its
-  view check's planted fault could not run, because sign-off's copy of a
-  project past 3 GB leaves out the flow's Liberty views (4.5 MB each), which
-  the fault's command reads. The faults of the view check and of the ECO's
-  clock and LEF checks now list the built files they read (commit 8df0448),
-  and the faults check alone then passed on both tops in that checkout. Run eco-10 meets the ECO clock check's per-leaf bound
-  (7.6 ps at most against 9 ps), which eco-7 missed on two small leaves of
-  spine row 1 (+16.4 and +10.9 ps), so `signoff/pending` is empty again.
-  Sign-off's slack, frozen and goals checks pass on eco-10 when run alone.
+- The release runs (`signoff run --release`) of both tops on commit 8df0448
+  had not ended when this was written. Release 1.1's top gave **SIGNOFF
+  PASS** in the record pass of the clean checkout (9979122); release 1.0's
+  top passed every check there but faults, because its view check's planted
+  fault could not run: sign-off's copy of a project past 3 GB leaves out
+  the flow's Liberty views (4.5 MB each), which the fault's command reads.
+  The faults of the view check and of the ECO's clock and LEF checks now
+  list the built files they read (commit 8df0448), and the faults check
+  alone then passed on both tops in that checkout.
 - The thinnest margins of release 1.0: hold inside the tiles at FF
   (+10.4 ps, flat and at the tile's own sign-off) and IR drop at the top
   (1.33% of 2%).
