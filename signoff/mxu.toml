@@ -275,46 +275,86 @@ output_ns = [0.0, 5.0]
 # The stage rules would rebuild the routed layouts from the flow scripts in
 # the copy, so -o holds them as they are. A shift test reruns only once its
 # pass mark is removed.
+# The faults check runs each fault in a copy of the project, and past 3 GB
+# that copy leaves out built files over 1 MB that the run itself does not
+# read. Each fault therefore names the built files that the own checks
+# read: the flow's netlists, SPEF, final DEF, chains and views of both
+# levels.
 [[fault]]
 name = "slvt_over_tile"
 build = "sed 's/^DESIGN slvt_over ;/DESIGN mxu_tile ;/' tests/cases/slvt_over.def > build/mxu_tile/6_final.def"
 command = "make check-slvt"
+needs = ["build/mxu/mxu.v", "build/mxu/mxu.spef", "build/mxu/6_final.def", "build/mxu/mxu_chains.txt",
+    "build/mxu/mxu_block_chains.txt", "build/mxu/mxu_ss.lib", "build/mxu/mxu_tt.lib", "build/mxu/mxu_ff.lib",
+    "build/mxu_tile/mxu_tile.v", "build/mxu_tile/mxu_tile.spef", "build/mxu_tile/6_final.def",
+    "build/mxu_tile/mxu_tile_chains.txt", "build/mxu_tile/mxu_tile_ss.lib", "build/mxu_tile/mxu_tile_tt.lib",
+    "build/mxu_tile/mxu_tile_ff.lib", "build/mxu_tile/mxu_tile.lef"]
 says = "rows over the limit"
 
 [[fault]]
 name = "xcheck_ring_valid_reset"
 patch = "tests/faults/xcheck_ring_valid_reset.patch"
 command = "make check-xcheck"
+needs = ["build/mxu/mxu.v", "build/mxu/mxu.spef", "build/mxu/6_final.def", "build/mxu/mxu_chains.txt",
+    "build/mxu/mxu_block_chains.txt", "build/mxu/mxu_ss.lib", "build/mxu/mxu_tt.lib", "build/mxu/mxu_ff.lib",
+    "build/mxu_tile/mxu_tile.v", "build/mxu_tile/mxu_tile.spef", "build/mxu_tile/6_final.def",
+    "build/mxu_tile/mxu_tile_chains.txt", "build/mxu_tile/mxu_tile_ss.lib", "build/mxu_tile/mxu_tile_tt.lib",
+    "build/mxu_tile/mxu_tile_ff.lib", "build/mxu_tile/mxu_tile.lef"]
 says = "XCHECK FAIL"
 
 [[fault]]
 name = "flat_late_clock"
 patch = "tests/faults/flat_late_clock.patch"
 command = "make check-flat FINAL_VIEWS=flow"
+needs = ["build/mxu/mxu.v", "build/mxu/mxu.spef", "build/mxu/6_final.def", "build/mxu/mxu_chains.txt",
+    "build/mxu/mxu_block_chains.txt", "build/mxu/mxu_ss.lib", "build/mxu/mxu_tt.lib", "build/mxu/mxu_ff.lib",
+    "build/mxu_tile/mxu_tile.v", "build/mxu_tile/mxu_tile.spef", "build/mxu_tile/6_final.def",
+    "build/mxu_tile/mxu_tile_chains.txt", "build/mxu_tile/mxu_tile_ss.lib", "build/mxu_tile/mxu_tile_tt.lib",
+    "build/mxu_tile/mxu_tile_ff.lib", "build/mxu_tile/mxu_tile.lef"]
 says = "insertion at ss"
 
 [[fault]]
 name = "flat_clock_slow_edge"
 patch = "tests/faults/clock_slow_edge.patch"
 command = "make check-clock-slew FINAL_VIEWS=flow"
+needs = ["build/mxu/mxu.v", "build/mxu/mxu.spef", "build/mxu/6_final.def", "build/mxu/mxu_chains.txt",
+    "build/mxu/mxu_block_chains.txt", "build/mxu/mxu_ss.lib", "build/mxu/mxu_tt.lib", "build/mxu/mxu_ff.lib",
+    "build/mxu_tile/mxu_tile.v", "build/mxu_tile/mxu_tile.spef", "build/mxu_tile/6_final.def",
+    "build/mxu_tile/mxu_tile_chains.txt", "build/mxu_tile/mxu_tile_ss.lib", "build/mxu_tile/mxu_tile_tt.lib",
+    "build/mxu_tile/mxu_tile_ff.lib", "build/mxu_tile/mxu_tile.lef"]
 says = "FAIL flat clock slew func"
 
 [[fault]]
 name = "record_tight_clock"
 patch = "tests/faults/record_tight_clock.patch"
 command = "make check-record FINAL_VIEWS=flow"
+needs = ["build/mxu/mxu.v", "build/mxu/mxu.spef", "build/mxu/6_final.def", "build/mxu/mxu_chains.txt",
+    "build/mxu/mxu_block_chains.txt", "build/mxu/mxu_ss.lib", "build/mxu/mxu_tt.lib", "build/mxu/mxu_ff.lib",
+    "build/mxu_tile/mxu_tile.v", "build/mxu_tile/mxu_tile.spef", "build/mxu_tile/6_final.def",
+    "build/mxu_tile/mxu_tile_chains.txt", "build/mxu_tile/mxu_tile_ss.lib", "build/mxu_tile/mxu_tile_tt.lib",
+    "build/mxu_tile/mxu_tile_ff.lib", "build/mxu_tile/mxu_tile.lef"]
 says = "negative slack"
 
 [[fault]]
 name = "block_scan_swap"
 build = "python3 tests/faults/swap_scan_inputs.py build/mxu/mxu.v 'u_port_a.data_q[14]$_DFF_P_' 'u_spine_row_r1.captured[261]$_DFF_P_'"
 command = "rm -f build/mxu/scan_shift/passed && make top-scan-shift -o build/mxu/6_final.odb -o build/mxu/7_views.sha -o build/mxu_tile/6_final.odb"
+needs = ["build/mxu/mxu.v", "build/mxu/mxu.spef", "build/mxu/6_final.def", "build/mxu/mxu_chains.txt",
+    "build/mxu/mxu_block_chains.txt", "build/mxu/mxu_ss.lib", "build/mxu/mxu_tt.lib", "build/mxu/mxu_ff.lib",
+    "build/mxu_tile/mxu_tile.v", "build/mxu_tile/mxu_tile.spef", "build/mxu_tile/6_final.def",
+    "build/mxu_tile/mxu_tile_chains.txt", "build/mxu_tile/mxu_tile_ss.lib", "build/mxu_tile/mxu_tile_tt.lib",
+    "build/mxu_tile/mxu_tile_ff.lib", "build/mxu_tile/mxu_tile.lef"]
 says = "scan_shift: FAIL"
 
 [[fault]]
 name = "top_chain_balance"
 build = "python3 tests/faults/unbalance_chains.py build/mxu/mxu_chains.txt 140"
 command = "make check-chains"
+needs = ["build/mxu/mxu.v", "build/mxu/mxu.spef", "build/mxu/6_final.def", "build/mxu/mxu_chains.txt",
+    "build/mxu/mxu_block_chains.txt", "build/mxu/mxu_ss.lib", "build/mxu/mxu_tt.lib", "build/mxu/mxu_ff.lib",
+    "build/mxu_tile/mxu_tile.v", "build/mxu_tile/mxu_tile.spef", "build/mxu_tile/6_final.def",
+    "build/mxu_tile/mxu_tile_chains.txt", "build/mxu_tile/mxu_tile_ss.lib", "build/mxu_tile/mxu_tile_tt.lib",
+    "build/mxu_tile/mxu_tile_ff.lib", "build/mxu_tile/mxu_tile.lef"]
 says = "FAIL chain balance build/mxu/mxu_chains.txt"
 
 # The committed hand-off views must equal the copies that make views-mxu
@@ -339,10 +379,9 @@ built = "build/release/views/mxu/*.txt"
 name = "view_arc_shift"
 build = "python3 tests/cases/liberty_arc_shift.py build/mxu_tile/mxu_tile_ss.lib build/mxu_tile/mxu_tile_ss.lib act_valid setup_rising 60"
 command = "make check-views FINAL_VIEWS=flow"
-# The copy of the project that the faults check makes leaves out large
-# built files that the run itself does not read, and the flow's views are
-# among them.
-needs = ["build/mxu/mxu_ss.lib", "build/mxu/mxu_tt.lib", "build/mxu/mxu_ff.lib", "build/mxu/mxu.v", "build/mxu/mxu.spef",
-    "build/mxu_tile/mxu_tile_ss.lib", "build/mxu_tile/mxu_tile_tt.lib", "build/mxu_tile/mxu_tile_ff.lib",
-    "build/mxu_tile/mxu_tile.v", "build/mxu_tile/mxu_tile.spef"]
+needs = ["build/mxu/mxu.v", "build/mxu/mxu.spef", "build/mxu/6_final.def", "build/mxu/mxu_chains.txt",
+    "build/mxu/mxu_block_chains.txt", "build/mxu/mxu_ss.lib", "build/mxu/mxu_tt.lib", "build/mxu/mxu_ff.lib",
+    "build/mxu_tile/mxu_tile.v", "build/mxu_tile/mxu_tile.spef", "build/mxu_tile/6_final.def",
+    "build/mxu_tile/mxu_tile_chains.txt", "build/mxu_tile/mxu_tile_ss.lib", "build/mxu_tile/mxu_tile_tt.lib",
+    "build/mxu_tile/mxu_tile_ff.lib", "build/mxu_tile/mxu_tile.lef"]
 says = "FAIL: view check"
