@@ -78,6 +78,35 @@ The tile::
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF PASS mxu_tile: 29 passed; not applicable: lock, frozen, macros, antenna, levels
 
+Release 1.0's top, first release run on 8df0448::
+
+   ERROR faults       6 of 8 items passed, 46 s
+           error slvt_over_tile: the command fails without the fault: make: *** [scripts/checks.mk:97: check-slvt] Error 1
+           error record_tight_clock: the command fails without the fault: Error: tile_record.tcl, 175 couldn't open "build/mxu_tile/6_final.def": no such file or directory
+           note: the project is over 3 GB, so its copies lack 104 built files of over 1 MB; a fault's needs = [paths] adds some
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF FAIL mxu (not signed off): 30 passed; failed: faults; not applicable: lock, frozen, antenna
+
+The copy left out other built files this time, the final DEFs among them,
+since the clone's ``build/`` had grown by the release runs' own folders.
+Commit 3eb9913 gives every fault of release 1.0's top one list of the
+built files that the own checks read (the flow's netlists, SPEF, final
+DEFs, chains and views of both levels). The faults check alone then passed
+8 of 8 in the clone, and the release run of release 1.0's top ran again on
+3eb9913.
+
+Release 1.1's top, release run on 8df0448 (excerpt)::
+
+   PASS  frozen       7 of 7 items passed, 202 s
+   PASS  slack        54 of 54 items passed, 1265 s
+   PASS  drc          3 of 3 items passed, 4588 s
+   PASS  mutants      2 of 2 items passed, 4596 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 28 s
+   PASS  record       20 of 20 items passed, 0 s
+   figures: ... power_mw=89.716 period_ns=1 setup_slack_ns=0.014193 hold_slack_ns=0.016364 ...
+   SIGNOFF PASS mxu_eco: 32 passed; not applicable: lock, antenna
+
 RELEASE_TOPS
 
 ``make release`` then built release 1.1's hand-off into

@@ -32,9 +32,9 @@ The release 1.1 figures below come from run top-17, the release run in a
 clean clone of commit 9979122 (`runs/release_1_1.rst`): `make signoff
 SIGNOFF_ARGS=--record` rebuilt both releases and gave SIGNOFF PASS for the
 tile and release 1.1's top, and release 1.0's top passed every check but
-faults (see Open). Commit 8df0448 mends that, and `signoff run --release`
-then ran on each configuration: the tile gave SIGNOFF PASS; the verdicts of
-both tops are given under Open.
+faults (see Open). After commit 8df0448, which mends that, `signoff run
+--release` gave **SIGNOFF PASS** for the tile and for release 1.1's top;
+release 1.0's top is given under Open.
 
 | Target | Limit | Release 1.0 (run top-14) | Release 1.1 top (run top-17) |
 |---|---|---|---|
@@ -104,15 +104,16 @@ Closed:
 
 Open:
 
-- The release runs (`signoff run --release`) of both tops on commit 8df0448
-  had not ended when this was written. Release 1.1's top gave **SIGNOFF
-  PASS** in the record pass of the clean checkout (9979122); release 1.0's
-  top passed every check there but faults, because its view check's planted
-  fault could not run: sign-off's copy of a project past 3 GB leaves out
-  the flow's Liberty views (4.5 MB each), which the fault's command reads.
-  The faults of the view check and of the ECO's clock and LEF checks now
-  list the built files they read (commit 8df0448), and the faults check
-  alone then passed on both tops in that checkout.
+- The release run of release 1.0's top had not ended when this was
+  written. Release 1.1's top and the tile gave **SIGNOFF PASS** in their
+  release runs (8df0448). Release 1.0's top passed every check but faults
+  in the record pass (9979122) and in a first release run (8df0448): its
+  planted faults could not run, because sign-off's copy of a project past
+  3 GB leaves out built files over 1 MB that the run itself does not read,
+  the flow's Liberty views and final DEFs among them. Every fault of both
+  tops now lists the built files it reads (commits 8df0448 and 3eb9913),
+  the faults check alone then passed 8 of 8, and the release run of
+  release 1.0's top runs again on 3eb9913.
 - The thinnest margins of release 1.0: hold inside the tiles at FF
   (+10.4 ps, flat and at the tile's own sign-off) and IR drop at the top
   (1.33% of 2%).
