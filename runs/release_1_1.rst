@@ -107,7 +107,20 @@ Release 1.1's top, release run on 8df0448 (excerpt)::
    figures: ... power_mw=89.716 period_ns=1 setup_slack_ns=0.014193 hold_slack_ns=0.016364 ...
    SIGNOFF PASS mxu_eco: 32 passed; not applicable: lock, antenna
 
-RELEASE_TOPS
+Release 1.0's top, release run on 3eb9913::
+
+   PASS  mutants      2 of 2 items passed, 3900 s
+   PASS  drc          3 of 3 items passed, 3900 s
+   PASS  faults       8 of 8 items passed, 45 s
+   PASS  record       20 of 20 items passed, 0 s
+   figures: ... power_mw=90.096 period_ns=1 setup_slack_ns=0.018726 hold_slack_ns=0.018949 ...
+   SIGNOFF PASS mxu: 31 passed; not applicable: lock, frozen, antenna
+
+Every configuration thus gave SIGNOFF PASS with the release bars, on the
+layouts that the clean checkout of 9979122 built: the tile and release
+1.1's top on 8df0448, release 1.0's top on 3eb9913. Those two commits
+change only the faults' lists of built files in the sign-off
+configurations, besides documents.
 
 ``make release`` then built release 1.1's hand-off into
 ``build/release/handoff`` and passed its LEF check; its manifest is

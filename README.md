@@ -13,7 +13,7 @@ ring on its own clock.
 
 ## Status
 
-Release 1.0, and release 1.1 in progress. Release 1.0 is the block that
+Release 1.0 and release 1.1. Release 1.0 is the block that
 went to chip integration: both levels gave **SIGNOFF PASS** in every mode
 and corner in run top-14, a clean `make signoff SIGNOFF_ARGS=--record` of
 commit 2ead678, and in the release run on commit 77bd4d4 (`runs/README.rst`,
@@ -32,9 +32,15 @@ The release 1.1 figures below come from run top-17, the release run in a
 clean clone of commit 9979122 (`runs/release_1_1.rst`): `make signoff
 SIGNOFF_ARGS=--record` rebuilt both releases and gave SIGNOFF PASS for the
 tile and release 1.1's top, and release 1.0's top passed every check but
-faults (see Open). After commit 8df0448, which mends that, `signoff run
---release` gave **SIGNOFF PASS** for the tile and for release 1.1's top;
-release 1.0's top is given under Open.
+faults: its planted faults could not run, because sign-off's copy of a
+project past 3 GB leaves out built files over 1 MB that the run itself does
+not read. Every fault of both tops now lists the built files it reads
+(commits 8df0448 and 3eb9913, nothing else of the build changed), and
+`signoff run --release` then gave **SIGNOFF PASS** on every configuration:
+the tile and release 1.1's top on 8df0448, release 1.0's top on 3eb9913.
+`make release` built release 1.1's hand-off (manifest in
+`runs/release_1_1_manifest.csv`). CI (`.ci/run`, empty HOME) passed on
+commit 092c99f.
 
 | Target | Limit | Release 1.0 (run top-14) | Release 1.1 top (run top-17) |
 |---|---|---|---|
@@ -104,16 +110,15 @@ Closed:
 
 Open:
 
-- The release run of release 1.0's top had not ended when this was
-  written. Release 1.1's top and the tile gave **SIGNOFF PASS** in their
-  release runs (8df0448). Release 1.0's top passed every check but faults
-  in the record pass (9979122) and in a first release run (8df0448): its
-  planted faults could not run, because sign-off's copy of a project past
-  3 GB leaves out built files over 1 MB that the run itself does not read,
-  the flow's Liberty views and final DEFs among them. Every fault of both
-  tops now lists the built files it reads (commits 8df0448 and 3eb9913),
-  the faults check alone then passed 8 of 8, and the release run of
-  release 1.0's top runs again on 3eb9913.
+- `make signoff SIGNOFF_ARGS=--record` has not been run from a clean
+  checkout of the final commit: the record pass ran on 9979122, and the
+  release runs on 8df0448 and 3eb9913, which changed only the faults' lists
+  of built files. Sign-off's lock check reads N/A in a clone outside the
+  working tree; `signoff lock` in the working tree gave LOCK PASS on
+  8df0448.
+- The thinnest margins of release 1.1's top: flat setup +0.7 ps at SS on
+  the flow's extraction (+14.2 ps at sign-off), and 4,649 nets rerouted
+  against the ECO's bound of 4,700.
 - The thinnest margins of release 1.0: hold inside the tiles at FF
   (+10.4 ps, flat and at the tile's own sign-off) and IR drop at the top
   (1.33% of 2%).
