@@ -245,8 +245,8 @@ Area is the die area. A dash means the stage was not reached.
      - 0 (router)
      - 60,501
    * - top-17 (release run of release 1.1: a clean checkout's record pass, then release runs)
-     - 9979122, then 8df0448
-     - signed off: tile and release 1.1's top on 9979122; release 1.0's top failed only its faults check there (``release_1_1.rst``)
+     - 9979122, then 8df0448 and 3eb9913
+     - record pass: tile and release 1.1's top signed off, release 1.0's top short of its faults check; release runs: all three signed off (``release_1_1.rst``)
      - +14.2 (sign-off, release 1.1's top); +18.7 (release 1.0's top)
      - 0
      - +16.4 (sign-off, FF)
