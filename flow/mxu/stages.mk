@@ -343,17 +343,33 @@ $(TOP_ROUTED_PICTURE): $(TOP_RESULTS)/6_final.def $(TOP_STAGES)/picture.tcl
 top: top-gds top-views top-libs top-scan-shift $(TOP_ROUTED_PICTURE)
 
 # Sign-off of the top reads its synthesized netlist, final DEF and GDS, and
-# the tile's whole run for the levels check, so it follows signoff-tile.
+# the tile's whole run for the levels check, so it follows signoff-tile. Its
+# planted faults read the top's own Liberty views, so those come first too.
 # Both levels are then held to the project's own checks, which read the
 # netlists and parasitics that the sign-off runs write.
 # Four jobs, because the layout checks of the whole block take much more
 # memory than the tile's.
 TOP_SIGNOFF_JOBS = 4
-signoff-mxu: $(TOP_GDS) $(TOP_FINAL) views-mxu
+signoff-mxu: $(TOP_GDS) $(TOP_FINAL) views-mxu top-libs
 	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
-# A failing sign-off run still leaves its views and reports, so every step
-# runs, and the target fails at the end if any of them failed.
+# make signoff builds every layout, view and picture that the three runs and
+# their planted faults read first, one make at a time, so that no run starts
+# before what it reads is there. The tile's run goes next, alone, since both
+# tops' levels checks read it. The two tops' runs then go side by side
+# (about 28 GB together), straight from signoff rather than through make, so
+# that no two makes write the same stamps; release 1.1's log is printed when
+# both have ended. The own checks read what the runs write, so they come
+# last. A failing step still lets every other step run, and the target fails
+# at the end if any of them failed.
+SIGNOFF_INPUTS = gds views scan-shift views-tile top views-mxu eco views-eco $(ECO_SOURCES)/patched
 signoff:
-	@status=0; for target in signoff-tile signoff-mxu top checks signoff-eco eco checks-eco check-lef-pins; do \
-	    $(MAKE) $$target || status=1; done; exit $$status
+	@status=0; for target in $(SIGNOFF_INPUTS) signoff-tile; do $(MAKE) $$target || status=1; done; \
+	mkdir -p build/signoff; \
+	echo "signoff run signoff/$(ECO).toml, log in build/signoff/$(ECO).log"; \
+	signoff run signoff/$(ECO).toml --out build/signoff/$(ECO) -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+	    > build/signoff/$(ECO).log 2>&1 & eco_run=$$!; \
+	echo "signoff run signoff/$(TOP).toml"; \
+	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	wait $$eco_run || status=1; cat build/signoff/$(ECO).log; \
+	for target in checks checks-eco check-lef-pins; do $(MAKE) $$target || status=1; done; exit $$status
