@@ -253,6 +253,24 @@ Area is the die area. A dash means the stage was not reached.
      - \-
      - 0
      - 60,501
+   * - top-18 (clean checkout's record pass, stopped)
+     - a94abcd
+     - tile signed off; release 1.0's top short of one planted fault, whose Liberty views ``make signoff`` built only after the run (``release_1_1.rst``)
+     - +18.7 (sign-off, release 1.0's top)
+     - 0
+     - +18.9 (sign-off, FF)
+     - \-
+     - 0
+     - 60,501
+   * - top-19 (release run of release 1.1: one clean checkout's record pass, then release runs)
+     - 3e8a1ac
+     - record pass and release runs: tile, release 1.0's top and release 1.1's top all signed off, lock compared (``release_1_1.rst``)
+     - +14.2 (sign-off, release 1.1's top); +18.7 (release 1.0's top)
+     - 0
+     - +16.4 (sign-off, FF)
+     - \-
+     - 0
+     - 60,501
 
 Rows tile-1, tile-2 and top-1 to top-4 were built at ``COLUMNS`` = 6.
 
@@ -280,8 +298,8 @@ Records
 
 - ``eco.rst``: the weight guard's ECO on the final top, runs eco-1 to
   eco-10, and the sign-off of eco-7 (top-16).
-- ``release_1_1.rst``: the release run of release 1.1 (top-17), with short
-  sign-off excerpts, and ``release_1_1_manifest.csv``, its hand-off's
+- ``release_1_1.rst``: the release runs of release 1.1 (top-17 to top-19),
+  with short sign-off excerpts, and ``release_1_1_manifest.csv``, its hand-off's
   manifest as ``make release`` wrote it (``scripts/manifest.py``).
 
 ``tile_record.csv`` is the tile-position record. For each of the sixteen

@@ -1,5 +1,116 @@
-Release 1.1 release run (run top-17)
-====================================
+Release 1.1 release runs (runs top-17 to top-19)
+================================================
+
+Run top-19 is the release run of release 1.1: one clean checkout of commit
+3e8a1ac gave SIGNOFF PASS in every configuration, first in ``make signoff
+SIGNOFF_ARGS=--record`` and then with the release bars. Runs top-17 and
+top-18 came before it and each found a fault in how the project runs its
+planted faults; both are kept below.
+
+Run top-19: clean checkout of 3e8a1ac
+-------------------------------------
+
+A fresh clone of the repository at commit 3e8a1ac, beside the working tree
+so that sign-off's lock check compares the locked files, with an empty
+``build/`` folder. ``make signoff SIGNOFF_ARGS=--record`` ran from 19:44 to
+21:48 (124 minutes; the two tops' runs side by side, 4 jobs each). It
+rebuilt the tile and release 1.0's top from their sources, applied the
+patches, ran the weight guard's ECO on that top, and ran the three sign-off
+configurations and the own checks of both releases, with exit status 0::
+
+   SIGNOFF PASS mxu_tile: 29 passed; not applicable: frozen, macros, antenna, levels, record
+   SIGNOFF PASS mxu: 31 passed; not applicable: frozen, antenna, record
+   SIGNOFF PASS mxu_eco: 32 passed; not applicable: antenna, record
+
+The record check wrote the figures of each configuration to
+``runs/signoff.csv``, and the file came out as committed: every figure
+equals that of top-17. Excerpts of the record pass::
+
+   mxu:      PASS  lock  3 of 3;  PASS  rebuilt  8 of 8;  PASS  faults  8 of 8 items passed, 77 s
+   mxu:      figures: ... power_mw=90.096 period_ns=1 setup_slack_ns=0.018726 hold_slack_ns=0.018949 ...
+   mxu_eco:  PASS  frozen  7 of 7;  PASS  slack  54 of 54;  PASS  drc  3 of 3, 4472 s
+   mxu_eco:  PASS  goals  7 of 7;  PASS  faults  2 of 2 items passed, 36 s
+   mxu_eco:  figures: ... power_mw=89.716 period_ns=1 setup_slack_ns=0.014193 hold_slack_ns=0.016364 ...
+
+The ECO's goals: cells_added 784 (at most 820), cells_moved 0,
+cells_resized 0, nets_rerouted 4,649 (at most 4,700).
+
+Own checks of the record pass, all passing, with the figures of top-17:
+the tile's scan shift; release 1.0's top: block scan shift, four-state
+reset check of RTL and netlist, SLVT share 6.41% of all cells, flat timing
+(setup +16.1 ps at SS, hold +10.4 ps at FF, insertion 477.2 ps and skew
+81.1 ps at SS), flat clock slew 28.6 ps, tile record (32 paths), chain
+balance; release 1.1's top: the ECO clock check (96 flops on 20 leaves,
+0 behind a clock gate, arrival moved 7.6 ps at most against 9 ps), flat
+timing (setup +0.7 ps at SS, hold +10.7 ps at FF, insertion 474.6 ps and
+skew 81.3 ps at SS), flat clock slew 31.5 ps, tile record, chain balance
+(1,297 to 1,299 flops in the top, 5,953 and 5,971 through the block), the
+four-state benches and netlist check, SLVT share 6.44%, and the LEF check
+(1,671 pins and the outline of release 1.0).
+
+``signoff run --release`` then ran on each configuration in the same
+clone, into ``build/signoff-release/NAME``, each after its record run had
+ended: the tile from 20:32 to 20:53, release 1.0's top from 21:39 to 22:47,
+release 1.1's top from 21:48 to 23:02 (4 jobs each)::
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  faults       2 of 2 items passed, 13 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS mxu_tile: 30 passed; not applicable: frozen, macros, antenna, levels
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  drc          3 of 3 items passed, 4014 s
+   PASS  faults       8 of 8 items passed, 50 s
+   PASS  record       20 of 20 items passed, 0 s
+   figures: ... power_mw=90.096 period_ns=1 setup_slack_ns=0.018726 hold_slack_ns=0.018949 ...
+   SIGNOFF PASS mxu: 32 passed; not applicable: frozen, antenna
+
+   PASS  lock         2 of 2 items passed, 1 s
+   PASS  frozen       7 of 7 items passed, 200 s
+   PASS  slack        54 of 54 items passed, 2371 s
+   PASS  drc          3 of 3 items passed, 4380 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 20 s
+   PASS  record       20 of 20 items passed, 0 s
+   figures: ... power_mw=89.716 period_ns=1 setup_slack_ns=0.014193 hold_slack_ns=0.016364 ...
+   SIGNOFF PASS mxu_eco: 33 passed; not applicable: antenna
+
+``make release`` ran in the clone from 21:51 to 21:52, while the tops'
+release runs went on; it built release 1.1's hand-off into
+``build/release/handoff`` and passed its LEF check (``release_1_1_manifest.csv``,
+25 files, written by ``scripts/manifest.py``). Against top-17's manifest,
+only the GDS and SPEF files of both levels hash differently, with the same
+sizes: each SPEF differs only in its ``*DATE`` line, and each GDS, read
+record by record with the date fields of its library and structure headers
+left out (a scratch comparison, not part of the project), is the same.
+
+Run top-18: clean checkout of a94abcd, stopped
+----------------------------------------------
+
+A clean clone of commit a94abcd beside the working tree ran ``make signoff
+SIGNOFF_ARGS=--record``. The tile passed (29 checks, the lock check among
+them), and release 1.0's top failed its faults check on one fault::
+
+   ERROR faults       7 of 8 items passed, 39 s
+           error view_arc_shift: the command fails without the fault: make[2]: *** [scripts/release.mk:305: check-views] Error 1
+   SIGNOFF FAIL mxu (not signed off): 30 passed; failed: faults; not applicable: frozen, antenna, record
+
+The fault's clean run in sign-off's copy of the project reported::
+
+   view check mxu SS: FAIL, the view can't be read ([Errno 2] No such file or directory: 'build/mxu/mxu_ss.lib')
+
+The fault lists ``build/mxu/mxu_ss.lib`` among the files it needs, and the
+file was still missing: ``make signoff`` ran release 1.0's top's sign-off
+before ``make top``, which writes the top's own Liberty views, so they did
+not exist yet (they were written at 19:15, when the run had ended). The
+same order had failed the same fault in top-17's record pass, where it was
+taken for the copy's size limit alone. Commit 3e8a1ac makes the top's
+Liberty views a prerequisite of its sign-off run, and ``make signoff`` now
+builds every layout and view before any run starts. The run of release
+1.1's top was stopped, since the commit changes its order too.
+
+Run top-17: clean checkout of 9979122, then 8df0448 and 3eb9913
+-----------------------------------------------------------------
 
 A fresh clone of the repository at commit 9979122, outside the working
 tree and with an empty ``build/`` folder, ran ``make signoff
@@ -25,7 +136,9 @@ Release 1.0's top failed only its faults check::
 The faults check runs each planted fault in a copy of the project, and past
 3 GB that copy leaves out built files over 1 MB that the run itself does
 not read. The view check's fault compares the flow's own Liberty views of
-the top (4.5 MB each), which were left out::
+the top (4.5 MB each), which were missing from the copy. Run top-18 showed
+that they did not exist yet either: ``make signoff`` built them only after
+this run (commit 3e8a1ac changes the order)::
 
    view check mxu SS: FAIL, the view can't be read ([Errno 2] No such file or directory: 'build/mxu/mxu_ss.lib')
 

@@ -28,21 +28,19 @@ which tiles are loaded. The guard is a functional ECO on release 1.0's
 final top (`flow/mxu_eco/eco.tcl`, patches in `eco/`), with its own sign-off
 configuration `signoff/mxu_eco.toml` (run eco-10, `runs/eco.rst`).
 
-The release 1.1 figures below come from run top-17, the release run in a
-clean clone of commit 9979122 (`runs/release_1_1.rst`): `make signoff
-SIGNOFF_ARGS=--record` rebuilt both releases and gave SIGNOFF PASS for the
-tile and release 1.1's top, and release 1.0's top passed every check but
-faults: its planted faults could not run, because sign-off's copy of a
-project past 3 GB leaves out built files over 1 MB that the run itself does
-not read. Every fault of both tops now lists the built files it reads
-(commits 8df0448 and 3eb9913, nothing else of the build changed), and
-`signoff run --release` then gave **SIGNOFF PASS** on every configuration:
-the tile and release 1.1's top on 8df0448, release 1.0's top on 3eb9913.
-`make release` built release 1.1's hand-off (manifest in
-`runs/release_1_1_manifest.csv`). CI (`.ci/run`, empty HOME) passed on
-commit 092c99f.
+The release 1.1 figures below come from run top-19, the release run in one
+clean clone of commit 3e8a1ac (`runs/release_1_1.rst`): `make signoff
+SIGNOFF_ARGS=--record` rebuilt both releases from their sources and gave
+**SIGNOFF PASS** for the tile, release 1.0's top and release 1.1's top, with
+every own check passing, and `signoff run --release` then gave **SIGNOFF
+PASS** on every configuration. `make release` built release 1.1's hand-off
+(manifest in `runs/release_1_1_manifest.csv`). Sign-off's lock check ran in
+each of these runs and passed. Every figure equals that of the earlier
+release run top-17, whose record pass had failed one planted fault of
+release 1.0's top because `make signoff` built the top's Liberty views only
+after its run; commit 3e8a1ac builds every layout and view first.
 
-| Target | Limit | Release 1.0 (run top-14) | Release 1.1 top (run top-17) |
+| Target | Limit | Release 1.0 (run top-14) | Release 1.1 top (run top-19) |
 |---|---|---|---|
 | Core clock | 1.0 GHz, SS, 5% OCV, 30 ps setup uncertainty | tile +36.6 ps; top +18.7 ps at SS (sign-off) | +14.2 ps at SS (sign-off) |
 | Hold, SS, TT and FF | 10 ps uncertainty | tile +10.4 ps; top +18.9 ps at FF (sign-off); +10.4 ps flat, inside the tiles | +16.4 ps at FF (sign-off); +10.7 ps flat (flow's extraction) |
@@ -110,12 +108,6 @@ Closed:
 
 Open:
 
-- `make signoff SIGNOFF_ARGS=--record` has not been run from a clean
-  checkout of the final commit: the record pass ran on 9979122, and the
-  release runs on 8df0448 and 3eb9913, which changed only the faults' lists
-  of built files. Sign-off's lock check reads N/A in a clone outside the
-  working tree; `signoff lock` in the working tree gave LOCK PASS on
-  8df0448.
 - The thinnest margins of release 1.1's top: flat setup +0.7 ps at SS on
   the flow's extraction (+14.2 ps at sign-off), and 4,649 nets rerouted
   against the ECO's bound of 4,700.
@@ -172,9 +164,13 @@ which also says which tool runs each step.
 | `make tile-record RECORD_RUN=NAME` | the tile-position record, `runs/tile_record.csv` (`make tile-record-eco` for release 1.1) |
 | `make integration-figures` | the figures of the integration notes, from the build |
 
-`make signoff` in a clean checkout of commit 2ead678 took 6,161 s (103
-minutes) on 8 threads, with 8 and 4 sign-off jobs, and gave SIGNOFF PASS for
-both levels and a pass of every own check (run top-14).
+`make signoff` builds every layout and view first, then runs the tile's
+sign-off, then the two tops' sign-off runs side by side (4 jobs each, about
+28 GB of memory together), then the own checks. In a clean checkout of
+commit 3e8a1ac it took 124 minutes and gave SIGNOFF PASS for all three
+configurations and a pass of every own check (run top-19). Release 1.0
+alone, in a clean checkout of commit 2ead678, took 103 minutes (run
+top-14).
 
 `build/` is a scratch folder and is never committed.
 
