@@ -109,9 +109,11 @@ Closed:
 Open:
 
 - CI (`.ci/run`, `make ci`, with an empty HOME) last passed here on commit
-  092c99f. The commits since change the sign-off configurations' planted
-  faults' lists of built files, the order of `make signoff` and documents,
-  none of which `make ci` runs; it was not run again on them.
+  092c99f. The commits since change the planted faults' lists of built
+  files in the sign-off configurations (which `make ci`'s sign-off runs
+  read, without running the faults check), the order of `make signoff`
+  (which `make ci` does not call) and documents; CI was not run again on
+  them here.
 - The thinnest margins of release 1.1's top: flat setup +0.7 ps at SS on
   the flow's extraction (+14.2 ps at sign-off), and 4,649 nets rerouted
   against the ECO's bound of 4,700.
