@@ -152,7 +152,9 @@ target), and ``signoff run --release`` ran on each configuration into
 
 Own checks of the record pass, all passing: the tile's scan shift; release
 1.0's top: block scan shift, four-state reset check of RTL and netlist,
-SLVT share 5.45%, flat timing and clock slew (28.6 ps), tile record, chain
+SLVT share 6.41% of all cells (this record first gave 5.45%, which is
+release 1.1's synthesis figure, not the own check's), flat timing and clock
+slew (28.6 ps), tile record, chain
 balance; release 1.1's top: the ECO clock check (96 flops on 20 leaves,
 7.6 ps at most against 9 ps), flat timing (setup +0.7 ps at SS and hold
 +10.7 ps at FF on the flow's extraction, skew 81.3 ps at SS), flat clock

@@ -37,8 +37,10 @@ PASS** on every configuration. `make release` built release 1.1's hand-off
 (manifest in `runs/release_1_1_manifest.csv`). Sign-off's lock check ran in
 each of these runs and passed. Every figure equals that of the earlier
 release run top-17, whose record pass had failed one planted fault of
-release 1.0's top because `make signoff` built the top's Liberty views only
-after its run; commit 3e8a1ac builds every layout and view first.
+release 1.0's top, in part because `make signoff` built the top's Liberty
+views only after its run (commit 3e8a1ac builds every layout and view
+first) and in part because the faults did not yet list the built files
+they read.
 
 | Target | Limit | Release 1.0 (run top-14) | Release 1.1 top (run top-19) |
 |---|---|---|---|
