@@ -328,3 +328,10 @@ Pending and weaknesses of release 1.1
   the 442 clock nets have other wires than in release 1.0, and the leaves
   below the south arm that gained one or two sinks arrive about 3.5 ps
   later (run eco-10).
+- Sign-off's mutant draw of the changed top leaves release 1.0's three
+  survivors. A further draw (seed 3) leaves four that no test at the ports
+  within the specification was found to catch: the mirror's copy condition
+  stuck at either level of its toggle, the core's tile enables not cleared
+  by ``rst_n``, and bit 27 of the conflict counter. Its fifth, a transfer
+  register that takes writes made after its transfer started, is caught by
+  the transfers run since commit ed71e59 (``runs/mutants.rst``).

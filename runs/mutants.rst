@@ -107,7 +107,7 @@ The survivors left
   chains through which the bench could load them, so a run cannot start
   near the wrap without reaching inside the design.
 
-Assertions do not help here. We added an immediate assertion to a scratch
+Assertions do not help here. An immediate assertion was added to a scratch
 clone, which states that the core's copy of the configuration changes only
 at a load or a reset. It fails on a copy of the RTL with the
 load-condition mutant in the four-state simulator. The sign-off's mutant
@@ -118,3 +118,80 @@ same, with only the line numbers below the new lines moved.
 The counter check still skips reads within 300 ns of a core reset, and the
 mirror check after a ring reset passes with little margin (one read a reset
 lands near the 70 ns bound).
+
+Release 1.1's top
+-----------------
+
+Sign-off's mutant check of release 1.1's top (``signoff/mxu_eco.toml``)
+draws from the patched RTL and runs the patched bench. In the release run
+top-19 (commit 3e8a1ac) it caught 30 of 30 over all modules and 17 of 20 in
+control logic. The three survivors are release 1.0's three above, at the
+same places in the patched RTL (mutants 95, 96 and 108 of that draw). One
+mutant of the draw lies in the guard's own logic, an inverted bit of the
+spine row's copy of the guard bits (``defined_product``), and the testmode
+run catches it. An earlier draw's survivor, a bridge whose core takes a
+transfer left open by ``rst_n``, was answered in the patched bench before
+top-19: the resets run writes the segment register while ``rst_n`` is held
+behind an open transfer, at 48 offsets.
+
+Two more draws
+~~~~~~~~~~~~~~
+
+Two further draws of the same configuration, ``signoff run
+signoff/mxu_eco.toml --only mutants --seed N`` on the working tree of commit
+ebcbb10 (4 jobs each), look for weak spots beyond the draw that sign-off
+holds to its bars:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All modules
+     - Control logic
+   * - seed 2
+     - 30 of 30
+     - 20 of 20
+   * - seed 3
+     - 27 of 30
+     - 18 of 20
+
+Seed 3 left five survivors:
+
+- The transfer register loaded at every ring edge rather than only when a
+  transfer starts (control). A write that arrives while a transfer is
+  outstanding then joins that transfer, if the core has not copied the
+  register yet, where the specification sends it in the next transfer. The
+  bench let a run window use any configuration written since the last one
+  it had pinned, so it could not tell. The transfers run now writes a second
+  register 3 ring cycles after the first, the specification's bound on a
+  transfer's start, in 16 rounds while tokens flow, and holds the first run
+  window after them to the first write's values alone. With the core at
+  13 ns the core copies the transfer register only after the second write,
+  so the mutant shows at the ports: the run with the core at 13 ns now
+  catches it, and the same draw gives 27 of 30 and 19 of 20. The directed
+  part needs a core slower than 5 ns, so it is not run with a faster core
+  and says so; the bench runs it at 7 and 13 ns. It fails on a scratch copy
+  of the RTL with this mutant, at every seed tried (2 to 8).
+- The mirror's copy condition stuck at either level of the mirror toggle
+  (two mutants, one in the draw over all modules and one in control logic).
+  The ring side then copies the snapshot on every ring edge while the
+  synchronised snapshot toggle has one level, not once when it changes. It
+  takes each snapshot no later than the design does, and every counter and
+  ``ACTIVE_DEFINED`` read of the bench stays inside the specification's
+  70 ns lag. In silicon the ring side would copy the snapshot while the core
+  may be loading the next, which a zero-delay simulation does not show. No
+  test at the ports, within the specification, was found that tells these
+  apart from the design.
+- The core copy of the tile enables not cleared by the core reset. After
+  ``rst_n`` the core keeps its readies low until the transfer that the ring
+  side restarts is loaded, which overwrites the copy, so the reset value is
+  never used, as with the load condition above.
+- Bit 27 of the conflict counter's adder stuck at 0, which needs 2^27
+  conflicts, as bit 21 of the weight counter needs 2^21 weight beats.
+
+With that bench (the working tree that became commit ed71e59), sign-off's
+bench (16 items), netlist simulation (24 items), coverage (100% of lines
+and branches) and mutant checks passed, ``signoff run signoff/mxu_eco.toml
+--only bench,gatesim,coverage,mutants``, and sign-off's own draw stayed at
+30 of 30 and 17 of 20 with the same three survivors. The transfers run
+also passes at 7 and 13 ns in the four-state simulator.

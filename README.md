@@ -132,7 +132,14 @@ Known weaknesses:
   `run` is high). The third, bit 21 of the weight counter, needs 2^21
   weight beats, about 80 s of the RTL bench alone against the 40 s that all
   runs may take. Sign-off's mutant runs drop assertions in the RTL, so an
-  assertion cannot catch them either (`runs/mutants.rst`).
+  assertion cannot catch them either (`runs/mutants.rst`). Release 1.1's
+  top leaves the same three in sign-off's draw. Two further draws of it
+  (seeds 2 and 3) left five more in seed 3: one, a transfer register that
+  takes later writes, is now caught by the transfers run; the mirror's copy
+  condition stuck at either level stays inside the 70 ns lag in a zero-delay
+  simulation; the core's tile enables not cleared by `rst_n` are never used
+  before the next load; bit 27 of the conflict counter needs 2^27
+  conflicts.
 - Clock skew at SS rose from 73.5 to 81.1 ps with the tiles' own clock
   buffers. Their sharper edge makes the tiles' inner trees faster than the
   180 ps that the top's padding assumes, so the tiles' registers sit a
