@@ -100,6 +100,8 @@ Closed:
 - Release 1.1's hand-off from `make release`, with the top's LEF checked
   against release 1.0's outline and pins, and its views committed in
   `views/mxu_eco/`.
+- CI: `.ci/run` (which calls `make ci`) passed with an empty HOME in a
+  fresh clone of commit 074b272, in 20.5 minutes, with its ten steps.
 - The own checks: block scan shift simulation through the four chains that
   run through the top and all sixteen tiles, four-state reset check of the
   RTL and netlists, flat timing across both levels with insertion and skew,
@@ -110,12 +112,6 @@ Closed:
 
 Open:
 
-- CI (`.ci/run`, `make ci`, with an empty HOME) last passed here on commit
-  092c99f. The commits since change the planted faults' lists of built
-  files in the sign-off configurations (which `make ci`'s sign-off runs
-  read, without running the faults check), the order of `make signoff`
-  (which `make ci` does not call) and documents; CI was not run again on
-  them here.
 - The thinnest margins of release 1.1's top: flat setup +0.7 ps at SS on
   the flow's extraction (+14.2 ps at sign-off), and 4,649 nets rerouted
   against the ECO's bound of 4,700.
