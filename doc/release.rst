@@ -254,8 +254,9 @@ What changes for the chip's owner
 Release 1.1 figures
 ~~~~~~~~~~~~~~~~~~~
 
-From run top-19, the release run in a clean checkout (``runs/release_1_1.rst``);
-the flat figures read the flow's extraction.
+From run top-20, the release run in a clean checkout of commit ed71e59
+(``runs/release_1_1.rst``), whose figures equal those of top-19 on commit
+3e8a1ac; the flat figures read the flow's extraction.
 
 .. list-table::
    :header-rows: 1
@@ -267,51 +268,51 @@ the flat figures read the flow's extraction.
    * - Core clock, setup at SS with 5% OCV
      - 1.0 GHz, 30 ps uncertainty
      - +14.2 ps (release 1.0: +18.7 ps)
-     - top-19, sign-off
+     - top-20, sign-off
    * - Hold at SS, TT and FF
      - 10 ps uncertainty
      - +16.4 ps at FF; +10.7 ps flat, inside the tiles
-     - top-19, sign-off and flat timing
+     - top-20, sign-off and flat timing
    * - Throughput and latency
      - 512 MACs per cycle, at most 10 cycles
      - 512 MACs per cycle, 8 cycles fixed
-     - top-19, bench
+     - top-20, bench
    * - Clock insertion and skew, nominal
      - 590 ps, 100 ps
      - 474.6 ps and 81.3 ps at SS, 280.2 ps and 46.4 ps at FF
-     - top-19, flat timing
+     - top-20, flat timing
    * - Clock slew at the registers, TT
      - 60 ps
      - 30.8 ps (sign-off), 31.5 ps (flat)
-     - top-19
+     - top-20
    * - Port skew
      - 50 ps
      - 19.4 ps
-     - top-19, sign-off
+     - top-20, sign-off
    * - Static IR drop
      - 2% top
      - 1.33% VDD, 1.29% VSS
-     - top-19, sign-off
+     - top-20, sign-off
    * - Power at the sustained workload, TT
      - none
      - 89.72 mW
-     - top-19, sign-off
+     - top-20, sign-off
    * - The ECO's clock leaves
      - no added flop behind a gate, 8 sinks a leaf, 9 ps, 60 ps
      - 96 flops on 20 ungated leaves, 8 at most, 7.6 ps at most, 31.5 ps
-     - top-19, own check
+     - top-20, own check
    * - Cells added, moved, resized; nets rerouted
      - 820, 0, 0; 4,700
      - 784 (96 flops, 200 gates, 488 repair buffers), 0, 0; 4,649
-     - top-19, sign-off goals
+     - top-20, sign-off goals
    * - Scan chains, balance
      - within 10%
      - 0.2% and 0.3% apart; block shift passes (47,800 bits)
-     - top-19, own checks
+     - top-20, own checks
    * - Routing, DRC and LVS
      - clean
      - clean
-     - top-19, sign-off
+     - top-20, sign-off
 
 Pending and weaknesses of release 1.1
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

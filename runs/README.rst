@@ -262,9 +262,18 @@ Area is the die area. A dash means the stage was not reached.
      - \-
      - 0
      - 60,501
-   * - top-19 (release run of release 1.1: one clean checkout's record pass, then release runs)
+   * - top-19 (first release run of release 1.1: one clean checkout's record pass, then release runs)
      - 3e8a1ac
      - record pass and release runs: tile, release 1.0's top and release 1.1's top all signed off, lock compared (``release_1_1.rst``)
+     - +14.2 (sign-off, release 1.1's top); +18.7 (release 1.0's top)
+     - 0
+     - +16.4 (sign-off, FF)
+     - \-
+     - 0
+     - 60,501
+   * - top-20 (release run of release 1.1, with the transfers run's new part: one clean checkout's record pass, then release runs)
+     - ed71e59
+     - record pass and release runs: tile, release 1.0's top and release 1.1's top all signed off, lock compared, figures as top-19 (``release_1_1.rst``)
      - +14.2 (sign-off, release 1.1's top); +18.7 (release 1.0's top)
      - 0
      - +16.4 (sign-off, FF)
@@ -298,7 +307,7 @@ Records
 
 - ``eco.rst``: the weight guard's ECO on the final top, runs eco-1 to
   eco-10, and the sign-off of eco-7 (top-16).
-- ``release_1_1.rst``: the release runs of release 1.1 (top-17 to top-19),
+- ``release_1_1.rst``: the release runs of release 1.1 (top-17 to top-20),
   with short sign-off excerpts, and ``release_1_1_manifest.csv``, its hand-off's
   manifest as ``make release`` wrote it (``scripts/manifest.py``).
 

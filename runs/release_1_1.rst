@@ -1,11 +1,82 @@
-Release 1.1 release runs (runs top-17 to top-19)
+Release 1.1 release runs (runs top-17 to top-20)
 ================================================
 
-Run top-19 is the release run of release 1.1: one clean checkout of commit
-3e8a1ac gave SIGNOFF PASS in every configuration, first in ``make signoff
-SIGNOFF_ARGS=--record`` and then with the release bars. Runs top-17 and
-top-18 came before it and each found a fault in how the project runs its
-planted faults; both are kept below.
+Run top-20 is the release run of release 1.1: one clean checkout of commit
+ed71e59 gave SIGNOFF PASS in every configuration, first in ``make signoff
+SIGNOFF_ARGS=--record`` and then with the release bars. Commit ed71e59 adds
+one directed part to the transfers run of release 1.1's bench (a second
+configuration write 3 ring cycles behind the first, ``mutants.rst``); the
+layout, views and figures are those of run top-19 on commit 3e8a1ac, which
+came before it, as did top-17 and top-18, each of which found a fault in
+how the project runs its planted faults. All four are kept below.
+
+Run top-20: clean checkout of ed71e59
+-------------------------------------
+
+A fresh clone of the repository at commit ed71e59, beside the working tree
+so that sign-off's lock check compares the locked files, with an empty
+``build/`` folder. ``make signoff SIGNOFF_ARGS=--record`` ran from 00:13 to
+02:11 (118 minutes; the two tops' runs side by side, 4 jobs each), with
+exit status 0::
+
+   SIGNOFF PASS mxu_tile: 29 passed; not applicable: frozen, macros, antenna, levels, record
+   SIGNOFF PASS mxu: 31 passed; not applicable: frozen, antenna, record
+   SIGNOFF PASS mxu_eco: 32 passed; not applicable: antenna, record
+
+``runs/signoff.csv`` came out as committed. Excerpts of the record pass::
+
+   mxu_tile: PASS  lock  3 of 3;  PASS  rebuilt  7 of 7;  PASS  faults  2 of 2 items passed, 10 s
+   mxu:      PASS  lock  3 of 3;  PASS  rebuilt  8 of 8;  PASS  faults  8 of 8 items passed, 71 s
+   mxu_eco:  PASS  lock  2 of 2;  PASS  frozen  7 of 7;  PASS  bench  16 of 16;  PASS  gatesim  24 of 24
+   mxu_eco:  PASS  mutants  2 of 2;  PASS  goals  7 of 7;  PASS  faults  2 of 2 items passed, 29 s
+   mxu_eco:  figures: ... power_mw=89.716 period_ns=1 setup_slack_ns=0.014193 hold_slack_ns=0.016364 ...
+
+Every own check passed with top-19's figures: release 1.0's top's flat
+timing (setup +16.1 ps at SS, hold +10.4 ps at FF, insertion 477.2 ps and
+skew 81.1 ps at SS), flat clock slew 28.6 ps, block scan shift (47,608
+bits, 0 wrong); release 1.1's top's ECO clock check (96 flops on 20
+leaves, arrival moved 7.6 ps at most against 9 ps), flat timing (setup
++0.7 ps at SS, hold +10.7 ps at FF, insertion 474.6 ps and skew 81.3 ps at
+SS), flat clock slew 31.5 ps, block scan shift (47,800 bits, 0 wrong),
+chain balance (1,297 to 1,299 flops in the top, 5,953 and 5,971 through
+the block), tile record (32 paths), the four-state benches and netlist
+check, and the LEF check (1,671 pins and the outline of release 1.0).
+
+``signoff run --release`` then ran on each configuration in the same
+clone, into ``build/signoff-release/NAME``, 4 jobs each: the tile from
+01:16 to 01:35, while the record pass's tops ran; release 1.0's top from
+02:11 to 03:13 and release 1.1's top from 02:11 to 03:19, side by side::
+
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 14 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS mxu_tile: 30 passed; not applicable: frozen, macros, antenna, levels
+
+   PASS  lock         3 of 3 items passed, 1 s
+   PASS  rebuilt      8 of 8 items passed, 7 s
+   PASS  drc          3 of 3 items passed, 3630 s
+   PASS  faults       8 of 8 items passed, 74 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS mxu: 32 passed; not applicable: frozen, antenna
+
+   PASS  lock         2 of 2 items passed, 1 s
+   PASS  rebuilt      8 of 8 items passed, 6 s
+   PASS  frozen       7 of 7 items passed, 190 s
+   PASS  slack        54 of 54 items passed, 1516 s
+   PASS  drc          3 of 3 items passed, 4004 s
+   PASS  mutants      2 of 2 items passed, 4019 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 25 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS mxu_eco: 33 passed; not applicable: antenna
+
+``make release`` then built release 1.1's hand-off into
+``build/release/handoff`` and passed its LEF check (25 files,
+``release_1_1_manifest.csv``, written by ``scripts/manifest.py``). Against
+top-19's manifest only the GDS and SPEF files differ: each SPEF only in its
+``*DATE`` line, and each GDS, read record by record with the date fields
+of its library and structure headers left out (a scratch comparison, not
+part of the project), is the same.
 
 Run top-19: clean checkout of 3e8a1ac
 -------------------------------------
@@ -77,8 +148,9 @@ release 1.1's top from 21:48 to 23:02 (4 jobs each)::
 
 ``make release`` ran in the clone from 21:51 to 21:52, while the tops'
 release runs went on; it built release 1.1's hand-off into
-``build/release/handoff`` and passed its LEF check (``release_1_1_manifest.csv``,
-25 files, written by ``scripts/manifest.py``). Against top-17's manifest,
+``build/release/handoff`` and passed its LEF check (25 files; its manifest
+stood in ``release_1_1_manifest.csv`` until top-20's replaced it). Against
+top-17's manifest,
 only the GDS and SPEF files of both levels hash differently, with the same
 sizes: each SPEF differs only in its ``*DATE`` line, and each GDS, read
 record by record with the date fields of its library and structure headers
@@ -238,5 +310,5 @@ change only the faults' lists of built files in the sign-off
 configurations, besides documents.
 
 ``make release`` then built release 1.1's hand-off into
-``build/release/handoff`` and passed its LEF check; its manifest is
-``release_1_1_manifest.csv`` (25 files, written by ``scripts/manifest.py``).
+``build/release/handoff`` and passed its LEF check (25 files, written by
+``scripts/manifest.py``; the committed manifest is now top-20's).

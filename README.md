@@ -28,21 +28,20 @@ which tiles are loaded. The guard is a functional ECO on release 1.0's
 final top (`flow/mxu_eco/eco.tcl`, patches in `eco/`), with its own sign-off
 configuration `signoff/mxu_eco.toml` (run eco-10, `runs/eco.rst`).
 
-The release 1.1 figures below come from run top-19, the release run in one
-clean clone of commit 3e8a1ac (`runs/release_1_1.rst`): `make signoff
+The release 1.1 figures below come from run top-20, the release run in one
+clean clone of commit ed71e59 (`runs/release_1_1.rst`): `make signoff
 SIGNOFF_ARGS=--record` rebuilt both releases from their sources and gave
 **SIGNOFF PASS** for the tile, release 1.0's top and release 1.1's top, with
 every own check passing, and `signoff run --release` then gave **SIGNOFF
 PASS** on every configuration. `make release` built release 1.1's hand-off
 (manifest in `runs/release_1_1_manifest.csv`). Sign-off's lock check ran in
-each of these runs and passed. Every figure equals that of the earlier
-release run top-17, whose record pass had failed one planted fault of
-release 1.0's top, in part because `make signoff` built the top's Liberty
-views only after its run (commit 3e8a1ac builds every layout and view
-first) and in part because the faults did not yet list the built files
-they read.
+each of these runs and passed. Commit ed71e59 adds a directed part to the
+transfers run of release 1.1's bench (`runs/mutants.rst`); every figure
+equals that of the release run top-19 on commit 3e8a1ac before it, and the
+hand-off differs from top-19's only in the dates inside the GDS and SPEF
+files.
 
-| Target | Limit | Release 1.0 (run top-14) | Release 1.1 top (run top-19) |
+| Target | Limit | Release 1.0 (run top-14) | Release 1.1 top (run top-20) |
 |---|---|---|---|
 | Core clock | 1.0 GHz, SS, 5% OCV, 30 ps setup uncertainty | tile +36.6 ps; top +18.7 ps at SS (sign-off) | +14.2 ps at SS (sign-off) |
 | Hold, SS, TT and FF | 10 ps uncertainty | tile +10.4 ps; top +18.9 ps at FF (sign-off); +10.4 ps flat, inside the tiles | +16.4 ps at FF (sign-off); +10.7 ps flat (flow's extraction) |
@@ -178,8 +177,8 @@ which also says which tool runs each step.
 `make signoff` builds every layout and view first, then runs the tile's
 sign-off, then the two tops' sign-off runs side by side (4 jobs each, about
 28 GB of memory together), then the own checks. In a clean checkout of
-commit 3e8a1ac it took 124 minutes and gave SIGNOFF PASS for all three
-configurations and a pass of every own check (run top-19). Release 1.0
+commit ed71e59 it took 118 minutes and gave SIGNOFF PASS for all three
+configurations and a pass of every own check (run top-20). Release 1.0
 alone, in a clean checkout of commit 2ead678, took 103 minutes (run
 top-14).
 
