@@ -134,7 +134,10 @@ Known weaknesses:
   condition stuck at either level stays inside the 70 ns lag in a zero-delay
   simulation; the core's tile enables not cleared by `rst_n` are never used
   before the next load; bit 27 of the conflict counter needs 2^27
-  conflicts.
+  conflicts. The transfers run's new part runs only with a core slower
+  than 5 ns (the bench runs it at 7 and 13 ns) and says so otherwise, and
+  the project's four-state check of release 1.1 runs only the guard and
+  resets runs; the transfers run passed there when run by hand.
 - Clock skew at SS rose from 73.5 to 81.1 ps with the tiles' own clock
   buffers. Their sharper edge makes the tiles' inner trees faster than the
   180 ps that the top's padding assumes, so the tiles' registers sit a
