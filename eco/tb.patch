@@ -8,34 +8,56 @@
  
    localparam logic [3:0] DEFAULT_SEGMENT = 4'h0;
    localparam logic [23:0] DEFAULT_MASK_MAP = 24'hFAC688;
-@@ -307,6 +308,10 @@
+@@ -307,6 +308,9 @@
    int window_candidate_count [4];
    real window_start_time;
    int open_choices;
 +  // a snapshot that the next window must use alone, set by a directed test
 +  // that knows which transfer the core loads next
 +  int pin_next_window;
-+  int pinned_windows;
  
    function automatic config_t latest_config();
      return snapshots[(snapshot_count - 1) % SNAPSHOTS];
-@@ -361,6 +366,15 @@
+@@ -361,6 +365,11 @@
      end
      window_floor = floor;
      window_start_time = $realtime;
 +    if (pin_next_window >= 0) begin
-+      if (!candidate_alive(window_id, pin_next_window)) begin
-+        fail($sformatf("bench: configuration %0d is not among the next window's candidates", pin_next_window));
-+      end
-+      keep_only(window_id, pin_next_window);
-+      window_floor = pin_next_window;
++      pin_window(pin_next_window,
++                 $sformatf("bench: configuration %0d is not among the next window's candidates", pin_next_window));
 +      pin_next_window = -1;
-+      pinned_windows++;
 +    end
    endfunction
  
    function automatic config_t window_config(int window);
-@@ -395,7 +409,8 @@
+@@ -372,15 +381,19 @@
+     window_candidate_count[window % 4] = 1;
+   endfunction
+ 
++  // the current window uses this snapshot alone, and later ones none older
++  function automatic void pin_window(int snapshot, string failure);
++    if (!candidate_alive(window_id, snapshot)) begin
++      fail(failure);
++    end
++    keep_only(window_id, snapshot);
++    window_floor = snapshot;
++  endfunction
++
+   // software has seen busy clear, or a reset has reloaded the registers
+   function automatic void pin_latest(string reason);
+-    int latest;
+-    latest = snapshot_count - 1;
+-    if (!candidate_alive(window_id, latest)) begin
+-      fail($sformatf("%s: the core does not use the latest configuration (%s)", reason, config_text(latest_config())));
+-    end
+-    keep_only(window_id, latest);
+-    window_floor = latest;
++    pin_window(snapshot_count - 1,
++               $sformatf("%s: the core does not use the latest configuration (%s)", reason, config_text(latest_config())));
+   endfunction
+ 
+   // weight sets as the tokens see them
+@@ -395,7 +408,8 @@
    logic [7:0] shadow [TILES][WEIGHTS];
    logic [7:0] active [TILES][WEIGHTS];
    bit shadow_known [TILES][2];
@@ -45,7 +67,7 @@
    weight_pending_t weight_pending [$];
    weight_pending_t recent_swaps [$];
  
-@@ -403,7 +418,8 @@
+@@ -403,7 +417,8 @@
      for (int tile = 0; tile < TILES; tile++) begin
        shadow_known[tile][0] = 1'b0;
        shadow_known[tile][1] = 1'b0;
@@ -55,7 +77,7 @@
      end
      weight_pending.delete();
      recent_swaps.delete();
-@@ -416,9 +432,10 @@
+@@ -416,9 +431,10 @@
      shadow_known[tile][half] = 1'b1;
    endfunction
  
@@ -69,7 +91,7 @@
    function automatic void swap_segment(int tile, int window);
      int row;
      int agree;
-@@ -438,9 +455,10 @@
+@@ -438,9 +454,10 @@
          for (int index = 0; index < WEIGHTS; index++) begin
            active[member][index] = shadow[member][index];
          end
@@ -82,7 +104,7 @@
        end
      end
    endfunction
-@@ -466,6 +484,23 @@
+@@ -466,6 +483,23 @@
      weight_pending = remaining;
    endfunction
  
@@ -106,7 +128,7 @@
    // partial sums of every tile for the beats of one edge
    int partial [2][TILES][COLUMNS];
  
-@@ -493,6 +528,7 @@
+@@ -493,6 +527,7 @@
    logic [SLOTS-1:0] expect_valid [16][MAX_CANDIDATES];
    logic [8*SLOTS-1:0] expect_tag [16][MAX_CANDIDATES];
    logic [SLOTS-1:0] expect_known [16][MAX_CANDIDATES];
@@ -114,7 +136,7 @@
    logic [RESULT_BITS-1:0] expect_sum [16][MAX_CANDIDATES];
  
    function automatic void predict(longint at, bit a_taken_now, logic [7:0] a_mask, logic [7:0] a_tag,
-@@ -514,6 +550,7 @@
+@@ -514,6 +549,7 @@
        expect_valid[index][candidate] = '0;
        expect_tag[index][candidate] = '0;
        expect_known[index][candidate] = '0;
@@ -122,7 +144,7 @@
        expect_sum[index][candidate] = '0;
        for (int slot = 0; slot < SLOTS; slot++) begin
          if (!slot_exists(setting, slot) || !slot_live(setting, slot)) begin
-@@ -534,8 +571,12 @@
+@@ -534,8 +570,12 @@
            total = 0;
            for (int tile = 0; tile < TILES; tile++) begin
              if (tile_in_slot(setting, tile, slot) && setting.tile_enable[tile]) begin
@@ -137,7 +159,7 @@
              end
            end
            expect_sum[index][candidate][(slot*COLUMNS + column)*SUM_BITS +: SUM_BITS] = total[SUM_BITS-1:0];
-@@ -555,8 +596,12 @@
+@@ -555,8 +595,12 @@
    logic [RESULT_BITS-1:0] observed_sum [64];
    real history_time [HISTORY];
    longint history_count [4][HISTORY];
@@ -150,7 +172,7 @@
    real core_fall_time;
    real core_release_time;
    real core_ready_rise_time;
-@@ -570,11 +615,13 @@
+@@ -570,11 +614,13 @@
    logic [COLUMNS*SUM_BITS-1:0] last_sum [SLOTS];
    longint tag_edge [256];
    bit swap_boundary_seen [4][3];
@@ -164,7 +186,7 @@
  
    // figures of the sustained run
    bit measuring;
-@@ -671,6 +718,15 @@
+@@ -671,6 +717,15 @@
    bit initial_reset;
    real last_core_edge_time;
  
@@ -180,7 +202,7 @@
    function automatic void narrow_window(int window, int kept [MAX_CANDIDATES], int kept_count);
      for (int index = 0; index < kept_count; index++) begin
        window_candidates[window % 4][index] = kept[index];
-@@ -720,6 +776,18 @@
+@@ -720,6 +775,18 @@
        return;
      end
  
@@ -199,7 +221,7 @@
      // all slots of one edge against each configuration still possible
      if (have_entry) begin
        kept_count = 0;
-@@ -774,6 +842,8 @@
+@@ -774,6 +841,8 @@
        results_seen++;
        if (have_entry && !expect_known[index][matched][slot]) begin
          unknown_sums_seen++;
@@ -208,7 +230,7 @@
        end
        if (measuring && at >= measure_first && at <= measure_last) begin
          setting = window_config(have_entry ? expect_window[index] : window_id);
-@@ -821,6 +891,9 @@
+@@ -821,6 +890,9 @@
  
      // reset: readies fall within three edges and stay low until the reload
      if (core_recovering) begin
@@ -218,7 +240,7 @@
        if (falling) begin
          a_now = tok_a_valid && a_ready === 1'b1;
          b_now = tok_b_valid && b_ready === 1'b1;
-@@ -946,6 +1019,7 @@
+@@ -946,6 +1018,7 @@
              ((a_now && tok_a_mask[slot_mask_bit(setting, named_slot)]) ||
               (b_now && tok_b_mask[slot_mask_bit(setting, named_slot)]))) begin
            swap_boundary_seen[recent_swaps[index].tile / 4][at - longint'(recent_swaps[index].accepted)] = 1'b1;
@@ -226,7 +248,7 @@
          end
        end
      end
-@@ -993,6 +1067,9 @@
+@@ -993,6 +1066,9 @@
      for (int counter = 0; counter < 4; counter++) begin
        history_count[counter][at % HISTORY] = counts[counter];
      end
@@ -236,7 +258,7 @@
    endfunction
  
    // token and weight stimulus
-@@ -1120,6 +1197,7 @@
+@@ -1120,6 +1196,7 @@
    localparam int RING_EXACT = 0;
    localparam int RING_STATUS = 1;
    localparam int RING_COUNTER = 2;
@@ -244,7 +266,7 @@
  
    typedef struct packed {
      logic [47:0] beat;
-@@ -1147,6 +1225,7 @@
+@@ -1147,6 +1224,7 @@
    int ring_response_serial [RING_SERIALS];
    bit ring_response_dropped [RING_SERIALS];
    longint ring_entry_edge [RING_SERIALS];
@@ -252,7 +274,7 @@
  
    logic [3:0] ring_segment;
    logic [23:0] ring_mask_map;
-@@ -1201,6 +1280,7 @@
+@@ -1201,6 +1279,7 @@
          if (address == ADDR_MASK_MAP) ring_mask_map = data[23:0];
          if (address == ADDR_TILE_ENABLE) ring_tile_enable = data[15:0];
          push_snapshot(make_config(ring_segment, ring_mask_map, ring_tile_enable));
@@ -260,7 +282,7 @@
          last_config_write_time = $realtime;
          last_write_ring_edge = at;
          note_cause();
-@@ -1220,6 +1300,7 @@
+@@ -1220,6 +1299,7 @@
            end
          end
          ADDR_COUNT_A, ADDR_COUNT_B, ADDR_COUNT_WEIGHT, ADDR_COUNT_CONFLICT: item.kind = RING_COUNTER;
@@ -268,7 +290,7 @@
          default: item.beat[31:0] = 32'd0;
        endcase
      end
-@@ -1265,6 +1346,51 @@
+@@ -1265,6 +1345,51 @@
      end
    endfunction
  
@@ -320,7 +342,7 @@
    function automatic void ring_leave(logic [47:0] beat);
      ring_expect_t item;
      if (ring_expected.size() == 0) begin
-@@ -1293,6 +1419,12 @@
+@@ -1293,6 +1418,12 @@
        end else begin
          check_counter(int'(item.address) - ADDR_COUNT_A, beat[31:0], real'(item.entry_ps) / 1000.0);
        end
@@ -333,16 +355,15 @@
      end
      ring_response[item.serial % RING_SERIALS] = beat;
      ring_response_dropped[item.serial % RING_SERIALS] = 1'b0;
-@@ -1691,6 +1823,8 @@
+@@ -1691,6 +1822,7 @@
      end
      window_start_time = 0.0;
      open_choices = 0;
 +    pin_next_window = -1;
-+    pinned_windows = 0;
  
      for (int tile = 0; tile < TILES; tile++) begin
        for (int index = 0; index < WEIGHTS; index++) begin
-@@ -1717,6 +1851,9 @@
+@@ -1717,6 +1849,9 @@
      end
      for (int index = 0; index < HISTORY; index++) begin
        history_time[index] = 0.0;
@@ -352,7 +373,7 @@
      end
      for (int slot = 0; slot < SLOTS; slot++) begin
        last_defined[slot] = 1'b0;
-@@ -1731,15 +1868,22 @@
+@@ -1731,15 +1866,22 @@
          swap_boundary_seen[row][distance] = 1'b0;
        end
      end
@@ -375,7 +396,7 @@
      core_fall_time = 0.0;
      core_release_time = 0.0;
      core_ready_rise_time = 0.0;
-@@ -1852,6 +1996,7 @@
+@@ -1852,6 +1994,7 @@
      real end_ns;
      config_t setting;
      load_weights();
@@ -383,7 +404,7 @@
      extreme_percent = 2;
      traffic(100, 100, MASKS_SPLIT);
      auto_weights = 1'b1;
-@@ -2200,11 +2345,15 @@
+@@ -2200,11 +2343,15 @@
      ring_write(ADDR_STATUS, 32'hFFFF_FFFF);
      ring_write(ADDR_COUNT_A, 32'h1234_5678);
      ring_write(ADDR_COUNT_CONFLICT, 32'hFFFF_FFFF);
@@ -400,7 +421,7 @@
      ring_read(6'h21, value);
      wait_not_busy();
      pin_latest("after STATUS.busy cleared");
-@@ -2540,6 +2689,31 @@
+@@ -2540,6 +2687,31 @@
        pin_latest("rst_n during a configuration transfer");
        wait_not_busy();
      end
@@ -432,7 +453,7 @@
      for (int offset = 0; offset < 72; offset++) begin
        write_then_wait(offset);
        ring_reset_begin();
-@@ -2557,6 +2731,61 @@
+@@ -2557,6 +2729,62 @@
      check_counters_idle();
    endtask
  
@@ -444,6 +465,15 @@
 +  // the window after it. With the core at 13 ns the core copies the transfer
 +  // register after the second write has reached the ring side's registers,
 +  // so a transfer register that does not hold shows at the ports.
++  // a configuration write, returned once the ring node has taken it
++  task automatic send_config_write(int address, output int serial);
++    ring_send(ring_beat(1'b0, 0, 1'b1, address, random_register(address)), serial);
++    ring_entry_edge[serial % RING_SERIALS] = -1;
++    while (ring_entry_edge[serial % RING_SERIALS] < 0) begin
++      @(posedge ring_side_clk);
++    end
++  endtask
++
 +  task automatic writes_in_next_transfer();
 +    int first_serial;
 +    int second_serial;
@@ -457,18 +487,10 @@
 +    for (int round = 0; round < 16; round++) begin
 +      opened = window_id;
 +      address = random_below(3);
-+      ring_send(ring_beat(1'b0, 0, 1'b1, address, random_register(address)), first_serial);
-+      ring_entry_edge[first_serial % RING_SERIALS] = -1;
-+      while (ring_entry_edge[first_serial % RING_SERIALS] < 0) begin
-+        @(posedge ring_side_clk);
-+      end
++      send_config_write(address, first_serial);
 +      repeat (2) @(posedge ring_side_clk);
 +      address = (address + 1 + random_below(2)) % 3;
-+      ring_send(ring_beat(1'b0, 0, 1'b1, address, random_register(address)), second_serial);
-+      ring_entry_edge[second_serial % RING_SERIALS] = -1;
-+      while (ring_entry_edge[second_serial % RING_SERIALS] < 0) begin
-+        @(posedge ring_side_clk);
-+      end
++      send_config_write(address, second_serial);
 +      gap = ring_entry_edge[second_serial % RING_SERIALS] - ring_entry_edge[first_serial % RING_SERIALS];
 +      if (window_id != opened) begin
 +        fail("bench: the core loaded a transfer before the second write had entered the ring node");
@@ -494,7 +516,7 @@
    // Configuration transfers with the core clock slower than the ring: writes
    // in successive ring cycles and at growing gaps, each followed by a STATUS
    // poll, with tokens flowing so that those after busy clears are checked
-@@ -2596,6 +2825,14 @@
+@@ -2596,6 +2824,14 @@
        wait_not_busy();
        pin_latest("after two writes a few ring cycles apart");
      end
@@ -509,7 +531,7 @@
      configure(DEFAULT_SEGMENT, DEFAULT_MASK_MAP, DEFAULT_TILE_ENABLE);
      stop_traffic();
      check_counters_idle();
-@@ -2632,6 +2869,219 @@
+@@ -2632,6 +2868,219 @@
      check_counters_idle();
    endtask
  
@@ -729,7 +751,7 @@
    // replay of the case that the reference model wrote
    string words [$];
  
-@@ -2892,6 +3342,7 @@
+@@ -2892,6 +3341,7 @@
        "model": run_model();
        "transfers": run_transfers();
        "testmode": run_testmode();
@@ -737,7 +759,7 @@
        default: fail($sformatf("no run named %s", test_name));
      endcase
      if (transfer_length_errors > 1) begin
-@@ -2899,6 +3350,7 @@
+@@ -2899,6 +3349,7 @@
      end
      $display("run %s: %0d results checked, %0d with unknown sums, %0d core edges, %0d ring beats", test_name,
               results_seen, unknown_sums_seen, core_edge, ring_beats_passed);
