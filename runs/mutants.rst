@@ -195,3 +195,13 @@ and branches) and mutant checks passed, ``signoff run signoff/mxu_eco.toml
 --only bench,gatesim,coverage,mutants``, and sign-off's own draw stayed at
 30 of 30 and 17 of 20 with the same three survivors. The transfers run
 also passes at 7 and 13 ns in the four-state simulator.
+
+Commit cc66a7c, after the release run top-20, restructures that part of the
+bench without changing what it checks: the next window's pin goes through
+the same function as ``pin_latest``, and both writes through one task. All
+twelve runs print the same lines as on ed71e59, the scratch RTL with the
+transfer-register mutant still fails the run at seeds 2 to 8, and
+``signoff run signoff/mxu_eco.toml --only
+lock,design,bench,gatesim,coverage,mutants`` (8 jobs) passed with the same
+figures and the same three survivors. The full sign-off and release runs
+were not repeated on it.

@@ -39,7 +39,9 @@ each of these runs and passed. Commit ed71e59 adds a directed part to the
 transfers run of release 1.1's bench (`runs/mutants.rst`); every figure
 equals that of the release run top-19 on commit 3e8a1ac before it, and the
 hand-off differs from top-19's only in the dates inside the GDS and SPEF
-files.
+files. Commit cc66a7c, after that run, only restructures the bench's new
+part (same printed output in every run; sign-off's function checks of
+release 1.1's top passed on it, the full sign-off was not repeated).
 
 | Target | Limit | Release 1.0 (run top-14) | Release 1.1 top (run top-20) |
 |---|---|---|---|
