@@ -102,7 +102,7 @@ Closed:
   against release 1.0's outline and pins, and its views committed in
   `views/mxu_eco/`.
 - CI: `.ci/run` (which calls `make ci`) passed with an empty HOME in a
-  fresh clone of commit 4966dfc, in 21 minutes, with its ten steps (and
+  fresh clone of commit 4966dfc, in about 20 minutes, with its ten steps (and
   before that on commit 074b272).
 - The own checks: block scan shift simulation through the four chains that
   run through the top and all sixteen tiles, four-state reset check of the
