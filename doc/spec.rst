@@ -893,3 +893,177 @@ targets of its own, derived from the change:
    * - clock slew at the sinks of those leaves, TT
      - at most 60 ps
      - the clock slew limit
+
+Release 1.2: the 1.1 GHz grade
+------------------------------
+
+Release 1.2 is a faster grade of release 1.1's block. It has the same
+function, ports, outline and abstract, and is closed with ``clk`` at 909 ps
+(1.1 GHz) at SS, 0.63 V, 100 C. Releases 1.0 and 1.1 stay as released, and
+``make`` still builds them as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - What it is
+   * - ``mxu_tile_1100``
+     - the grade's tile, signed off by ``signoff/mxu_tile_1100.toml`` with
+       the locked limits of the same name
+   * - ``mxu_1100``
+     - the grade's top, signed off by ``signoff/mxu_1100.toml``, which places
+       ``mxu_tile_1100``'s views in all sixteen tile places
+   * - ``mxu_tile``, ``mxu``
+     - the modules, whose names do not change
+   * - ``clk``, ``ring_clk``, ``func``, ``shift``, ``capture``
+     - the clocks and modes of release 1.0
+
+The two grade names belong to the sign-off configurations and build folders
+only. The netlists and views of the grade name the same modules as those of
+release 1.0, so the chip's instance of the block does not change.
+
+Targets
+~~~~~~~
+
+Only the core period changes. Every other limit of release 1.0 stays as it
+is, in absolute terms.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+   * - Core clock ``clk`` in ``func``, SS, 0.63 V, 100 C
+     - 909 ps (1.1 GHz)
+   * - Clock uncertainty
+     - 30 ps setup, 10 ps hold
+   * - OCV
+     - 5%, hold also at FF
+   * - Token inputs (``tok_*``)
+     - 0.4 ns input delay
+   * - Weight port (``wt_*``)
+     - 0.5 ns input and output delay
+   * - Results (``res_*``)
+     - 0.4 ns output delay
+   * - Token readies (``tok_a_ready``, ``tok_b_ready``)
+     - 0.3 ns output delay
+   * - Ring ports
+     - 5 ns each way
+   * - ``ring_clk``
+     - 100 MHz, asynchronous to ``clk``
+   * - Scan shift
+     - 100 MHz
+   * - Capture in test mode
+     - ``clk`` at 10 ns, timed as in release 1.0
+   * - Clock insertion, block pin to any flop
+     - at most 590 ps
+   * - Clock skew
+     - 100 ps
+   * - SLVT share
+     - at most 32% of the cells of each level
+   * - Static IR drop at the sustained workload
+     - 1% in a tile, 2% in the top
+   * - Scan chains
+     - four a tile and four in the top, balanced within 10%
+   * - Latency
+     - 8 cycles, fixed (7.27 ns at 909 ps), against the limit of 10
+   * - Throughput
+     - 512 MACs per cycle with non-colliding masks
+   * - Outlines
+     - release 1.0's, 43.74 um square for the tile and 245.97 um square for
+       the top
+
+The port budgets stay in ns rather than scaling with the period, because
+the neighbours' launch flops and the wires outside the block do not get
+faster with our clock. The neighbours keep their share of each port path,
+and the block gives up the whole 91 ps from its own share. For example, the
+combinational path from ``tok_a_valid`` and both masks to ``tok_b_ready``
+keeps 909 - 400 - 300 - 30 = 179 ps, where it had 270 ps at 1.0 GHz.
+
+The tile's port budgets (see `Tile partition budgets`_) are split afresh
+at 909 ps. The worst flat paths across the tile boundary are named by class
+and tile position, and the split follows from them, so that each level's
+sign-off sees its share of those paths. The grade's tile constraints carry
+the new split.
+
+Drop-in terms
+~~~~~~~~~~~~~
+
+The grade goes into the chip in place of release 1.1 with no change to the
+chip's floorplan or clock tree. These equal release 1.0's:
+
+- the tile's outline and pins
+- the top's outline, pins and pin order
+- the tiles' places and orientations
+- the mean clock arrival at the port and result registers, within 10 ps at
+  SS and at FF
+
+The last term keeps the chip's clock balance. The block's sign-off counts
+the port budgets from its own mean arrival, so it cannot see a shift of the
+whole block. If the grade clocked its port registers 40 ps earlier than
+release 1.0, the token and weight inputs would lose 40 ps of margin in the
+chip and the accumulator 40 ps of hold on ``res_*``, and the block's
+sign-off would not show it. The grade's LEF of each level is checked against release 1.0's
+outline and pins, and the tile-position record is measured again on the
+grade's top.
+
+Sources and flow
+~~~~~~~~~~~~~~~~
+
+The grade is built from release 1.1's sources as they are: ``rtl/`` with
+``eco/rtl.patch`` and ``tb/`` with ``eco/tb.patch``. No RTL or bench change
+is made for the grade, so it closes in synthesis and layout alone. The weight guard is synthesized afresh with the rest of the
+top instead of being added by ECO as in release 1.1, and the pipeline is
+the one in `Pipeline and latency`_.
+
+The configuration drain stays 7 cycles, because stage 8 reads no
+configuration (see `Configuration transfer`_). At 909 ps the core stops
+accepting for 6.4 ns during a transfer. The reset minima are given in cycles
+of each clock, so they scale with the period. In ``func`` the minimum is now
+4 x 10 ns + 4 x 0.909 ns = 43.6 ns, and the 44 ns of release 1.0 still
+covers it.
+
+The grade's steps live in stage and constraint files of its own
+(``flow/mxu_tile_1100``, ``flow/mxu_1100``, ``constraints/mxu_tile_1100``
+and ``constraints/mxu_1100``). They run the released scripts unchanged where
+those serve, and add the grade's steps after them, such as the 909 ps
+constraints, operand repeaters placed by plan, buffer trees by spine row and
+each lockup latch placed beside the ``scan_in`` pin that it feeds. A
+released script that must change anyway is changed only where the release
+run shows releases 1.0 and 1.1 rebuilt equal to their hand-off manifests,
+dates aside.
+
+Closing at 909 ps
+~~~~~~~~~~~~~~~~~
+
+At 909 ps every full-cycle path needs 91 ps more than at 1.0 GHz, and a
+half-cycle path 45.5 ps. We take it from threshold voltage before cell size.
+SLVT cells have the footprint of the RVT ones, so a swap costs no area,
+while an upsized cell does. Vt swaps come first, and a cell is upsized only
+where a swap is not enough. The tile keeps release 1.0's outline, and its
+utilization is held to release 1.0's floorplan bounds.
+
+SLVT cells are faster at FF too, so they take hold margin as well as giving
+setup margin. Hold is repaired after the swaps, at both levels at FF. The
+tile's hold at FF was +10.4 ps at 1.0 GHz (run top-14), the thinnest hold
+margin of the block.
+
+The 32% SLVT limit is read at each level. We plan a tile at up to 32% and
+the top at up to 15%. The sixteen tiles hold about three quarters of the
+block's cells, so this split gives about 28% over the block. Release 1.1
+has 6.44% SLVT over the block (run top-17).
+
+Power and IR drop
+~~~~~~~~~~~~~~~~~
+
+These are estimates from release 1.1's figures, not measurements of the
+grade. Power at TT on the sustained workload rises by the frequency ratio
+plus the leakage of the SLVT cells. Release 1.1's 89.72 mW (run top-20)
+becomes 98.7 mW by the ratio alone, and about 100 mW with the leakage. The
+top's static drop rises with it, from 1.33% of its 2% (VDD, run top-20) to
+about 1.5%. The power grid stays as in release 1.0.
+
+Margins at 909 ps
+~~~~~~~~~~~~~~~~~
+
+The table of this subsection comes from the grade's trial run.
