@@ -9,7 +9,9 @@ way and added F1 to F4. A reading of the first signed-off layout and bench
 added C1 to C5. Each row gives the failing case as found, its severity, the
 fix that the specification or the flow now carries, and the bench run or
 layout run that covers it. The weight guard of release 1.1 was reviewed the
-same way before its RTL was written and added E1 to E5.
+same way before its RTL was written and added E1 to E5, and the 1.1 GHz
+grade of release 1.2 before its layout work, which added G1 to G9. Three of
+the grade's rows are not faults, and they give the reason in place of a fix.
 Bench runs are named by their ``+test=`` plusarg.
 
 .. list-table::
@@ -285,3 +287,92 @@ Bench runs are named by their ``+test=`` plusarg.
        new flops, and the record is measured on the changed top.
      - ECO sign-off (frozen); chain balance and tile record on the changed
        top
+   * - G1
+     - The grade's flat-timing gap was taken from release 1.0 (flat setup
+       +16.1 ps in run top-20, about -75 ps at 909 ps), but the grade is
+       built from release 1.1, whose flat setup in that run is +0.7 ps on
+       the flow's extraction, so about -90 ps. Every path that the plan named has +18.7 ps or more at
+       1.0 GHz, so the flat worst path is another one, probably across the
+       tile boundary, where neither level's sign-off looks.
+     - serious
+     - The plan works against -90 ps. The worst flat paths are named by
+       class and tile position, and the tile's port budgets are split afresh
+       at 909 ps from them, so that each level's sign-off sees its share.
+     - flat timing of the grade at 909 ps over both levels, and the tile's
+       port budgets split at 909 ps (``make checks-1100``)
+   * - G2
+     - A tile at 35% SLVT fails the 32% limit read at its own level, and the
+       tiles hold about three quarters of the cells, not 70%.
+     - serious
+     - Each level stays within 32%. A tile at up to 32% and the top at up to
+       15% give about 28% over the block.
+     - SLVT share check of each level and of the block
+   * - G3
+     - Releases 1.0 and 1.1 must rebuild exactly, but the grade's steps
+       (operand repeaters by plan, buffer trees by spine row, lockup latches
+       beside their ``scan_in`` pins, 909 ps constraints) were to go into
+       release 1.0's scripts. A slip in the default branch changes release
+       1.0's routed top, and release 1.1's ECO, which finds cells by query
+       and place, then no longer rebuilds either.
+     - serious
+     - The grade has stage and constraint files of its own, which run the
+       released scripts unchanged and add its steps after them. A released
+       script that must change anyway is changed only where the release run
+       shows both releases rebuilt equal to their hand-off manifests, dates
+       aside.
+     - ``flow/mxu_tile_1100``, ``flow/mxu_1100``,
+       ``constraints/mxu_tile_1100``, ``constraints/mxu_1100``; the release
+       run's rebuild of releases 1.0 and 1.1 against their hand-off manifests
+   * - G4
+     - A drop-in needs the clock arrival at the port and result registers to
+       match release 1.0's, not only to stay under 590 ps. With the port
+       registers clocked 40 ps earlier, the token and weight inputs lose
+       40 ps of margin in the chip and the accumulator 40 ps of hold on
+       ``res_*``, which the block's sign-off, counted from its own mean
+       arrival, does not show.
+     - serious
+     - The mean arrival at the port and result registers is held within
+       10 ps of release 1.0's at SS and at FF, and the integration notes
+       state it.
+     - clock-arrival check of the port and result registers against release
+       1.0, at SS and FF
+   * - G5
+     - The plan named no ``capture`` mode for the grade to keep.
+     - not a fault
+     - None needed. Release 1.0's top configuration and constraints have
+       timed ``capture`` (``clk`` at 10 ns) since S4, and the grade keeps it. The
+       specification now lists it among the grade's modes.
+     - ``capture`` mode in the grade's top configuration
+       (``signoff/mxu_1100.toml``)
+   * - G6
+     - Synthesis at 909 ps and hold repair add cells inside the fixed
+       43.74 um outline, and the floorplan check holds the tile's
+       utilization, so upsizing could fail it.
+     - minor
+     - Vt swaps first, since they cost no area, and upsizing only where a
+       swap is not enough. The tile's utilization is held to release 1.0's
+       floorplan bounds.
+     - floorplan check of the grade's placed tile
+   * - G7
+     - At 11 core cycles to a ring cycle, figures counted in ``clk`` cycles
+       across the ring synchronisers (reset minima, mirror lag) might no
+       longer cover them.
+     - not a fault
+     - None needed. The reset minima are given in cycles of each clock
+       (4 of the ring side's clock and 4 of ``clk``), so they scale. The
+       grade's bench check runs the bench at 909 ps and would show any
+       figure that does not hold.
+     - the grade's bench check at 909 ps
+   * - G8
+     - The configuration drain is 7 cycles against an 8-stage pipeline, so
+       the last beat might see new segment sizes.
+     - not a fault
+     - None needed. Stage 8 reads no configuration, so 7 cycles cover every
+       stage that does. The specification says so for the grade too.
+     - specification, section Configuration transfer
+   * - G9
+     - The neighbouring partitions share the balanced clock, so they must
+       close at 909 ps too.
+     - minor
+     - The specification and the integration notes say so.
+     - integration notes, section The 1.1 GHz grade
