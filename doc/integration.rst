@@ -526,3 +526,59 @@ corner's cell libraries, the top's with the tile's view of that corner,
 from the functional constraints without the port drivers. An output pin of
 a view carries the capacitance of the block's own wire to it, which the
 chip's timer adds to the load of the net that the pin drives.
+
+The 1.1 GHz grade
+-----------------
+
+Release 1.2 is a faster grade of release 1.1's block, closed with ``clk`` at
+909 ps (1.1 GHz) at SS (specification, section Release 1.2: the 1.1 GHz
+grade). Its function, ports, pins, registers, resets and boot sequence are
+those of release 1.1, so the placement, power feed, test connections and
+software steps above apply to it unchanged. The measured figures above are
+those of releases 1.0 and 1.1, not of the grade.
+
+The chip changes only the views. The modules keep their names (``mxu`` and
+``mxu_tile``), so the chip's instance and netlist reference stay as they
+are, and the grade's views take the place of release 1.1's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Grade
+   * - LEF of both levels
+     - release 1.0's outline, pins and pin order
+   * - Liberty of both levels
+     - SS, TT and FF, written from the 909 ps functional constraints
+   * - Netlists and SPEF of both levels
+     - SPEF at SS, TT and FF
+   * - SDC
+     - ``func`` at 909 ps, ``shift`` and ``capture`` as in release 1.0
+   * - Scan chain definitions
+     - the tile's chains and the block's chains
+   * - GDS
+     - the grade's top, with the grade's tile in all sixteen places
+
+The LEF, Liberty, SDC and chain views are committed in
+``views/mxu_tile_1100/`` and ``views/mxu_1100/``. The grade's hand-off
+folder carries all of them with the GDS, netlists and SPEF, and a manifest
+of every file, as for the earlier releases.
+
+The feeder, the weight banks and the accumulator partition share the
+balanced clock with the block, so they must close at 909 ps too. The port
+budgets are unchanged in ns (see `Ports`_), because the neighbours' launch
+flops and wires do not get faster with the clock. Each neighbour keeps its
+share of every port path, and the block takes the 91 ps that the period
+loses from its own share.
+
+The mean clock arrival at the block's port and result registers is kept
+within 10 ps of release 1.0's at SS and at FF, so the chip's clock balance
+holds. The feeder and accumulator clock their port registers as they do for
+release 1.0 (see `Clock`_), and the chip's clock tree needs no change for
+the grade. ``ring_clk`` stays at 100 MHz and needs no balancing.
+
+The reset minimum is 4 cycles of the ring side's clock and 4 of ``clk``, so
+in ``func`` it falls to 4 x 10 ns + 4 x 0.909 ns = 43.6 ns, and a reset of
+44 ns, as for release 1.0, still covers it. A configuration load stops the
+readies for 7 core cycles, 6.4 ns at 909 ps. Scan shift at up to 100 MHz
+and capture pulses at 10 ns are as for release 1.0.
