@@ -218,19 +218,20 @@ check-record-bad: $(PLACED_DIR)/mxu_tile.v $(PLACED_DIR)/mxu.v
 # SPEF, and gives each worst setup path the routed length of its own wires,
 # from each driver to the next pin of the path, measured in the final
 # database of each level. The whole length of the same nets stays beside it.
-# RECORD_TOP names the top's build and extraction folders: mxu_eco gives
-# the record of release 1.1.
+# RECORD_TOP and RECORD_TILE name the build and extraction folders of the
+# two levels: RECORD_TOP=mxu_eco gives the record of release 1.1.
 RECORD_TOP ?= mxu
+RECORD_TILE ?= mxu_tile
 RECORD_TABLE ?= runs/tile_record.csv
 RECORD_WIRES = $(RECORD_DIR)/wires
-RECORD_SPEFS = $(foreach corner,SS FF,$(EXTRACTION_OUT)/mxu_tile/parasitics/$(corner).spef $(EXTRACTION_OUT)/$(RECORD_TOP)/parasitics/$(corner).spef)
-RECORD_ENV = $(FLAT_ENV) CLOCKS=propagated FLAT_NETLISTS="build/$(RECORD_TOP)/mxu.v build/mxu_tile/mxu_tile.v" \
-    PARASITICS="$(foreach corner,SS FF,$(call lower,$(corner)) block $(EXTRACTION_OUT)/mxu_tile/parasitics/$(corner).spef \
+RECORD_SPEFS = $(foreach corner,SS FF,$(EXTRACTION_OUT)/$(RECORD_TILE)/parasitics/$(corner).spef $(EXTRACTION_OUT)/$(RECORD_TOP)/parasitics/$(corner).spef)
+RECORD_ENV = $(FLAT_ENV) CLOCKS=propagated FLAT_NETLISTS="build/$(RECORD_TOP)/mxu.v build/$(RECORD_TILE)/mxu_tile.v" \
+    PARASITICS="$(foreach corner,SS FF,$(call lower,$(corner)) block $(EXTRACTION_OUT)/$(RECORD_TILE)/parasitics/$(corner).spef \
         $(call lower,$(corner)) top $(EXTRACTION_OUT)/$(RECORD_TOP)/parasitics/$(corner).spef)" WIRE_REQUESTS=$(RECORD_WIRES)
 
 define wire_lengths
 	@echo "tile record wires $(1)"
-	@env LAYOUT=build/$(if $(filter mxu,$(1)),$(RECORD_TOP),$(1))/6_final.odb REQUESTS=$(RECORD_WIRES).$(2) LENGTHS=$(RECORD_WIRES)_$(2).tsv \
+	@env LAYOUT=build/$(if $(filter mxu,$(1)),$(RECORD_TOP),$(RECORD_TILE))/6_final.odb REQUESTS=$(RECORD_WIRES).$(2) LENGTHS=$(RECORD_WIRES)_$(2).tsv \
 	    $(PNR_RUN) scripts/path_wires.tcl > $(RECORD_DIR)/wires_$(2).log 2>&1 || { tail -5 $(RECORD_DIR)/wires_$(2).log; exit 1; }
 	@grep '^path wires' $(RECORD_DIR)/wires_$(2).log
 endef

@@ -250,7 +250,9 @@ check-lef-pins-bad:
 VIEW_CHECK_DIR = $(CHECKS)/views
 VIEW_TOLERANCE = 2
 VIEW_LOAD = 4
-VIEW_NETLIST_mxu_tile = build/mxu_tile/mxu_tile.v
+VIEW_TILE_RESULTS ?= build/mxu_tile
+VIEW_TILE_SDC ?= constraints/mxu_tile/func.sdc
+VIEW_NETLIST_mxu_tile = $(VIEW_TILE_RESULTS)/mxu_tile.v
 VIEW_NETLIST_$(TOP) = $(TOP_RESULTS)/$(TOP).v
 view_spef = $(EXTRACTION_OUT)/$(1)/parasitics/$(2).spef
 view_lib = $(HANDOFF_LIBS)/$(1)_$(call lower,$(2)).lib
@@ -261,12 +263,12 @@ VIEW_INPUTS = $(foreach level,mxu_tile $(TOP),$(foreach corner,SS TT FF,$(call v
 # extraction, for the copies of sign-off's faults check, which leave out the
 # extraction run's folder. Nothing is rebuilt then.
 ifeq ($(FINAL_VIEWS),flow)
-view_spef = $(if $(filter mxu_tile,$(1)),build/mxu_tile/mxu_tile.spef,$(TOP_SPEF))
-view_lib = $(if $(filter mxu_tile,$(1)),build/mxu_tile,$(TOP_RESULTS))/$(1)_$(call lower,$(2)).lib
+view_spef = $(if $(filter mxu_tile,$(1)),$(VIEW_TILE_RESULTS)/mxu_tile.spef,$(TOP_SPEF))
+view_lib = $(if $(filter mxu_tile,$(1)),$(VIEW_TILE_RESULTS),$(TOP_RESULTS))/$(1)_$(call lower,$(2)).lib
 VIEW_INPUTS =
 endif
 
-VIEW_TILE_ENV = LEVEL=mxu_tile NETLIST=$(VIEW_NETLIST_mxu_tile) SDC_FILE=constraints/mxu_tile/func.sdc \
+VIEW_TILE_ENV = LEVEL=mxu_tile NETLIST=$(VIEW_NETLIST_mxu_tile) SDC_FILE=$(VIEW_TILE_SDC) \
     PORT_CLOCKS="* clk" SKIP_PORTS=
 # The resets' paths are bounded by exceptions, which a timing model does not
 # carry, so their view arcs are plain setup arcs that nothing here matches.
