@@ -1,0 +1,65 @@
+include = "signoff/mxu_tile_1100.limits.toml"
+design = "designs/mxu_tile_1100.json"
+name = "mxu_tile_1100"
+
+[files]
+synth = "build/mxu_tile_1100/synth/mxu_tile.v"
+def = "build/mxu_tile_1100/6_final.def"
+gds = "build/mxu_tile_1100/mxu_tile.gds"
+
+# Port budgets of the tile partition, against the mean clock arrival at its
+# registers. The first entry holds every port, and the later ones tighten it.
+[[timing.port]]
+name = "*"
+input_ns = [0.05, 0.5]
+output_ns = [0.0, 0.25]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = "act_*"
+input_ns = [0.05, 0.6]
+
+[[timing.port]]
+name = "wt_*"
+input_ns = [0.05, 0.6]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.05, 0.6]
+modes = ["func"]
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.05, 5.0]
+modes = ["shift"]
+
+[[timing.port]]
+name = "psum*"
+output_ns = [0.0, 0.55]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 4.5]
+modes = ["shift"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/mxu_tile_1100/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/mxu_tile/shift.sdc"]
+
+# Chains are stitched after the first global placement. scan_en already gates
+# the clock gates in the RTL, and the layout also takes it to every flop.
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*", "scan_en"]
+stage = "layout"
+reason = "scan chains are stitched into the placed netlist"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "each chain ends in a lockup latch, open while the clock is low, that holds scan_out for half a cycle"
