@@ -1,0 +1,3 @@
+# Tile scan chains, stitched by the first global placement, as in release 1.0
+
+source [file dirname [info script]]/../mxu_tile/scan.tcl
