@@ -342,9 +342,13 @@ clean:
 # The top level, and the project's own checks beside the sign-off command
 include flow/mxu/stages.mk
 include flow/mxu_eco/stages.mk
+include flow/mxu_tile_1100/stages.mk
+include flow/mxu_1100/stages.mk
+include flow/mxu_1100/early.mk
 include scripts/checks.mk
 include scripts/eco_checks.mk
 include scripts/release.mk
+include scripts/checks_1100.mk
 
 # Early check of the top's constraints and taps on its placed layout
 early-mxu: build/mxu/4_3_place.odb $(VIEWS)

@@ -12,6 +12,8 @@ TOP_SETUP = $(COMMON) $(TOP_STAGES)/setup.tcl
 
 TILE_LEF = build/mxu_tile/mxu_tile.lef
 TILE_SS_LIB = build/mxu_tile/mxu_tile_ss.lib
+TILE_CHAINS = build/mxu_tile/mxu_tile_chains.txt
+TILE_NETLIST = build/mxu_tile/mxu_tile.v
 TOP_LIBS = $(SS_LIBS) $(TILE_SS_LIB)
 TOP_LEFS = $(CELL_LEFS) $(TILE_LEF)
 
@@ -280,12 +282,12 @@ TOP_VIEWS = $(TOP_RESULTS)/$(TOP).lef $(TOP_BLOCK_CHAINS) $(TOP_RESULTS)/$(TOP).
 
 top-views: $(TOP_VIEWS)
 $(TOP_RESULTS)/7_views.sha: FORCE $(TOP_FINAL)
-	$(call stamp,$(TOP_FINAL) $(TOP_SETUP) flow/common/abstract.tcl $(TOP_STAGES)/chains.tcl $(TOP_CHAINS) build/mxu_tile/mxu_tile_chains.txt,$(TOP_LAYOUT_SETTINGS) $(EDGE_DETAIL))
+	$(call stamp,$(TOP_FINAL) $(TOP_SETUP) flow/common/abstract.tcl $(TOP_STAGES)/chains.tcl $(TOP_CHAINS) $(TILE_CHAINS),$(TOP_LAYOUT_SETTINGS) $(EDGE_DETAIL))
 $(TOP_RESULTS)/$(TOP).lef: $(TOP_RESULTS)/7_views.sha
 	$(call top_logged,env $(TOP_VIEW_ENV) SDC_FILE=$(TOP_FUNC_SDC) VIEW=lef OUTPUT=$@ $(PNR_RUN) flow/common/abstract.tcl,7_lef)
 	@grep '^abstract' $(TOP_LOGS)/7_lef.log
 $(TOP_BLOCK_CHAINS): $(TOP_RESULTS)/7_views.sha
-	$(call top_logged,env $(TOP_VIEW_ENV) TOP_CHAINS=$(TOP_CHAINS) TILE_CHAINS=build/mxu_tile/mxu_tile_chains.txt OUTPUT=$@ \
+	$(call top_logged,env $(TOP_VIEW_ENV) TOP_CHAINS=$(TOP_CHAINS) TILE_CHAINS=$(TILE_CHAINS) OUTPUT=$@ \
 	    $(PNR_RUN) $(TOP_STAGES)/chains.tcl,7_chains)
 	@grep '^block chain' $(TOP_LOGS)/7_chains.log | cut -c1-60
 
@@ -311,7 +313,7 @@ $(TOP_RESULTS)/$(TOP)_ff.lib: $(TOP_RESULTS)/7_libs.sha
 # the tile's in all sixteen places, in test mode. The broken run exchanges the
 # scan inputs of a top flop and a tile flop and must fail at its checks.
 TOP_SCAN_SHIFT_DIR = $(TOP_RESULTS)/scan_shift
-TOP_SCAN_SHIFT_INPUTS = $(TOP_RESULTS)/$(TOP).v build/mxu_tile/mxu_tile.v $(TOP_BLOCK_CHAINS)
+TOP_SCAN_SHIFT_INPUTS = $(TOP_RESULTS)/$(TOP).v $(TILE_NETLIST) $(TOP_BLOCK_CHAINS)
 TOP_SCAN_SHIFT_ARGS = $(TOP_SCAN_SHIFT_INPUTS) --top $(TOP) --models $(CELL_MODELS) \
     --tie test_mode=1 --tie rst_n=1 --tie ring_rst_n=1
 
