@@ -111,8 +111,12 @@ check-1100-scan-shift:
 	    -o $(GRADE_TOP)/6_final.odb -o $(GRADE_TOP)/7_views.sha -o $(GRADE_TILE)/6_final.odb
 
 # LEF of both levels against release 1.0's outline and pins, shape by
-# shape. The target for both gives the verdict of each level.
-TILE_LEF_CHECK = python3 scripts/lef_pins.py views/mxu_tile/mxu_tile.lef $(GRADE_TILE)/mxu_tile.lef
+# shape. The target for both gives the verdict of each level. The grade's
+# tile is routed afresh, so the wires that the abstract writer adds to a
+# pin within the edge band differ from release 1.0's, and the tile's pins
+# are compared by the pin rectangle of each port alone. The top's ports
+# are compared with every rectangle.
+TILE_LEF_CHECK = python3 scripts/lef_pins.py --pin-shapes first views/mxu_tile/mxu_tile.lef $(GRADE_TILE)/mxu_tile.lef
 TOP_LEF_CHECK = python3 scripts/lef_pins.py views/$(TOP)/$(TOP).lef $(GRADE_TOP)/$(TOP).lef
 check-1100-lef-pins:
 	@status=0; $(TILE_LEF_CHECK) || status=1; $(TOP_LEF_CHECK) || status=1; exit $$status

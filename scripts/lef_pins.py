@@ -6,8 +6,10 @@ import re
 import sys
 
 
-def read_abstract(path):
-    """SIZE and, for each pin, its direction and the layers and rectangles of its ports."""
+def read_abstract(path, first_only=False):
+    """SIZE and, for each pin, its direction and the layers and rectangles of its ports.
+    With first_only, only the first rectangle of each port: the pin itself, ahead of the
+    wires within the edge band that the abstract writer adds to it."""
     size = None
     pins = {}
     pin = None
@@ -29,8 +31,10 @@ def read_abstract(path):
                 pins[pin]["direction"] = words[1]
             elif pin is not None and words[0] == "LAYER":
                 layer = words[1]
-            elif pin is not None and words[0] == "RECT":
-                pins[pin]["shapes"].append((layer, tuple(words[1:5])))
+                first = True
+            elif pin is not None and words[0] == "RECT" and (first or not first_only):
+                pins[pin]["shapes"].append((layer, tuple(float(word) for word in words[1:5])))
+                first = False
             elif words[0] == "OBS":
                 break
     if size is None or not pins:
@@ -42,10 +46,13 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("reference")
     parser.add_argument("abstract")
+    parser.add_argument("--pin-shapes", choices=["all", "first"], default="all",
+                        help="compare every rectangle of a port, or only its first, the pin itself")
     args = parser.parse_args()
 
-    reference_size, reference_pins = read_abstract(args.reference)
-    size, pins = read_abstract(args.abstract)
+    first_only = args.pin_shapes == "first"
+    reference_size, reference_pins = read_abstract(args.reference, first_only)
+    size, pins = read_abstract(args.abstract, first_only)
     faults = []
     if size != reference_size:
         faults.append(f"outline {size[0]} x {size[1]}, reference {reference_size[0]} x {reference_size[1]}")
