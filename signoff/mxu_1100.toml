@@ -272,3 +272,21 @@ name = "ring_*"
 modes = ["shift", "capture"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+# The committed hand-off views must equal the copies that make views-1100
+# packaged from this build.
+[[rebuilt]]
+committed = "views/mxu_1100/*.lef"
+built = "build/release/views/mxu_1100/*.lef"
+
+[[rebuilt]]
+committed = "views/mxu_1100/*.lib"
+built = "build/release/views/mxu_1100/*.lib"
+
+[[rebuilt]]
+committed = "views/mxu_1100/*.sdc"
+built = "build/release/views/mxu_1100/*.sdc"
+
+[[rebuilt]]
+committed = "views/mxu_1100/*.txt"
+built = "build/release/views/mxu_1100/*.txt"

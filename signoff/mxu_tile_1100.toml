@@ -63,3 +63,21 @@ reason = "scan chains are stitched into the placed netlist"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "each chain ends in a lockup latch, open while the clock is low, that holds scan_out for half a cycle"
+
+# The committed hand-off views must equal the copies that make views-1100
+# packaged from this build.
+[[rebuilt]]
+committed = "views/mxu_tile_1100/*.lef"
+built = "build/release/views/mxu_tile_1100/*.lef"
+
+[[rebuilt]]
+committed = "views/mxu_tile_1100/*.lib"
+built = "build/release/views/mxu_tile_1100/*.lib"
+
+[[rebuilt]]
+committed = "views/mxu_tile_1100/*.sdc"
+built = "build/release/views/mxu_tile_1100/*.sdc"
+
+[[rebuilt]]
+committed = "views/mxu_tile_1100/*.txt"
+built = "build/release/views/mxu_tile_1100/*.txt"
