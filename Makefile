@@ -349,6 +349,7 @@ include scripts/checks.mk
 include scripts/eco_checks.mk
 include scripts/release.mk
 include scripts/checks_1100.mk
+include scripts/release_1100.mk
 
 # Early check of the top's constraints and taps on its placed layout
 early-mxu: build/mxu/4_3_place.odb $(VIEWS)

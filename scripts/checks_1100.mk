@@ -110,14 +110,15 @@ check-1100-scan-shift:
 	    TOP_SCAN_SHIFT_DIR=$(GRADE_SCAN_SHIFT_DIR) TOP_LOGS=$(CHECKS_1100)/logs top-scan-shift \
 	    -o $(GRADE_TOP)/6_final.odb -o $(GRADE_TOP)/7_views.sha -o $(GRADE_TILE)/6_final.odb
 
-# LEF of both levels against release 1.0's outline and pins, shape by
-# shape. The target for both gives the verdict of each level. The grade's
-# tile is routed afresh, so the wires that the abstract writer adds to a
-# pin within the edge band differ from release 1.0's, and the tile's pins
-# are compared by the pin rectangle of each port alone. The top's ports
-# are compared with every rectangle.
+# LEF of both levels against release 1.0's outline and pins. Both levels
+# of the grade are routed afresh, so the wires that the abstract writer adds
+# to a pin within the edge band differ from release 1.0's (clk's ends at
+# 0.221 um against 0.269 at the top), while the pin rectangles at the edge,
+# which the chip's wires and the top's meet, must be release 1.0's. Each
+# port is compared by its pin rectangle. The target for both gives the
+# verdict of each level.
 TILE_LEF_CHECK = python3 scripts/lef_pins.py --pin-shapes first views/mxu_tile/mxu_tile.lef $(GRADE_TILE)/mxu_tile.lef
-TOP_LEF_CHECK = python3 scripts/lef_pins.py views/$(TOP)/$(TOP).lef $(GRADE_TOP)/$(TOP).lef
+TOP_LEF_CHECK = python3 scripts/lef_pins.py --pin-shapes first views/$(TOP)/$(TOP).lef $(GRADE_TOP)/$(TOP).lef
 check-1100-lef-pins:
 	@status=0; $(TILE_LEF_CHECK) || status=1; $(TOP_LEF_CHECK) || status=1; exit $$status
 

@@ -125,11 +125,11 @@ $(HANDOFF_1_2)/$(TOP).v: $(TOP_1100_RESULTS)/$(TOP).v
 $(foreach corner,SS TT FF,$(eval $(call spef_copy,$(HANDOFF_1_2),mxu_tile,$(corner),$(TILE_1100))))
 $(foreach corner,SS TT FF,$(eval $(call spef_copy,$(HANDOFF_1_2),$(TOP),$(corner),$(TOP_1100))))
 
-# Both levels keep release 1.0's outline and pins. The tile is routed
-# afresh, so its pins are compared by the pin rectangle of each port alone,
+# Both levels keep release 1.0's outline and pins. Both are routed
+# afresh, so their pins are compared by the pin rectangle of each port alone,
 # without the wires that the abstract adds to it within the edge band.
 release-1.2: $(HANDOFF_1_2)/manifest.csv
 $(HANDOFF_1_2)/manifest.csv: $(HANDOFF_1_2_FILES) views/mxu_tile/mxu_tile.lef views/$(TOP)/$(TOP).lef scripts/manifest.py scripts/lef_pins.py
 	python3 scripts/lef_pins.py --pin-shapes first views/mxu_tile/mxu_tile.lef $(HANDOFF_1_2)/mxu_tile.lef
-	python3 scripts/lef_pins.py views/$(TOP)/$(TOP).lef $(HANDOFF_1_2)/$(TOP).lef
+	python3 scripts/lef_pins.py --pin-shapes first views/$(TOP)/$(TOP).lef $(HANDOFF_1_2)/$(TOP).lef
 	python3 scripts/manifest.py --levels mxu_tile $(TOP) --output $@ $(HANDOFF_1_2_FILES)
