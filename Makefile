@@ -61,6 +61,8 @@ RTL_FILES ?= rtl/cell_clock_gate.v rtl/$(DESIGN).v
 COLUMNS ?=
 SYNTH_EFFORT ?= medium
 RESET_INPUTS ?= rst
+# constraints that synthesis sizes the netlist for
+SYNTH_SDC ?= $(FUNC_SDC)
 SYNTH_DIR = $(RESULTS)/synth
 NETLIST = $(SYNTH_DIR)/$(DESIGN).v
 # Flops map to DFFHQN* alone, so that the scan swap after the floorplan is one
@@ -70,9 +72,9 @@ SYNTH_SETTINGS = $(SYNTH_VERSION) $(THREADS) $(COLUMNS) $(SYNTH_EFFORT) $(DONT_U
 
 synth: $(NETLIST)
 $(RESULTS)/1_synth.sha: FORCE
-	$(call stamp,$(RTL_FILES) $(FUNC_SDC) tools/synth.tcl $(PLATFORM_FILES),$(SYNTH_SETTINGS))
+	$(call stamp,$(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl $(PLATFORM_FILES),$(SYNTH_SETTINGS))
 SYNTH_ENV = SYNTH_DIR=$(SYNTH_DIR) SYNTH_LIBS="$(SS_LIBS)" RTL_FILES="$(RTL_FILES)" \
-    SDC_FILE=$(FUNC_SDC) SIGNOFF_SDC_DIR=/opt/signoff SYNTH_EFFORT=$(SYNTH_EFFORT) \
+    SDC_FILE=$(SYNTH_SDC) SIGNOFF_SDC_DIR=/opt/signoff SYNTH_EFFORT=$(SYNTH_EFFORT) \
     COLUMNS=$(COLUMNS) RESET_INPUTS="$(RESET_INPUTS)"
 $(NETLIST): $(RESULTS)/1_synth.sha
 	$(call logged,env $(SYNTH_ENV) $(SYNTH_RUN),1_synth)

@@ -81,3 +81,19 @@ built = "build/release/views/mxu_tile_1100/*.sdc"
 [[rebuilt]]
 committed = "views/mxu_tile_1100/*.txt"
 built = "build/release/views/mxu_tile_1100/*.txt"
+
+# Faults of the own checks
+# The stage rules would rebuild the routed tile from the flow scripts in a
+# fault's copy, so the targets below hold its databases as they are.
+[[fault]]
+name = "tile_scan_swap_1100"
+build = "python3 tests/faults/swap_scan_inputs.py build/mxu_tile_1100/mxu_tile.v 'product_data[321]$_DFF_P_' 'product_data[219]$_DFF_P_'"
+command = "rm -f build/mxu_tile_1100/scan_shift/passed && make tile-1100-scan-shift"
+says = "scan_shift: FAIL"
+
+[[fault]]
+name = "tile_chain_balance_1100"
+build = "python3 tests/faults/unbalance_chains.py build/mxu_tile_1100/mxu_tile_chains.txt 15"
+command = "make check-floorplan-1100-built"
+needs = ["build/mxu_tile_1100/4_3_place.odb", "build/mxu_tile_1100/4_3_place.def", "build/mxu_tile_1100/mxu_tile_chains.txt"]
+says = "check chain balance: FAIL"
