@@ -52,6 +52,16 @@ set token_readies [get_ports {tok_a_ready tok_b_ready}]
 set_output_delay {*}$core -max 300 $token_readies
 set_output_delay {*}$core -min 0 $token_readies
 
+# Flat timing over both levels counts the budgets from the mean arrival of
+# every register, the tiles' too, and left tok_b_ready's path from the
+# masks 20 to 30 ps less than the top's own timing did (-15.7 ps flat on
+# the flow's extraction where the top's sign-off passed). The layout stages
+# aim the readies SDC_READY_MARGIN further, so that both views meet them.
+# Sign-off and the own checks read the budget alone.
+if {[info exists ::env(SDC_READY_MARGIN)]} {
+    set_output_delay {*}$core -max [expr {300 + $::env(SDC_READY_MARGIN)}] $token_readies
+}
+
 # weight port
 set weight_inputs [get_ports {wt_valid wt_data[*] wt_tile[*] wt_swap}]
 set_input_delay {*}$core -max 500 $weight_inputs

@@ -1,17 +1,21 @@
-# Operand buses: one buffer a row in the spine for the near tiles, and one
-# at the foot of each column channel for the far tiles
+# Operand buses: a buffer beside each row's mux, in a chain up the spine or
+# the column channel
 
 # Every operand bit leaves its port register in the south margin for the
 # four row muxes of one tile column. Left to repair, its repeaters were
 # legalized out of the spine and the margin into the column channels, and
 # the near-west bits ran some 470 um before their last repeater against
 # about 200 um of Manhattan distance. Each bit therefore gets what the
-# weight bus has. A near column's bit gets, in each row, one buffer in the
-# spine beside that row's mux, and a root buffer beside its register drives
-# those four. A far column's bit gets one buffer at the foot of its column
-# channel, which drives the four muxes up the channel.
-# Repair's buffers on these nets are taken out first, and the new buffers
-# are kept from repair and from the legalizer's later moves.
+# weight bus has, a buffer beside each row's mux, in the spine for a near
+# column and in the column channel for a far one. The four form a chain up
+# the spine or the channel, each driving its row's mux and the next row's
+# buffer. A near bit's chain starts at a root buffer beside its register,
+# and a far bit's at a buffer at the foot of its column channel. Repair's
+# buffers on these nets are taken out first. The row and foot buffers join
+# the region they stand in and are kept from repair, and the root buffers
+# are left to repair, which sizes them. With all row buffers on one net from
+# the root, or a foot buffer driving the four muxes itself, inputs 150 to
+# 190 um out went over the slew limit at sign-off.
 set block [ord::get_db_block]
 set bus_master [[ord::get_db] findMaster $::env(BUS_BUFFER)]
 set west_foot [expr {([[[tile_at 0 0] getBBox] xMax] + [[[tile_at 0 1] getBBox] xMin]) / 2}]
@@ -70,8 +74,8 @@ proc bus_buffer {name net iterms x y} {
     $buffer setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
     $buffer setPlacementStatus PLACED
     join_region $buffer
-    lappend ::protected $name
     incr ::operand_buffers
+    return $name
 }
 
 foreach driver $operand_drivers {
@@ -87,29 +91,33 @@ foreach driver $operand_drivers {
         error "operand net [$net getName] reaches no row mux"
     }
     set bit [string map {\\ {} . _ [ _ ] _ $ _} [[$driver getInst] getName]]
-    set far {}
+    set rows {}
+    set far_column ""
     dict for {tile iterms} $muxes {
         lassign $tile row column
         if {$column == 0 || $column == 3} {
-            lappend far {*}$iterms
             set far_column $column
-            continue
         }
-        lassign [[[lindex $iterms 0] getInst] getLocation] x y
-        bus_buffer operand_bus_r${row}_${bit} $net $iterms $x $y
+        dict set rows $row $iterms
     }
-    if {[llength $far]} {
+
+    # The chain starts at a buffer at the foot of a far bit's column
+    # channel, or at a root beside a near bit's register.
+    if {$far_column ne ""} {
         set x [expr {$far_column == 0 ? $west_foot : $east_foot}]
-        bus_buffer operand_bus_foot_${bit} $net $far $x $foot_y
+        set name [bus_buffer operand_bus_foot_${bit} $net {} $x $foot_y]
+        lappend protected $name
     } else {
-        set rows {}
-        foreach iterm [$net getITerms] {
-            if {[string match operand_bus_r* [[$iterm getInst] getName]]} {
-                lappend rows $iterm
-            }
-        }
         lassign [[$driver getInst] getLocation] x y
-        bus_buffer operand_bus_root_${bit} $net $rows $x $y
+        set name [bus_buffer operand_bus_root_${bit} $net {} $x $y]
+    }
+    set chain [[$block findInst $name] findITerm Y]
+    foreach row [lsort -integer [dict keys $rows]] {
+        set iterms [dict get $rows $row]
+        lassign [[[lindex $iterms 0] getInst] getLocation] x y
+        set name [bus_buffer operand_bus_r${row}_${bit} [$chain getNet] $iterms $x $y]
+        lappend protected $name
+        set chain [[$block findInst $name] findITerm Y]
     }
 }
 set_dont_touch [get_cells $protected]

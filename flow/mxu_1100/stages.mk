@@ -38,3 +38,23 @@ top-1100-route: tile-1100-views eco-sources
 # GDS, views, Liberty, extraction, block scan shift and picture
 top-1100: tile-1100-views eco-sources
 	+$(TOP_1100_MAKE) top
+
+# Release 1.0's mean clock arrival at the gated groups of port registers,
+# on its clock tree in the tree stage's estimate and on its final layout's
+# extracted wires: the figures that the grade's clock-tree and ECO stages
+# aim those groups at
+.PHONY: clock-reference-1100
+clock-reference-1100: $(TOP_RESULTS)/5_1_cts.odb $(TOP_FINAL) $(TOP_SPEF)
+	@env $(TOP_STAGE_ENV) LAYOUT=$(TOP_RESULTS)/5_1_cts.odb CLOCK_WIRE_LAYER=$(CLOCK_WIRE_LAYER) \
+	    $(PNR_RUN) flow/$(TOP_1100)/clock_reference.tcl | grep '^clock reference'
+	@env $(TOP_STAGE_ENV) LAYOUT=$(TOP_FINAL) SPEF=$(TOP_SPEF) CLOCK_WIRE_LAYER=$(CLOCK_WIRE_LAYER) \
+	    $(PNR_RUN) flow/$(TOP_1100)/clock_reference.tcl | grep '^clock reference'
+
+# The whole sign-off run of each level of the grade; the top's levels check
+# reads the tile's run, so it follows signoff-tile-1100.
+.PHONY: signoff-tile-1100 signoff-mxu-1100
+signoff-tile-1100: tile-1100 views-1100
+	signoff run signoff/$(TILE_1100).toml --out build/signoff/$(TILE_1100) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+signoff-mxu-1100: top-1100 views-1100
+	signoff run signoff/$(TOP_1100).toml --out build/signoff/$(TOP_1100) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
