@@ -355,23 +355,32 @@ TOP_SIGNOFF_JOBS = 4
 signoff-mxu: $(TOP_GDS) $(TOP_FINAL) views-mxu top-libs
 	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
-# make signoff builds every layout, view and picture that the three runs and
+# make signoff builds every layout, view and picture that the five runs and
 # their planted faults read first, one make at a time, so that no run starts
-# before what it reads is there. The tile's run goes next, alone, since both
-# tops' levels checks read it. The two tops' runs then go side by side
-# (about 28 GB together), straight from signoff rather than through make, so
-# that no two makes write the same stamps; release 1.1's log is printed when
-# both have ended. The own checks read what the runs write, so they come
-# last. A failing step still lets every other step run, and the target fails
-# at the end if any of them failed.
-SIGNOFF_INPUTS = gds views scan-shift views-tile top views-mxu eco views-eco $(ECO_SOURCES)/patched
+# before what it reads is there, release 1.2's grade included. The two tiles'
+# runs go next, side by side, since the tops' levels checks read them. The
+# two tops of releases 1.0 and 1.1 then go side by side (about 28 GB
+# together), straight from signoff rather than through make, so that no two
+# makes write the same stamps; release 1.1's log is printed when both have
+# ended. The grade's top runs last, alone. The own checks read what the runs
+# write, so they come after them. A failing step still lets every other
+# step run, and the target fails at the end if any of them failed.
+SIGNOFF_INPUTS = gds views scan-shift views-tile top views-mxu eco views-eco $(ECO_SOURCES)/patched \
+    tile-1100 top-1100 views-1100
 signoff:
-	@status=0; for target in $(SIGNOFF_INPUTS) signoff-tile; do $(MAKE) $$target || status=1; done; \
+	@status=0; for target in $(SIGNOFF_INPUTS); do $(MAKE) $$target || status=1; done; \
 	mkdir -p build/signoff; \
+	echo "signoff run signoff/$(TILE_1100).toml, log in build/signoff/$(TILE_1100).log"; \
+	signoff run signoff/$(TILE_1100).toml --out build/signoff/$(TILE_1100) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+	    > build/signoff/$(TILE_1100).log 2>&1 & grade_tile_run=$$!; \
+	$(MAKE) signoff-tile || status=1; \
+	wait $$grade_tile_run || status=1; cat build/signoff/$(TILE_1100).log; \
 	echo "signoff run signoff/$(ECO).toml, log in build/signoff/$(ECO).log"; \
 	signoff run signoff/$(ECO).toml --out build/signoff/$(ECO) -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
 	    > build/signoff/$(ECO).log 2>&1 & eco_run=$$!; \
 	echo "signoff run signoff/$(TOP).toml"; \
 	signoff run signoff/$(TOP).toml --out build/signoff/$(TOP) -j $(TOP_SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
 	wait $$eco_run || status=1; cat build/signoff/$(ECO).log; \
-	for target in checks checks-eco check-lef-pins; do $(MAKE) $$target || status=1; done; exit $$status
+	echo "signoff run signoff/$(TOP_1100).toml"; \
+	signoff run signoff/$(TOP_1100).toml --out build/signoff/$(TOP_1100) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	for target in checks checks-eco check-lef-pins checks-1100; do $(MAKE) $$target || status=1; done; exit $$status
