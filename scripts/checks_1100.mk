@@ -11,17 +11,18 @@ checks-1100: check-1100-arrival check-1100-flat check-1100-clock-slew check-1100
     check-1100-lef-pins
 
 # Views of the grade
-# The flow's final views of both levels by default. Another top can stand
-# in for the grade's (GRADE_TOP=build/mxu_eco), with block chains through
-# the grade's tile in GRADE_BLOCK_CHAINS. Sign-off's netlists and
-# parasitics can be given instead of the flow's, for example
-# GRADE_TOP_NETLIST with build/signoff/mxu_1100/layout/final.v and
-# GRADE_TOP_SPEF_SS with its parasitics/SS.spef.
+# Sign-off's netlists and parasitics of both levels by default, as release
+# 1.0's own checks read them, and the flow's final views with
+# FINAL_VIEWS=flow, as the planted faults read them in copies without
+# sign-off's out folders. Another top can stand in for the grade's
+# (GRADE_TOP=build/mxu_eco FINAL_VIEWS=flow), with block chains through the
+# grade's tile in GRADE_BLOCK_CHAINS.
 GRADE_TOP ?= $(TOP_1100_RESULTS)
 GRADE_TILE ?= $(TILE_1100_RESULTS)
 GRADE_FUNC_SDC ?= constraints/$(TOP_1100)/func.sdc
 GRADE_SHIFT_SDC ?= $(TOP_SHIFT_SDC)
 GRADE_TILE_FUNC_SDC ?= $(TILE_1100_FUNC_SDC)
+ifeq ($(FINAL_VIEWS),flow)
 GRADE_TOP_NETLIST ?= $(GRADE_TOP)/$(TOP).v
 GRADE_TOP_SPEF_SS ?= $(GRADE_TOP)/$(TOP).spef
 GRADE_TOP_SPEF_FF ?= $(GRADE_TOP)/$(TOP).spef
@@ -30,20 +31,31 @@ GRADE_TILE_NETLIST ?= $(GRADE_TILE)/mxu_tile.v
 GRADE_TILE_SPEF_SS ?= $(GRADE_TILE)/mxu_tile.spef
 GRADE_TILE_SPEF_FF ?= $(GRADE_TILE)/mxu_tile.spef
 GRADE_TILE_SPEF_TT ?= $(GRADE_TILE)/mxu_tile.spef
+else
+GRADE_TOP_NETLIST ?= $(SIGNOFF_OUT)/$(TOP_1100)/layout/final.v
+GRADE_TOP_SPEF_SS ?= $(SIGNOFF_OUT)/$(TOP_1100)/parasitics/SS.spef
+GRADE_TOP_SPEF_FF ?= $(SIGNOFF_OUT)/$(TOP_1100)/parasitics/FF.spef
+GRADE_TOP_SPEF_TT ?= $(SIGNOFF_OUT)/$(TOP_1100)/parasitics/TT.spef
+GRADE_TILE_NETLIST ?= $(SIGNOFF_OUT)/$(TILE_1100)/layout/final.v
+GRADE_TILE_SPEF_SS ?= $(SIGNOFF_OUT)/$(TILE_1100)/parasitics/SS.spef
+GRADE_TILE_SPEF_FF ?= $(SIGNOFF_OUT)/$(TILE_1100)/parasitics/FF.spef
+GRADE_TILE_SPEF_TT ?= $(SIGNOFF_OUT)/$(TILE_1100)/parasitics/TT.spef
+endif
 GRADE_BLOCK_CHAINS ?= $(GRADE_TOP)/$(TOP)_block_chains.txt
 GRADE_RTL = $(patsubst rtl/%,$(ECO_SOURCES)/rtl/%,$(wildcard rtl/*.v))
 
 # Clock arrival at the port and result registers
 # The mean arrival of each set at SS and FF must stay within ARRIVAL_BOUND
 # of release 1.0's, so that the chip keeps its clock balance when it swaps
-# the views. Both sides are read from the flow's final views.
+# the views. Both sides are read from the flow's final views, so that one
+# extractor serves both.
 ARRIVAL_BOUND = 10
 ARRIVAL_DIR = $(CHECKS_1100)/arrival
 ARRIVAL_ENV = $(FLAT_ENV) CLOCKS=propagated MODE=func ARRIVAL_CLOCK=clk ARRIVAL_BOUND=$(ARRIVAL_BOUND)
 ARRIVAL_REFERENCE_ENV = FLAT_NETLISTS="build/mxu/mxu.v build/mxu_tile/mxu_tile.v" SDC_FILE=constraints/mxu/func.sdc \
     PARASITICS="ss block build/mxu_tile/mxu_tile.spef ss top build/mxu/mxu.spef ff block build/mxu_tile/mxu_tile.spef ff top build/mxu/mxu.spef"
-ARRIVAL_GRADE_ENV = FLAT_NETLISTS="$(GRADE_TOP_NETLIST) $(GRADE_TILE_NETLIST)" SDC_FILE=$(GRADE_FUNC_SDC) \
-    PARASITICS="ss block $(GRADE_TILE_SPEF_SS) ss top $(GRADE_TOP_SPEF_SS) ff block $(GRADE_TILE_SPEF_FF) ff top $(GRADE_TOP_SPEF_FF)" \
+ARRIVAL_GRADE_ENV = FLAT_NETLISTS="$(GRADE_TOP)/$(TOP).v $(GRADE_TILE)/mxu_tile.v" SDC_FILE=$(GRADE_FUNC_SDC) \
+    PARASITICS="ss block $(GRADE_TILE)/mxu_tile.spef ss top $(GRADE_TOP)/$(TOP).spef ff block $(GRADE_TILE)/mxu_tile.spef ff top $(GRADE_TOP)/$(TOP).spef" \
     REFERENCE_ARRIVALS=$(ARRIVAL_DIR)/reference.tsv
 ARRIVAL_LINES = '^(func clock arrival|PASS|FAIL|Error)'
 
@@ -106,7 +118,7 @@ check-1100-views:
 GRADE_SCAN_SHIFT_DIR = $(CHECKS_1100)/scan_shift
 check-1100-scan-shift:
 	@rm -f $(GRADE_SCAN_SHIFT_DIR)/passed
-	@+$(TOP_1100_MAKE) TOP_RESULTS=$(GRADE_TOP) TILE_NETLIST=$(GRADE_TILE_NETLIST) TOP_BLOCK_CHAINS=$(GRADE_BLOCK_CHAINS) \
+	@+$(TOP_1100_MAKE) TOP_RESULTS=$(GRADE_TOP) TILE_NETLIST=$(GRADE_TILE)/mxu_tile.v TOP_BLOCK_CHAINS=$(GRADE_BLOCK_CHAINS) \
 	    TOP_SCAN_SHIFT_DIR=$(GRADE_SCAN_SHIFT_DIR) TOP_LOGS=$(CHECKS_1100)/logs top-scan-shift \
 	    -o $(GRADE_TOP)/6_final.odb -o $(GRADE_TOP)/7_views.sha -o $(GRADE_TILE)/6_final.odb
 

@@ -63,8 +63,9 @@ step early-mxu make early-mxu
 # Floorplan and scan targets
 step floorplan make check-floorplan
 
-# The 1.1 GHz grade: its limits against the lock, then the constraints and
-# taps of both levels on their placed layouts
+# The 1.1 GHz grade: its limits against the lock, the constraints and taps
+# of both levels on their placed layouts, and the floorplan and scan
+# targets on its placed tile
 grade_lock() {
     signoff run "signoff/$1.toml" --only lock --out "build/signoff/ci_lock_$1"
 }
@@ -72,6 +73,7 @@ step lock-tile-1100 grade_lock mxu_tile_1100
 step lock-mxu-1100 grade_lock mxu_1100
 step early-tile-1100 make early-tile-1100
 step early-mxu-1100 make early-mxu-1100
+step floorplan-1100 make check-floorplan-1100
 
 echo
 for name in "${failures[@]}"; do

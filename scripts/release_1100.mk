@@ -4,7 +4,7 @@
 # own makes, so these targets read what make tile-1100 and make top-1100
 # built and never start a layout stage.
 
-.PHONY: views-1100 views-update-1100 extraction-1100 release-1.2
+.PHONY: views-1100 views-tile-1100 views-update-1100 extraction-1100 release-1.2
 
 TOP_1100_FUNC_SDC = constraints/$(TOP_1100)/func.sdc
 
@@ -75,6 +75,7 @@ TOP_1100_VIEW_FILES = $(TOP_1100_BUILT)/$(TOP).lef $(TOP_1100_BUILT)/$(TOP)_ss.l
     $(TOP_1100_BUILT)/$(TOP)_block_chains.txt
 
 views-1100: $(TILE_1100_VIEW_FILES) $(TOP_1100_VIEW_FILES)
+views-tile-1100: $(TILE_1100_VIEW_FILES)
 $(TILE_1100_BUILT)/%.lef: $(TILE_1100_RESULTS)/%.lef
 	$(call package,# LEF abstract of mxu_tile in release 1.2 from flow/common/abstract.tcl (make views-1100))
 $(TILE_1100_BUILT)/%.lib: $(TILE_1100_LIB_DIR)/%.lib

@@ -290,3 +290,104 @@ built = "build/release/views/mxu_1100/*.sdc"
 [[rebuilt]]
 committed = "views/mxu_1100/*.txt"
 built = "build/release/views/mxu_1100/*.txt"
+
+# Faults of the own checks of the grade (make checks-1100)
+# Each command reads the flow's final views of the grade's two levels, so
+# no fault needs sign-off's out folders. The timing faults append one line
+# from tests/faults to the grade's functional constraints, so that they
+# hold while the body of that file changes. The shift test reruns every
+# time, and -o in its target keeps the layouts as they are built. Each
+# fault names the built files that its check reads, since past 3 GB the
+# faults check's copy leaves out large built files that the run itself
+# does not read.
+
+[[fault]]
+name = "arrival_late_clock_1100"
+build = "cat tests/faults/arrival_late_clock_1100.sdc >> constraints/mxu_1100/func.sdc"
+command = "make check-1100-arrival"
+needs = ["build/mxu_1100/mxu.v", "build/mxu_1100/mxu.spef", "build/mxu_tile_1100/mxu_tile.v",
+    "build/mxu_tile_1100/mxu_tile.spef", "build/mxu/mxu.v", "build/mxu/mxu.spef", "build/mxu_tile/mxu_tile.v",
+    "build/mxu_tile/mxu_tile.spef"]
+says = "FAIL clock arrival: ss port"
+
+[[fault]]
+name = "flat_late_clock_1100"
+build = "cat tests/faults/flat_late_clock_1100.sdc >> constraints/mxu_1100/func.sdc"
+command = "make check-1100-flat FINAL_VIEWS=flow"
+needs = ["build/mxu_1100/mxu.v", "build/mxu_1100/mxu.spef", "build/mxu_tile_1100/mxu_tile.v",
+    "build/mxu_tile_1100/mxu_tile.spef"]
+says = "insertion at ss"
+
+[[fault]]
+name = "flat_clock_slow_edge_1100"
+build = "cat tests/faults/clock_slow_edge_1100.sdc >> constraints/mxu_1100/func.sdc"
+command = "make check-1100-clock-slew FINAL_VIEWS=flow"
+needs = ["build/mxu_1100/mxu.v", "build/mxu_1100/mxu.spef", "build/mxu_tile_1100/mxu_tile.v",
+    "build/mxu_tile_1100/mxu_tile.spef"]
+says = "FAIL flat clock slew func"
+
+[[fault]]
+name = "slvt_over_tile_1100"
+build = "sed 's/^DESIGN slvt_over ;/DESIGN mxu_tile ;/' tests/cases/slvt_over.def > build/mxu_tile_1100/6_final.def"
+command = "make check-1100-slvt"
+needs = ["build/mxu_1100/6_final.def", "build/mxu_tile_1100/6_final.def"]
+says = "rows over the limit"
+
+[[fault]]
+name = "tile_chain_balance_1100"
+build = "python3 tests/faults/unbalance_chains.py build/mxu_tile_1100/mxu_tile_chains.txt 30"
+command = "make check-1100-chains"
+needs = ["build/mxu_tile_1100/mxu_tile_chains.txt", "build/mxu_1100/mxu_chains.txt", "build/mxu_1100/mxu_block_chains.txt"]
+says = "FAIL chain balance build/mxu_tile_1100/mxu_tile_chains.txt"
+
+[[fault]]
+name = "block_scan_swap_1100"
+build = "python3 tests/faults/swap_scan_inputs.py build/mxu_1100/mxu.v 'u_port_a.data_q[14]$_DFF_P_' 'u_spine_row_r1.captured[261]$_DFF_P_'"
+command = "make check-1100-scan-shift FINAL_VIEWS=flow"
+needs = ["build/mxu_1100/mxu.v", "build/mxu_1100/mxu_block_chains.txt", "build/mxu_tile_1100/mxu_tile.v"]
+says = "scan_shift: FAIL"
+
+[[fault]]
+name = "xcheck_ring_valid_reset_1100"
+patch = "tests/faults/xcheck_ring_valid_reset.patch"
+command = "make check-1100-xcheck"
+needs = []
+says = "XCHECK FAIL"
+
+[[fault]]
+name = "xcheck_netlist_ring_valid_1100"
+build = "python3 tests/faults/float_pin.py build/mxu_1100/mxu.v 'u_ring_node.head_valid$_SDFF_PP0_' D"
+command = "make check-1100-xcheck-netlist FINAL_VIEWS=flow"
+needs = ["build/mxu_1100/mxu.v", "build/mxu_tile_1100/mxu_tile.v"]
+says = "XCHECK FAIL"
+
+[[fault]]
+name = "record_tight_clock_1100"
+build = "cat tests/faults/record_tight_clock_1100.sdc >> constraints/mxu_1100/func.sdc"
+command = "make check-1100-record FINAL_VIEWS=flow"
+needs = ["build/mxu_1100/mxu.v", "build/mxu_1100/mxu.spef", "build/mxu_1100/6_final.def",
+    "build/mxu_tile_1100/mxu_tile.v", "build/mxu_tile_1100/mxu_tile.spef", "build/mxu_tile_1100/6_final.def"]
+says = "r0_c0 crossbar: negative slack"
+
+[[fault]]
+name = "view_arc_shift_1100"
+build = "python3 tests/cases/liberty_arc_shift.py build/mxu_tile_1100/mxu_tile_ss.lib build/mxu_tile_1100/mxu_tile_ss.lib act_valid setup_rising 60"
+command = "make check-1100-views"
+needs = ["build/mxu_1100/mxu.v", "build/mxu_1100/mxu.spef", "build/mxu_1100/mxu_ss.lib", "build/mxu_1100/mxu_tt.lib",
+    "build/mxu_1100/mxu_ff.lib", "build/mxu_tile_1100/mxu_tile.v", "build/mxu_tile_1100/mxu_tile.spef",
+    "build/mxu_tile_1100/mxu_tile_ss.lib", "build/mxu_tile_1100/mxu_tile_tt.lib", "build/mxu_tile_1100/mxu_tile_ff.lib"]
+says = "view check mxu_tile SS: FAIL"
+
+[[fault]]
+name = "lef_outline_tile_1100"
+build = "sed -i 's/^  SIZE 43.74 BY/  SIZE 43.84 BY/' build/mxu_tile_1100/mxu_tile.lef"
+command = "make check-1100-lef-pins-tile"
+needs = ["build/mxu_tile_1100/mxu_tile.lef"]
+says = "outline 43.84 x 43.74"
+
+[[fault]]
+name = "lef_pins_moved_1100"
+build = "python3 tests/faults/move_lef_pin.py build/mxu_1100/mxu.lef clk 0.1"
+command = "make check-1100-lef-pins-top"
+needs = ["build/mxu_1100/mxu.lef"]
+says = "FAIL lef pins: build/mxu_1100/mxu.lef"
