@@ -52,3 +52,20 @@ mxu_tile,setup_slack_ns,0.036614
 mxu_tile,synth_cells,6067
 mxu_tile,timed_endpoints,4846
 mxu_tile,wire_length_um,35596.5
+mxu_tile_1100,bench_cycles,4509
+mxu_tile_1100,bench_latency_cycles,8
+mxu_tile_1100,bench_macs_per_cycle,512
+mxu_tile_1100,bench_window_end_ns,3919.8
+mxu_tile_1100,bench_window_start_ns,279.8
+mxu_tile_1100,cell_area_um2,1090.64
+mxu_tile_1100,core_area_um2,1819.88
+mxu_tile_1100,die_area_um2,1913.19
+mxu_tile_1100,excepted_endpoints,0
+mxu_tile_1100,exceptions,2
+mxu_tile_1100,hold_slack_ns,0.010285
+mxu_tile_1100,period_ns,0.909
+mxu_tile_1100,power_mw,4.24513
+mxu_tile_1100,setup_slack_ns,0.025408
+mxu_tile_1100,synth_cells,6067
+mxu_tile_1100,timed_endpoints,4846
+mxu_tile_1100,wire_length_um,37284.8
