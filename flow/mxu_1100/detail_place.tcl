@@ -12,6 +12,30 @@ source [file dirname [info script]]/buses.tcl
 estimate_parasitics -placement
 repair_design -slew_margin 20
 repair_timing -setup
+
+# The clock-tree stage finds each chain's ring part by the flop that drives
+# its ring lockup latch, so the buffers that slew repair put on that hop
+# come out again.
+set hop_buffers {}
+foreach latch [$block getInsts] {
+    if {![string match scan_lockup_ring_* [$latch getName]]} continue
+    set net [[$latch findITerm D] getNet]
+    while {1} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [$driver isDoNotTouch]} break
+        lappend hop_buffers [$driver getName]
+        set net [[$driver findITerm A] getNet]
+    }
+}
+if {[llength $hop_buffers]} {
+    remove_buffers {*}$hop_buffers
+}
+puts "lockup latches: [llength $hop_buffers] buffers taken off the ring latches' inputs"
 legalize
 check_placement -verbose
 

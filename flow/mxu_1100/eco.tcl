@@ -1,9 +1,36 @@
-# Top ECO on the routed layout, as in release 1.0, then the gated port
-# registers on release 1.0's arrival on extracted wires
+# Top ECO on the routed layout, as in release 1.0, then slew headroom by
+# threshold, and the gated port and result registers on release 1.0's
+# arrival on extracted wires
 
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/../mxu/eco.tcl
 set block [ord::get_db_block]
+
+# Slew headroom on extracted wires. After its repair, grade-9 still had
+# pins at SS up to 362 ps against the cells' limit of 320 ps, on long nets
+# of single-size scan flops, which the repair may not resize, and sign-off
+# read three of them over the limit. Every net with a load within 10% of the
+# limit gets its driver at the fastest threshold of its footprint, which
+# keeps every route as it is. Clock nets are left to the tree and to the aim
+# below.
+set_mode func
+set_max_transition [expr {0.9 * 320}] [current_design]
+with_output_to_variable slews {report_check_types -max_slew -violators -scenes func_ss}
+set faster 0
+foreach line [split $slews \n] {
+    if {![regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin]} continue
+    set net [get_nets -of_objects [get_pins $pin]]
+    if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        if {[regexp {^(.*_ASAP7_75t_)(R|L)$} [[$inst getMaster] getName] -> base]} {
+            $inst swapMaster [[ord::get_db] findMaster ${base}SL]
+            incr faster
+        }
+    }
+}
+set_max_transition 320 [current_design]
+puts "eco: $faster drivers of nets within 10% of the slew limit at the fastest threshold"
 
 # The tree stage aims the gated groups of port registers at release 1.0's
 # arrival in its own estimate, but the routed clock wires moved every south
