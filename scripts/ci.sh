@@ -66,8 +66,10 @@ step floorplan make check-floorplan
 # The 1.1 GHz grade: its limits against the lock, the constraints and taps
 # of both levels on their placed layouts, and the floorplan and scan
 # targets on its placed tile
+# The design check goes with the lock, since a run that judges nothing
+# fails where no lock is beside the checkout.
 grade_lock() {
-    signoff run "signoff/$1.toml" --only lock --out "build/signoff/ci_lock_$1"
+    signoff run "signoff/$1.toml" --only lock,design --out "build/signoff/ci_lock_$1"
 }
 step lock-tile-1100 grade_lock mxu_tile_1100
 step lock-mxu-1100 grade_lock mxu_1100
