@@ -280,6 +280,123 @@ Area is the die area. A dash means the stage was not reached.
      - \-
      - 0
      - 60,501
+   * - grade-1 (tile at 909 ps, synthesized for 909 ps)
+     - 5ede27b
+     - routed, ECO
+     - +26.6
+     - 0
+     - +10.7 (FF)
+     - \-
+     - 0
+     - 1,913
+   * - grade-2 (top, released scripts at 909 ps)
+     - working tree of 8c66105
+     - placement
+     - -522.6
+     - -2,078
+     - +17.4 (SS, ideal clocks)
+     - \-
+     - \-
+     - 60,501
+   * - grade-3 (top, ``scan_in`` on ``ring_clk``)
+     - working tree of 8c66105
+     - global route
+     - -110.7
+     - -720
+     - -11.8 (FF)
+     - 4 edges
+     - \-
+     - 60,501
+   * - grade-4 (operand plan, first form)
+     - working tree of 8c66105
+     - detailed route, stopped
+     - -93.7 (global route)
+     - -1,787
+     - -19.8 (FF)
+     - 36 edges
+     - 687 (router, iteration 7)
+     - 60,501
+   * - grade-5a (operand plan with roots, latches by their pins)
+     - 8c66105
+     - ECO, clean route
+     - -5.8 (sign-off: slack met, 257 pins over the slew limit)
+     - \-
+     - +5.0 (FF)
+     - 9 edges
+     - 0
+     - 60,501
+   * - grade-5b (grade-5a without the operand plan)
+     - 8c66105 with the plan left out
+     - ECO, clean route
+     - -4.3
+     - \-
+     - +5.5 (FF)
+     - 70 edges
+     - 0
+     - 60,501
+   * - grade-6 (roots left to repair, latches on a near leaf, clock gates aimed)
+     - working tree of 0fbe266
+     - ECO, clean route
+     - -4.8 (sign-off: slack met, 17 pins over); flat -10.9
+     - \-
+     - +6.7 (FF)
+     - 6 edges
+     - 0
+     - 60,501
+   * - grade-7 (tok_b_ready's start registers beside its cone, chains up the spine)
+     - working tree of 0fbe266
+     - ECO, clean route
+     - -12.6 (sign-off +13.8, 159 pins over); flat -15.7
+     - \-
+     - +8.0 (FF); +12.7 sign-off
+     - 12 edges
+     - 0
+     - 60,501
+   * - tile grade-8 (tile synthesized for release 1.0's period)
+     - e77e9a6
+     - routed, signed off
+     - +25.4 (sign-off)
+     - 0
+     - +10.3 (sign-off, FF)
+     - \-
+     - 0
+     - 1,913
+   * - grade-8 (chained far bits, clock gates aimed again at the ECO)
+     - working tree of e77e9a6
+     - ECO, clean route
+     - -5.2 (final); flat -7.0
+     - \-
+     - +4.7 (FF)
+     - 9 edges
+     - 0
+     - 60,501
+   * - grade-9 (the cone's start registers drive it alone)
+     - working tree of 748179c
+     - ECO, clean route
+     - -8.3 (final; sign-off: slack met, 3 pins over); flat -10.1
+     - \-
+     - +6.8 (FF)
+     - 12 edges
+     - 0
+     - 60,501
+   * - grade-10 (30% of each slew limit in hand at placement)
+     - working tree of 74bba1f
+     - ECO, clean route
+     - -17.3 (sign-off, ``wt_tile`` to the weight port; 3 pins over the slew limit)
+     - \-
+     - +6.3 (FF)
+     - 14 edges
+     - 0
+     - 60,501
+   * - grade-11 (grade-9's route, ECO again with slew headroom by threshold)
+     - 74bba1f
+     - final, sign-off: every check but the flat check's planted fault
+     - +3.4 (sign-off); flat -9.3
+     - 0
+     - +9.7 (sign-off, FF); +4.2 flat
+     - 12 edges
+     - 0
+     - 60,501
 
 Rows tile-1, tile-2 and top-1 to top-4 were built at ``COLUMNS`` = 6.
 
@@ -307,6 +424,8 @@ Records
 
 - ``eco.rst``: the weight guard's ECO on the final top, runs eco-1 to
   eco-10, and the sign-off of eco-7 (top-16).
+- ``grade.rst``: the 1.1 GHz grade of release 1.2, from its trial at 909 ps
+  to its sign-off runs (grade-1 to grade-10).
 - ``release_1_1.rst``: the release runs of release 1.1 (top-17 to top-20),
   with short sign-off excerpts, and ``release_1_1_manifest.csv``, its hand-off's
   manifest as ``make release`` wrote it (``scripts/manifest.py``).

@@ -58,3 +58,9 @@ signoff-tile-1100: tile-1100 views-1100
 
 signoff-mxu-1100: top-1100 views-1100
 	signoff run signoff/$(TOP_1100).toml --out build/signoff/$(TOP_1100) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+# Small picture of the grade's final top for runs/
+.PHONY: picture-1100
+picture-1100: $(TOP_1100_RESULTS)/6_final.def
+	env PICTURE_DEF=$< PICTURE=runs/mxu_1100.png PICTURE_WIDTH=$(PICTURE_WIDTH) PICTURE_LEFS=$(TILE_1100_RESULTS)/mxu_tile.lef \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash scripts/picture.tcl > build/picture_1100.log 2>&1
