@@ -296,10 +296,13 @@ Bench runs are named by their ``+test=`` plusarg.
        tile boundary, where neither level's sign-off looks.
      - serious
      - The plan works against -90 ps. The worst flat paths are named by
-       class and tile position, and the tile's port budgets are split afresh
-       at 909 ps from them, so that each level's sign-off sees its share.
-     - flat timing of the grade at 909 ps over both levels, and the tile's
-       port budgets split at 909 ps (``make checks-1100``)
+       class and tile position, and the tile's port budgets are checked
+       afresh at 909 ps against them, so that each level's sign-off sees
+       its share. Release 1.0's split keeps both levels in margin on the
+       crossing paths, and the worst flat path lies in the top alone
+       (specification, section Margins at 909 ps).
+     - flat timing of the grade at 909 ps over both levels and the
+       tile-position record (``make checks-1100``, run grade-11)
    * - G2
      - A tile at 35% SLVT fails the 32% limit read at its own level, and the
        tiles hold about three quarters of the cells, not 70%.

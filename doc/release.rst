@@ -336,3 +336,148 @@ Pending and weaknesses of release 1.1
   by ``rst_n``, and bit 27 of the conflict counter. Its fifth, a transfer
   register that takes writes made after its transfer started, is caught by
   the transfers run since commit ed71e59 (``runs/mutants.rst``).
+
+Release 1.2
+-----------
+
+Release 1.2 is a 1.1 GHz grade of release 1.1's block: the same function,
+ports, outline and abstract, closed with ``clk`` at 909 ps at SS, every
+other limit unchanged in absolute terms (specification, section Release
+1.2: the 1.1 GHz grade). Its two levels are ``mxu_tile_1100`` and
+``mxu_1100``, built by ``make tile-1100`` and ``make top-1100`` into
+``build/mxu_tile_1100`` and ``build/mxu_1100`` from release 1.1's sources,
+with stage and constraint files of their own that run the released scripts.
+Releases 1.0 and 1.1 keep their own builds, scripts and views.
+
+The grade's tile is release 1.0's synthesized netlist, closed at 909 ps by
+threshold swaps in the layout, on release 1.0's outline and pin shapes. The
+grade's top is release 1.1's RTL synthesized afresh at 909 ps, on release
+1.0's floorplan, with these steps after the released ones:
+
+- the operand buses by plan: a buffer beside every row's mux, chained up
+  the spine or the column channel from a root beside the port register or
+  a buffer at the channel's foot;
+- each chain's last lockup latch beside the tile pin that it feeds, on the
+  leaf of the nearest top flop;
+- the registers that start ``tok_b_ready``'s paths beside its logic, their
+  far loads buffered apart;
+- the clock gates of the gated port and result registers at the threshold
+  that keeps their mean arrival at release 1.0's, at the tree stage and
+  again at the ECO on extracted wires;
+- slew headroom at the ECO by threshold swaps of the drivers of nets near
+  the limit.
+
+``make release-1.2`` builds the grade's hand-off into
+``build/release/handoff-1.2`` with its manifest, after checking the LEF of
+both levels against release 1.0's outline and pin rectangles. The views
+that the chip's flow reads are committed in ``views/mxu_tile_1100/`` and
+``views/mxu_1100/`` (integration notes, section The 1.1 GHz grade).
+
+Release 1.2 figures
+~~~~~~~~~~~~~~~~~~~
+
+From run grade-11 in the working build of commit 74bba1f (``runs/grade.rst``),
+with the tile of run grade-8. The flat figures read sign-off's extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Release 1.2
+     - Run
+   * - Core clock, setup at SS with 5% OCV
+     - 909 ps, 30 ps uncertainty
+     - tile +25.4 ps, top +3.4 ps
+     - sign-off
+   * - Hold at SS, TT and FF
+     - 10 ps uncertainty
+     - tile +10.3 ps, top +9.7 ps at FF; +4.2 ps flat, inside the tiles
+     - sign-off and flat timing
+   * - Flat setup over both levels
+     - met
+     - -9.3 ps, ``tok_b_ready`` from the masks (pending)
+     - flat timing
+   * - Throughput and latency
+     - 512 MACs per cycle, at most 10 cycles
+     - 512 MACs per cycle, 8 cycles fixed
+     - bench at 909 ps
+   * - Clock insertion and skew, nominal
+     - 590 ps, 100 ps
+     - 476.4 ps and 64.7 ps at SS, 291.3 ps and 41.1 ps at FF
+     - flat timing
+   * - Mean clock arrival, port and result registers, against release 1.0
+     - within 10 ps at SS and FF
+     - ports +3.9 and +1.5 ps, results -0.7 and +4.3 ps (flow's extraction)
+     - clock-arrival check
+   * - Clock slew at the registers, TT
+     - 60 ps
+     - 27.0 ps (top's sign-off), 27.3 ps (tile's), 28.0 ps flat
+     - sign-off and flat timing
+   * - Port skew
+     - 50 ps
+     - 22.0 ps
+     - sign-off
+   * - SLVT share
+     - 32% of each level's cells
+     - tile 14.7%, top 4.0%, block 12.3%
+     - own check
+   * - Static IR drop
+     - 1% tile, 2% top
+     - 0.36% and 1.37%
+     - sign-off
+   * - Power at the sustained workload, TT
+     - none
+     - 97.91 mW
+     - sign-off
+   * - Tile utilization, placed
+     - 58% +- 2
+     - 59.1%
+     - floorplan check
+   * - Crossbar and reduction, every tile position
+     - meet timing
+     - crossbar +238.7 ps at r3_c1, reduction +358.7 ps at r1_c0
+     - tile-position record (``runs/tile_record_1100.csv``)
+   * - Scan chains, balance
+     - within 10%
+     - 0.2% and 0.3% apart; block shift passes (47,800 bits)
+     - own checks
+   * - Outline and pins
+     - release 1.0's
+     - 286 tile pins and 1,671 top pins, pin rectangles and outlines equal
+     - LEF check
+   * - Routing, DRC and LVS
+     - clean
+     - clean
+     - sign-off
+
+Pending and weaknesses of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade is not signed off on flat timing. ``signoff/pending`` holds:
+
+- ``flat-1100``: flat setup over both levels misses by 9.3 ps at SS on the
+  path from the masks to ``tok_b_ready``. The flat check counts the input
+  and output budgets from one tile register, derated late for the input
+  and early for the output with no credit for their common clock path,
+  which takes 56 ps of the 179 ps. The top's own sign-off meets the path.
+  Three attempts missed (``runs/grade.rst``).
+- ``mxu_1100:faults:flat_late_clock_1100``: that check's planted fault
+  cannot show a change from pass to fail while the check fails without it.
+
+Weaknesses:
+
+- The top's setup margin at sign-off is +3.4 ps, and its hold at FF +9.7
+  ps, the thinnest of the block; flat hold inside the tiles is +4.2 ps.
+- The near-west crossbar paths run 446 to 463 um against roughly 200 to
+  250 um of Manhattan distance. They meet timing with +238.7 ps at r3_c1.
+- The weight port's inputs keep +2.2 ps on the flow's extraction.
+- The mean clock arrival is held to release 1.0's by the thresholds of the
+  clock gates alone. The 17 ungated port registers (``busy``, ``load_low``)
+  arrived 12 to 14 ps later than release 1.0's in run grade-8.
+- The release run from a clean checkout, in which releases 1.0 and 1.1
+  are rebuilt and compared with their hand-off manifests, was not made for
+  this release; the figures come from the working build.
+- Sign-off's mutant draw of the grade's top leaves release 1.1's three
+  survivors (30 of 30 and 17 of 20 caught), and that of its tile catches
+  28 of 30 and 16 of 20, as release 1.0's tile.

@@ -980,11 +980,16 @@ and the block gives up the whole 91 ps from its own share. For example, the
 combinational path from ``tok_a_valid`` and both masks to ``tok_b_ready``
 keeps 909 - 400 - 300 - 30 = 179 ps, where it had 270 ps at 1.0 GHz.
 
-The tile's port budgets (see `Tile partition budgets`_) are split afresh
-at 909 ps. The worst flat paths across the tile boundary are named by class
-and tile position, and the split follows from them, so that each level's
-sign-off sees its share of those paths. The grade's tile constraints carry
-the new split.
+The tile's port budgets (see `Tile partition budgets`_) were checked afresh
+at 909 ps against the worst flat paths across the tile boundary, by class
+and tile position (tile-position record of run grade-11). With release
+1.0's split, the worst crossbar path keeps +238.7 ps flat and +154.7 ps on
+the top's own timing, and the worst reduction path +358.7 ps flat, while
+the tile's own worst path is inside it (multiplier stage, +25.4 ps at
+sign-off). Moving the split would take margin from the tile, which has the
+least, for paths that do not need it, so the grade keeps release 1.0's
+split and each level's sign-off sees its share. The worst flat path of the
+grade lies in the top alone (see `Margins at 909 ps`_).
 
 Drop-in terms
 ~~~~~~~~~~~~~
@@ -1056,14 +1061,101 @@ has 6.44% SLVT over the block (run top-17).
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
 
-These are estimates from release 1.1's figures, not measurements of the
-grade. Power at TT on the sustained workload rises by the frequency ratio
-plus the leakage of the SLVT cells. Release 1.1's 89.72 mW (run top-20)
-becomes 98.7 mW by the ratio alone, and about 100 mW with the leakage. The
-top's static drop rises with it, from 1.33% of its 2% (VDD, run top-20) to
-about 1.5%. The power grid stays as in release 1.0.
+The plan estimated the grade from release 1.1's figures. Power at TT on
+the sustained workload rises by the frequency ratio plus the leakage of the
+SLVT cells: release 1.1's 89.72 mW (run top-20) becomes 98.7 mW by the
+ratio alone, and about 100 mW with the leakage. The top's static drop
+rises with it, from 1.33% of its 2% (VDD, run top-20) to about 1.5%. The
+power grid stays as in release 1.0.
+
+Sign-off measured the grade on the final layout (run grade-11), the top
+with every tile counted at its own run's power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, TT, sustained workload
+     - Release 1.1 (run top-20)
+     - Release 1.2 (run grade-11)
+   * - Power of the block
+     - 89.72 mW
+     - 97.91 mW (tile 4.25 mW each)
+   * - Static IR drop, top, against 2%
+     - 1.33% (VDD)
+     - 1.37%
+   * - Static IR drop, tile, against 1%
+     - 0.26% (release 1.0's tile)
+     - 0.36%
+
+Power rose by 9.1%, close to the frequency ratio of 10%, and the top's
+leakage at TT is 0.04 mW. The grid needed no change.
 
 Margins at 909 ps
 ~~~~~~~~~~~~~~~~~
 
-The table of this subsection comes from the grade's trial run.
+The plan's margins, read again from the grade's own runs. Every full-cycle
+path needs 91 ps more at 909 ps than at 1.0 GHz, and a half-cycle path
+45.5 ps. The trial is the first route of the top with release 1.0's stage
+scripts at 909 ps (run grade-3, global route, the top's own timing) and the
+tile synthesized for 909 ps (grade-1). The last column is the final
+layout (grade-11, and the tile of grade-8), at sign-off where it says so.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path, SS
+     - 1.0 GHz
+     - Plan at 909 ps, same layout
+     - Trial at 909 ps
+     - Final at 909 ps
+   * - tile, multiplier stage
+     - +36.6 ps (sign-off)
+     - about -55 ps
+     - +14.3 ps placed, +26.6 ps routed
+     - +25.4 ps (sign-off)
+   * - top, near-west crossbar (r3_c1)
+     - +49.3 ps over 647 um (release 1.1, flat)
+     - about -42 ps
+     - +147.1 ps
+     - +238.7 ps over 463 um (flat); +168.7 ps on the top's own timing
+   * - top, core reset to the tiles
+     - about +32 ps
+     - about -59 ps
+     - +168.7 ps
+     - +289.0 ps
+   * - top, weight half select to row 3
+     - +21.5 ps (release 1.1, sign-off)
+     - about -59 ps
+     - +58.4 ps (weight bus to the tiles)
+     - +114.9 ps
+   * - lockup latch to ``u_tile_r0_c1/scan_in``, half cycle
+     - +18.7 ps
+     - about -27 ps
+     - +4.6 ps
+     - +182.1 ps
+   * - ``tok_*`` to ``tok_b_ready``
+     - 270 ps of budget
+     - 179 ps of budget
+     - -40.5 ps
+     - met at sign-off; -8.2 ps on the flow's extraction
+   * - spine rows' adders, and the inputs to the port registers
+     - not named
+     - not named
+     - -110.7 ps (spine row 0), -41.2 ps (weight port)
+     - met at sign-off; +2.2 ps (weight port) on the flow's extraction
+   * - flat setup over both levels
+     - +0.7 ps (release 1.1, flow's extraction)
+     - about -90 ps
+     - -7.5 ps (first routed top, grade-5a)
+     - -9.3 ps, ``tok_b_ready`` from the masks (sign-off's extraction)
+
+The trial showed the plan's named paths with margin once routed, and
+named two classes that the plan had not: the spine rows' first-stage
+adders, behind gated clock branches that arrive apart, and the inputs to
+the port registers. Those and the plan's own steps closed in the layout
+(runs record, 1.1 GHz grade). The flat path from the masks to
+``tok_b_ready`` did not. Flat timing counts both of its budgets from one
+reference register, derated late for the input and early for the output,
+which takes 56 ps of the 179 ps, and its five SLVT gates and two port
+buffers need 133 ps. The top's own sign-off meets it, and the miss stands
+in ``signoff/pending``.
