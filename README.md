@@ -1,7 +1,8 @@
 # Nephrite-MXU
 
 Nephrite-MXU is an expert-segmented INT8 matrix engine for an MoE inference
-accelerator, hardened in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C). Two token
+accelerator, hardened in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C), and in a
+1.1 GHz grade (909 ps). Two token
 ports feed 16 tiles of 8 K-lanes by 4 columns through an operand crossbar,
 weights stay in the tiles, and a segmented reduction adds the partial sums of
 2-tile or 4-tile segments into eight result slots, at a fixed latency of 8
@@ -13,7 +14,7 @@ ring on its own clock.
 
 ## Status
 
-Release 1.0 and release 1.1. Release 1.0 is the block that
+Releases 1.0, 1.1 and 1.2. Release 1.0 is the block that
 went to chip integration: both levels gave **SIGNOFF PASS** in every mode
 and corner in run top-14, a clean `make signoff SIGNOFF_ARGS=--record` of
 commit 2ead678, and in the release run on commit 77bd4d4 (`runs/README.rst`,
@@ -26,40 +27,45 @@ weight guard: a tile adds zero to every sum until its weights were loaded
 and swapped since `rst_n`, and the ring register `ACTIVE_DEFINED` shows
 which tiles are loaded. The guard is a functional ECO on release 1.0's
 final top (`flow/mxu_eco/eco.tcl`, patches in `eco/`), with its own sign-off
-configuration `signoff/mxu_eco.toml` (run eco-10, `runs/eco.rst`).
+configuration `signoff/mxu_eco.toml` (run eco-10, `runs/eco.rst`). Its
+figures come from run top-20, the release run in one clean clone of commit
+ed71e59 (`runs/release_1_1.rst`), which gave **SIGNOFF PASS** for the tile,
+release 1.0's top and release 1.1's top, and `signoff run --release` on
+every configuration.
 
-The release 1.1 figures below come from run top-20, the release run in one
-clean clone of commit ed71e59 (`runs/release_1_1.rst`): `make signoff
-SIGNOFF_ARGS=--record` rebuilt both releases from their sources and gave
-**SIGNOFF PASS** for the tile, release 1.0's top and release 1.1's top, with
-every own check passing, and `signoff run --release` then gave **SIGNOFF
-PASS** on every configuration. `make release` built release 1.1's hand-off
-(manifest in `runs/release_1_1_manifest.csv`). Sign-off's lock check ran in
-each of these runs and passed. Commit ed71e59 adds a directed part to the
-transfers run of release 1.1's bench (`runs/mutants.rst`); every figure
-equals that of the release run top-19 on commit 3e8a1ac before it, and the
-hand-off differs from top-19's only in the dates inside the GDS and SPEF
-files. Commit cc66a7c, after that run, only restructures the bench's new
-part (same printed output in every run; sign-off's function checks of
-release 1.1's top passed on it, the full sign-off was not repeated).
+Release 1.2 is the 1.1 GHz grade of release 1.1: the same function, ports,
+outline, pins and tile places, closed with `clk` at 909 ps, every other
+limit unchanged (configurations `signoff/mxu_tile_1100.toml` and
+`signoff/mxu_1100.toml`, stages in `flow/mxu_tile_1100` and
+`flow/mxu_1100`, runs in `runs/grade.rst`). Its figures come from run
+grade-11 (the top) and the tile of run grade-8, in the working build of
+commit 74bba1f, not from a clean checkout. The grade's tile gives
+**SIGNOFF PASS**. The grade's top passes every check of sign-off and is
+**SIGNOFF OPEN**: the project's flat timing over both levels misses by
+9.3 ps on one path, from the masks to `tok_b_ready`, which the top's own
+sign-off meets, and that check's planted fault cannot show a change from
+pass to fail while it fails (`signoff/pending`). The grade is therefore
+**not signed off** on flat timing. The release run for release 1.2 (a clean
+checkout's `make signoff` with every release rebuilt and compared with its
+manifest, then `signoff run --release`) was not made.
 
-| Target | Limit | Release 1.0 (run top-14) | Release 1.1 top (run top-20) |
-|---|---|---|---|
-| Core clock | 1.0 GHz, SS, 5% OCV, 30 ps setup uncertainty | tile +36.6 ps; top +18.7 ps at SS (sign-off) | +14.2 ps at SS (sign-off) |
-| Hold, SS, TT and FF | 10 ps uncertainty | tile +10.4 ps; top +18.9 ps at FF (sign-off); +10.4 ps flat, inside the tiles | +16.4 ps at FF (sign-off); +10.7 ps flat (flow's extraction) |
-| Throughput, non-colliding masks | 512 MACs per cycle | 512 MACs per cycle (bench, at the ports) | 512 (bench) |
-| Latency, acceptance to segment sums | at most 10 cycles | 8 cycles, fixed (bench) | 8 cycles (bench) |
-| Clock insertion, pin to any flop | 590 ps | 477 ps at SS, 281 ps at FF (flat timing over both levels) | 475 ps at SS, 280 ps at FF (flat, flow's extraction) |
-| Clock skew, nominal | 100 ps | 81.1 ps at SS, 43.6 ps at FF (flat timing) | 81.3 ps at SS, 46.4 ps at FF (flat, flow's extraction) |
-| Clock slew at the registers, TT | 60 ps | 28.6 ps (sign-off); 28.6 ps through the hierarchy (flat) | 30.8 ps (sign-off); 31.5 ps (flat) |
-| SLVT share | at most 32% of cells | 6.4% of the block's cells | 6.4% |
-| Static IR drop | 1% tile, 2% top | tile 0.26%; top 1.33% VDD, 1.30% VSS at the feed pads | top 1.33% VDD, 1.29% VSS |
-| Tile utilization | 58% | 59.6% routed | the tile of release 1.0 |
-| Channels between tiles | at most 12 um | 11.99 um between columns, 11.94 um between rows | unchanged (frozen outline and tile places) |
-| Scan | 4 chains a tile and 4 in the top, within 10% | chains within 0.3%; block chains through all 16 tiles; shift simulation of the routed netlists passes (47,608 bits) | top chains 1,297 to 1,299 (0.2%); block shift passes (47,800 bits) |
-| Routing, DRC and LVS | clean | both levels clean | clean |
-| Die (goal) | 1,914 um2 tile, 60,502 um2 top | 43.74 x 43.74 um = 1,913 um2; 245.97 x 245.97 um = 60,501 um2 | 60,501 um2, release 1.0's outline |
-| Cells | about 22,000 a tile, 370,000 in all (estimates) | tile 6,067 synthesized; top 14,965 synthesized, 35,297 placed | 784 added (96 flops, 200 gates, 488 repair buffers), none moved, removed or resized; 4,649 nets rerouted (sign-off's goals) |
+| Target | Limit | Release 1.0 (run top-14) | Release 1.1 top (run top-20) | Release 1.2 grade at 909 ps (runs grade-11, grade-8) |
+|---|---|---|---|---|
+| Core clock | 1.0 GHz, SS, 5% OCV, 30 ps setup uncertainty | tile +36.6 ps; top +18.7 ps at SS (sign-off) | +14.2 ps at SS (sign-off) | 909 ps: tile +25.4 ps, top +3.4 ps at SS (sign-off); flat -9.3 ps on `tok_b_ready`, **open** |
+| Hold, SS, TT and FF | 10 ps uncertainty | tile +10.4 ps; top +18.9 ps at FF (sign-off); +10.4 ps flat, inside the tiles | +16.4 ps at FF (sign-off); +10.7 ps flat (flow's extraction) | tile +10.3 ps, top +9.7 ps at FF (sign-off); +4.2 ps flat |
+| Throughput, non-colliding masks | 512 MACs per cycle | 512 MACs per cycle (bench, at the ports) | 512 (bench) | 512 (bench at 909 ps) |
+| Latency, acceptance to segment sums | at most 10 cycles | 8 cycles, fixed (bench) | 8 cycles (bench) | 8 cycles, 7.27 ns (bench) |
+| Clock insertion, pin to any flop | 590 ps | 477 ps at SS, 281 ps at FF (flat timing over both levels) | 475 ps at SS, 280 ps at FF (flat, flow's extraction) | 476 ps at SS, 291 ps at FF (flat); port and result registers within 4.3 ps of release 1.0's mean arrival |
+| Clock skew, nominal | 100 ps | 81.1 ps at SS, 43.6 ps at FF (flat timing) | 81.3 ps at SS, 46.4 ps at FF (flat, flow's extraction) | 64.7 ps at SS, 41.1 ps at FF (flat) |
+| Clock slew at the registers, TT | 60 ps | 28.6 ps (sign-off); 28.6 ps through the hierarchy (flat) | 30.8 ps (sign-off); 31.5 ps (flat) | 27.0 ps (sign-off); 28.0 ps (flat) |
+| SLVT share | at most 32% of cells | 6.4% of the block's cells | 6.4% | tile 14.7%, top 4.0%, block 12.3% |
+| Static IR drop | 1% tile, 2% top | tile 0.26%; top 1.33% VDD, 1.30% VSS at the feed pads | top 1.33% VDD, 1.29% VSS | tile 0.36%, top 1.37% |
+| Tile utilization | 58% | 59.6% routed | the tile of release 1.0 | 59.1% placed, 60.6% routed |
+| Channels between tiles | at most 12 um | 11.99 um between columns, 11.94 um between rows | unchanged (frozen outline and tile places) | release 1.0's outline, pins and tile places |
+| Scan | 4 chains a tile and 4 in the top, within 10% | chains within 0.3%; block chains through all 16 tiles; shift simulation of the routed netlists passes (47,608 bits) | top chains 1,297 to 1,299 (0.2%); block shift passes (47,800 bits) | chains within 0.3%; block shift passes (47,800 bits) |
+| Routing, DRC and LVS | clean | both levels clean | clean | clean |
+| Die (goal) | 1,914 um2 tile, 60,502 um2 top | 43.74 x 43.74 um = 1,913 um2; 245.97 x 245.97 um = 60,501 um2 | 60,501 um2, release 1.0's outline | 1,913 um2 and 60,501 um2, release 1.0's |
+| Cells | about 22,000 a tile, 370,000 in all (estimates) | tile 6,067 synthesized; top 14,965 synthesized, 35,297 placed | 784 added (96 flops, 200 gates, 488 repair buffers), none moved, removed or resized; 4,649 nets rerouted (sign-off's goals) | tile 6,067 synthesized (release 1.0's netlist), 6,976 placed; top 15,144 synthesized, 33,573 placed; 112,131 in all levels' logic |
 
 ## What is closed and what is open
 
@@ -101,9 +107,22 @@ Closed:
 - Release 1.1's hand-off from `make release`, with the top's LEF checked
   against release 1.0's outline and pins, and its views committed in
   `views/mxu_eco/`.
+- Release 1.2's grade: specification section with its targets, drop-in
+  terms and margins at 909 ps, review rows G1 to G9, integration notes and
+  release notes; the grade's own stage and constraint files, which run the
+  released scripts and add the operand buses by plan, the lockup latches by
+  their tile pins, `tok_b_ready`'s start registers beside its logic, the
+  clock gates' aim at release 1.0's arrival and the ECO's slew headroom;
+  its tile signed off (**SIGNOFF PASS**, run grade-8); its top passing
+  every sign-off check but the planted fault of the flat check; its own
+  checks (clock arrival against release 1.0, flat timing, clock slew, SLVT
+  share, chains, block scan shift, four-state checks, tile-position record
+  `runs/tile_record_1100.csv`, views, LEF of both levels against release
+  1.0's), each with a planted fault; its views in `views/mxu_tile_1100/`
+  and `views/mxu_1100/`, compared at every sign-off run.
 - CI: `.ci/run` (which calls `make ci`) passed with an empty HOME in a
   fresh clone of commit 4966dfc, in about 20 minutes, with its ten steps (and
-  before that on commit 074b272).
+  before that on commit 074b272). With the grade's steps, see Open.
 - The own checks: block scan shift simulation through the four chains that
   run through the top and all sixteen tiles, four-state reset check of the
   RTL and netlists, flat timing across both levels with insertion and skew,
@@ -113,6 +132,23 @@ Closed:
   faults check shows it catching.
 
 Open:
+
+- Release 1.2 is not signed off on flat timing: the flat check over both
+  levels misses by 9.3 ps at SS from the masks to `tok_b_ready`, and its
+  planted fault cannot show a change while it fails (`signoff/pending`,
+  `runs/grade.rst`). The grade's top is SIGNOFF OPEN on that row alone.
+- Release 1.2's release run was not made: no clean checkout has rebuilt
+  every release with `make signoff` and compared releases 1.0 and 1.1 with
+  their hand-off manifests, and `signoff run --release` was not run on the
+  grade. Its figures come from the working build.
+- The grade's thin margins: the top's setup +3.4 ps and hold +9.7 ps at
+  sign-off, flat hold +4.2 ps inside the tiles, the weight port's inputs
+  +2.2 ps on the flow's extraction; its near-west crossbar paths run 446 to
+  463 um, short of their Manhattan length.
+- CI with the grade's steps: a fresh clone of commit 74bba1f with an empty
+  HOME ran 15 steps in 35 minutes while a sign-off run shared the machine,
+  and failed the two grade lock steps, which then ran with their design
+  check (commit 453d4c5); see `runs/grade.rst` for the run that followed.
 
 - The thinnest margins of release 1.1's top: flat setup +0.7 ps at SS on
   the flow's extraction (+14.2 ps at sign-off), and 4,649 nets rerouted
@@ -155,6 +191,11 @@ Known weaknesses:
 - The near-west tiles' crossbar paths run up to 647 um, behind a repeater
   chain that loops through both column channels (run top-15). They meet
   timing, with +57.8 ps at r3_c1 the thinnest.
+- A probe of the grade's view check, run on release 1.1's top as a stand-in,
+  found release 1.1's top Liberty views apart from its netlist and SPEF
+  (`res_sum[0]` clock-to-output 331 ps in the SS view against 606 ps
+  measured). No check of release 1.1's views exists, and the finding was not
+  looked into further; the grade's own views pass the view check.
 - Cell counts are far below the estimates (6,067 a tile, about 131,000
   placed in all against 370,000). No logic was added to reach them.
 
@@ -165,35 +206,42 @@ OpenROAD, KLayout, Verilator and the tools listed in `tools/README.rst`,
 which also says which tool runs each step.
 
 | Command | Does |
-|---|---|
-| `make ci` | the test command: model tests, lock, design, bench, coverage and mutants at both levels and for release 1.1's top, the tile flow through global placement with its checks, equivalence, early sign-off checks, floorplan and scan check |
+|---|---|---|
+| `make ci` | the test command: model tests, lock, design, bench, coverage and mutants at both levels and for release 1.1's top, the tile flow through global placement with its checks, equivalence, early sign-off checks, floorplan and scan check; for the grade, lock and design, early checks of both levels and the floorplan check |
 | `make` | the tile from RTL to GDS, views and scan shift simulation |
 | `make top` | the top to GDS, views, Liberty at SS, TT and FF, extraction (refused while the route has shorts), block scan shift simulation and picture |
 | `make eco` | release 1.1's top: the patched RTL and bench, their synthesis, the ECO stage on release 1.0's final top, fill, extraction, GDS, views, block scan shift and picture |
-| `make signoff` | both levels and the ECO from RTL to GDS, the three whole sign-off runs and the own checks of both releases (`scripts/checks.mk`, `scripts/eco_checks.mk`) |
+| `make signoff` | every level of the three releases from RTL to GDS, the five whole sign-off runs and the own checks of all three releases (`scripts/checks.mk`, `scripts/eco_checks.mk`, `scripts/checks_1100.mk`) |
+| `make tile-1100`, `make top-1100` | the grade's tile and top to GDS, views and scan shift simulation, in `build/mxu_tile_1100` and `build/mxu_1100` |
+| `make signoff-tile-1100`, `make signoff-mxu-1100` | the whole sign-off run of one level of the grade |
+| `make checks-1100` | the grade's own checks, on sign-off's views (`FINAL_VIEWS=flow` for the flow's) |
+| `make release-1.2` | the grade's hand-off in `build/release/handoff-1.2`, with its manifest and the LEF check of both levels against release 1.0 (`make views-1100` and `make views-update-1100` for the views) |
+| `make clock-reference-1100` | release 1.0's clock arrival at the gated port and result registers, which the grade's clock gates are aimed at |
 | `make signoff-tile`, `make signoff-mxu`, `make signoff-eco` | the whole sign-off run of one level or of release 1.1's top |
 | `make checks-eco` | release 1.0's own checks on the changed top, the ECO clock check and the four-state bench of the guard |
 | `make checks-placed` | the own checks on the placed design |
 | `make release` | release 1.1's hand-off in `build/release/handoff`, with its manifest and the LEF check against release 1.0 (`make release-1.0` gives release 1.0's) |
 | `make extraction` | sign-off's extraction of both levels alone, the SPEF that the hand-off ships |
 | `make check-views` | the hand-off Liberty views against timing of the hand-off netlists and SPEF, arc by arc |
-| `make tile-record RECORD_RUN=NAME` | the tile-position record, `runs/tile_record.csv` (`make tile-record-eco` for release 1.1) |
+| `make tile-record RECORD_RUN=NAME` | the tile-position record, `runs/tile_record.csv` (`make tile-record-eco` for release 1.1, `make tile-record-1100` for the grade) |
 | `make integration-figures` | the figures of the integration notes, from the build |
 
-`make signoff` builds every layout and view first, then runs the tile's
-sign-off, then the two tops' sign-off runs side by side (4 jobs each, about
-28 GB of memory together), then the own checks. In a clean checkout of
-commit ed71e59 it took 118 minutes and gave SIGNOFF PASS for all three
-configurations and a pass of every own check (run top-20). Release 1.0
-alone, in a clean checkout of commit 2ead678, took 103 minutes (run
-top-14).
+`make signoff` builds every layout and view first, then runs the two
+tiles' sign-off side by side, then the two tops of releases 1.0 and 1.1
+side by side (4 jobs each, about 28 GB of memory together), then the
+grade's top, then the own checks. Before the grade was added, in a clean
+checkout of commit ed71e59, it took 118 minutes and gave SIGNOFF PASS for
+all three configurations and a pass of every own check (run top-20).
+Release 1.0 alone, in a clean checkout of commit 2ead678, took 103 minutes
+(run top-14). With the grade it has not been run whole: the grade's two
+sign-off runs took about 19 and 43 minutes in the working build.
 
 `build/` is a scratch folder and is never committed.
 
 ## Layout of the repository
 
 | Folder | Contents |
-|---|---|
+|---|---|---|
 | `rtl/` | Verilog of both levels, one module per file |
 | `tb/` | the testbench |
 | `eco/` | release 1.1's RTL and bench changes, as patches that make applies to copies |
@@ -204,6 +252,6 @@ top-14).
 | `scripts/` | own checks, GDS merge, scan shift simulation, release packaging, CI |
 | `signoff/`, `designs/` | sign-off configurations, design files and the pending list |
 | `doc/` | specification, interface, integration notes, design review |
-| `views/` | the LEF, Liberty, SDC and chain views that the chip's flow reads, as `make release` builds them (`views/mxu_eco/` for release 1.1's top) |
+| `views/` | the LEF, Liberty, SDC and chain views that the chip's flow reads, as `make release` builds them (`views/mxu_eco/` for release 1.1's top, `views/mxu_tile_1100/` and `views/mxu_1100/` for the grade) |
 | `runs/` | run table, run records, pictures and recorded sign-off figures |
 | `tools/` | everything that names the team's tools |
