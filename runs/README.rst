@@ -425,7 +425,9 @@ Records
 - ``eco.rst``: the weight guard's ECO on the final top, runs eco-1 to
   eco-10, and the sign-off of eco-7 (top-16).
 - ``grade.rst``: the 1.1 GHz grade of release 1.2, from its trial at 909 ps
-  to its sign-off runs (grade-1 to grade-10).
+  to its sign-off runs (grade-1 to grade-11), and
+  ``release_1_2_manifest.csv``, its hand-off's manifest from the working
+  build (``make release-1.2``).
 - ``release_1_1.rst``: the release runs of release 1.1 (top-17 to top-20),
   with short sign-off excerpts, and ``release_1_1_manifest.csv``, its hand-off's
   manifest as ``make release`` wrote it (``scripts/manifest.py``).
@@ -435,7 +437,9 @@ positions it gives the worst crossbar and reduction path with setup slack at
 SS, hold slack at FF, start and end points and routed length. It is written by
 ``make tile-record`` and names its run in its first line.
 ``tile_record_eco.csv`` is the same record of release 1.1's changed top,
-written by ``make tile-record-eco``. ``mxu_eco.png`` is release 1.1's top.
+written by ``make tile-record-eco``, and ``tile_record_1100.csv`` that of
+the grade at 909 ps (``make tile-record-1100``, run grade-11).
+``mxu_1100.png`` is the grade's final top (``make picture-1100``). ``mxu_eco.png`` is release 1.1's top.
 
 ``signoff.csv`` holds the figures of the last recorded sign-off run, written by
 ``signoff run --record``. ``mxu.png`` (the final top) and ``mxu_tile.png``
