@@ -239,3 +239,32 @@ start registers beside it (grade-7), the readies aimed 30 ps beyond their
 budget in layout (grade-8), and the start registers' far loads buffered
 apart (grade-9). The top's own sign-off meets the path. It stays open in
 ``signoff/pending``.
+
+Sign-off and CI
+---------------
+
+The whole sign-off run of grade-11's top with the two pending rows gave
+SIGNOFF OPEN, 30 checks passing and the faults check open on
+``flat_late_clock_1100`` alone; the run without the rows gave SIGNOFF FAIL
+on that item only. The tile's whole run gave SIGNOFF PASS. Excerpts:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        54 of 54 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  levels       1 of 1 items passed
+   SIGNOFF OPEN mxu_1100 (not signed off): 30 passed; open: faults; not applicable: frozen, antenna, record
+   SIGNOFF PASS mxu_tile_1100: 29 passed; not applicable: frozen, macros, antenna, levels, record
+
+A fresh clone of commit 74bba1f ran CI with an empty HOME and failed the
+two grade lock steps: with no lock beside the clone a lock-only run judges
+nothing, and such a run fails. They now run with the design check. A fresh
+clone of commit 453d4c5 then passed all 15 steps in 37 minutes, with a
+sign-off run sharing the machine.
+
+Not run: the release run of release 1.2, a clean checkout's ``make
+signoff`` with all five configurations followed by ``signoff run
+--release`` on each, and the comparison of releases 1.0 and 1.1 rebuilt
+from it with their hand-off manifests.

@@ -40,8 +40,8 @@ limit unchanged (configurations `signoff/mxu_tile_1100.toml` and
 `flow/mxu_1100`, runs in `runs/grade.rst`). Its figures come from run
 grade-11 (the top) and the tile of run grade-8, in the working build of
 commit 74bba1f, not from a clean checkout. The grade's tile gives
-**SIGNOFF PASS**. The grade's top passes every check of sign-off and is
-**SIGNOFF OPEN**: the project's flat timing over both levels misses by
+**SIGNOFF PASS**. The grade's top passes every check of sign-off but one
+planted fault and is **SIGNOFF OPEN**: the project's flat timing over both levels misses by
 9.3 ps on one path, from the masks to `tok_b_ready`, which the top's own
 sign-off meets, and that check's planted fault cannot show a change from
 pass to fail while it fails (`signoff/pending`). The grade is therefore
@@ -122,7 +122,8 @@ Closed:
   and `views/mxu_1100/`, compared at every sign-off run.
 - CI: `.ci/run` (which calls `make ci`) passed with an empty HOME in a
   fresh clone of commit 4966dfc, in about 20 minutes, with its ten steps (and
-  before that on commit 074b272). With the grade's steps, see Open.
+  before that on commit 074b272), and with the grade's five steps on commit
+  453d4c5 (all 15 passed).
 - The own checks: block scan shift simulation through the four chains that
   run through the top and all sixteen tiles, four-state reset check of the
   RTL and netlists, flat timing across both levels with insertion and skew,
@@ -145,10 +146,11 @@ Open:
   sign-off, flat hold +4.2 ps inside the tiles, the weight port's inputs
   +2.2 ps on the flow's extraction; its near-west crossbar paths run 446 to
   463 um, short of their Manhattan length.
-- CI with the grade's steps: a fresh clone of commit 74bba1f with an empty
-  HOME ran 15 steps in 35 minutes while a sign-off run shared the machine,
-  and failed the two grade lock steps, which then ran with their design
-  check (commit 453d4c5); see `runs/grade.rst` for the run that followed.
+- CI time with the grade's steps: `.ci/run` passed all 15 steps with an
+  empty HOME in a fresh clone of commit 453d4c5 in 37 minutes, while a
+  sign-off run shared the machine (three jobs for each function check);
+  alone it was not timed. The grade's steps add about 3 minutes of early
+  checks and the grade tile's flow beside the 20 minutes of release 1.1's.
 
 - The thinnest margins of release 1.1's top: flat setup +0.7 ps at SS on
   the flow's extraction (+14.2 ps at sign-off), and 4,649 nets rerouted
