@@ -66,6 +66,7 @@ step floorplan make check-floorplan
 # The 1.1 GHz grade: its limits against the lock, the constraints and taps
 # of both levels on their placed layouts, and the floorplan and scan
 # targets on its placed tile
+
 # The design check goes with the lock, since a run that judges nothing
 # fails where no lock is beside the checkout.
 grade_lock() {
