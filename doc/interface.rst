@@ -288,7 +288,7 @@ Where requests meet
    * - ``rst_n`` during a token, weight or configuration transfer
      - beats already accepted are dropped; no port accepts while the core is in reset; the core reloads the full configuration from the ring before its readies rise
    * - ``ring_rst_n`` during a ring beat or configuration transfer
-     - beats in the node are dropped; the registers return to their defaults, which the core then loads
+     - beats still in the node when the reset acts, within 3 ring edges of the fall, are dropped, and until then the node passes beats as usual; the registers return to their defaults, which the core then loads
    * - ``rst_n`` between the two halves of a weight beat
      - the weights of every tile are undefined afterwards and must be reloaded (in release 1.1 they read as zero, see below)
 
@@ -313,6 +313,11 @@ Reset timing
 
 Both clocks must run during and after either reset. In test mode the ring
 side runs on ``clk``, so the minimum is 8 cycles of ``clk`` (80 ns at 10 ns).
+The other bounds then count in cycles of ``clk``, with both synchronisers
+resolving one cycle late as in ``func``: the counter mirror lags by at most 12
+cycles, the counters and ``ACTIVE_DEFINED`` may read zero for 13 cycles after
+``ring_rst_n`` rises, the token and weight readies are back within 19 cycles
+after either reset rises, and ``ring_in_ready`` within 6.
 
 Test mode
 ---------
@@ -351,7 +356,9 @@ listed here, and everything else above holds for both releases.
 70 ns, as the counters are, and reads zero in the first 100 ns after
 ``ring_rst_n``. A write to it is ignored. Software loads every tile that it
 enables, reads ``ACTIVE_DEFINED`` until the bits of those tiles are set, and
-only then sends tokens.
+only then sends tokens. For 75 ns after ``rst_n`` falls a read can still
+return the bits from before the reset, so recovery code reads the register
+only after that.
 
 .. list-table::
    :header-rows: 1

@@ -370,9 +370,12 @@ same minimum so that one figure serves both resets, alone and together.
 ``rst_n`` alone. Token and weight readies fall within 3 core edges of ``rst_n``
 falling, and the core pipeline is reset one edge later. While it is held, the
 core's handshake flops follow the synchronised ring toggles, so that no old
-request is taken as new when it ends. When it ends, the core requests a
-transfer and keeps its readies low until it has loaded a transfer that the ring
-side started after seeing that request. The readies then rise no later than
+request is taken as new when it ends. Its request for a transfer stands from
+the start of the reset, and while the reset is held the core acknowledges
+unread every transfer that reaches it. After the release it loads the first
+transfer that arrives, which the ring side starts no earlier than the release,
+so it carries every configuration write made before ``rst_n`` rose. The
+readies then rise no later than
 70 ns after ``rst_n`` rises, whatever number of transfers came before. The
 figure allows for both synchronisers resolving one cycle late. The
 ring side is not affected, and its registers and ``busy`` bit keep working.
