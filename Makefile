@@ -351,6 +351,7 @@ include scripts/checks.mk
 include scripts/eco_checks.mk
 include scripts/release.mk
 include scripts/checks_1100.mk
+include scripts/columns.mk
 include scripts/release_1100.mk
 
 # Early check of the top's constraints and taps on its placed layout

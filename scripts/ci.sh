@@ -52,6 +52,11 @@ step eco-sources make eco-sources
 function_level mxu_eco
 step function-eco function_result mxu_eco
 
+# The top at tile widths other than four, and the same bench failing on the
+# top's text as released, which kept every tile at four columns
+step columns make columns-test
+step columns-released make columns-test-released
+
 # Tile flow through global placement, and its netlist against the RTL
 step flow make ci-flow
 step equivalence make ci-equiv

@@ -9,7 +9,7 @@ TOP_1100 = mxu_1100
 TOP_1100_RESULTS = build/$(TOP_1100)
 TOP_1100_ARGS = $(TILE_1100_ARGS) TOP_RESULTS=$(TOP_1100_RESULTS) TOP_STAGES=flow/$(TOP_1100) \
     TOP_SETUP="$(COMMON) flow/mxu/setup.tcl flow/$(TOP_1100)/setup.tcl" \
-    TOP_FUNC_SDC=constraints/$(TOP_1100)/func.sdc TOP_RTL="$(ECO_RTL)" \
+    TOP_FUNC_SDC=constraints/$(TOP_1100)/func.sdc TOP_RTL="$(ECO_SYNTH_RTL)" \
     TOP_FLOORPLAN_FILES="flow/$(TOP_1100)/floorplan.tcl flow/mxu/pins.tcl flow/mxu/regions.tcl flow/common/scan_swap.tcl" \
     TILE_LEF=$(TILE_1100_RESULTS)/mxu_tile.lef TILE_SS_LIB=$(TILE_1100_RESULTS)/mxu_tile_ss.lib \
     TILE_TT_LIB=$(TILE_1100_RESULTS)/mxu_tile_tt.lib TILE_FF_LIB=$(TILE_1100_RESULTS)/mxu_tile_ff.lib \

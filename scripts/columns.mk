@@ -1,0 +1,111 @@
+# Top-level bench at tile widths other than the one in use
+
+COLUMNS_VALUES ?= 6 3 5
+COLUMNS_RTL_DIR ?= rtl
+COLUMNS_BUILD ?= build/columns
+COLUMNS_BENCH = tb/mxu_columns_tb.sv
+COLUMNS_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+
+# One elaboration a width. The RTL folder can be pointed at a copy to replay
+# a fault. The bench prints COLUMNS PASS last, and anything else fails.
+.PHONY: columns-test
+columns-test: override THREADS = 4
+columns-test:
+	@test -n '$(SIM_RUN_PARAMS)' || { echo "SIM_RUN_PARAMS is not defined by the tool include"; exit 1; }
+	@test -n '$(COLUMNS_MODELS)' || { echo "no cell models under $(FLOW_HOME)"; exit 1; }
+	@status=0; for columns in $(COLUMNS_VALUES); do \
+	    dir=$(COLUMNS_BUILD)/$$columns; \
+	    mkdir -p $$dir; \
+	    { printf '%s\n' $(COLUMNS_MODELS); \
+	      python3 -c "import json; print('\n'.join(json.load(open('designs/mxu.json'))['files']))" | sed 's#^rtl/#$(COLUMNS_RTL_DIR)/#'; \
+	      echo $(COLUMNS_BENCH); } > $$dir/files.f; \
+	    echo "columns $$columns, RTL from $(COLUMNS_RTL_DIR)"; \
+	    $(call SIM_RUN_PARAMS,$$dir/files.f,mxu_columns_tb,COLUMNS=$$columns) > $$dir/bench.log 2>&1; \
+	    result=$$?; \
+	    if [ $$result -eq 0 ] && tail -1 $$dir/bench.log | grep -q "^COLUMNS PASS at COLUMNS = $$columns:"; then \
+	        tail -1 $$dir/bench.log; \
+	    else \
+	        grep -m 6 -E 'expected|unknown|COLUMNS FAIL' $$dir/bench.log; \
+	        echo "columns $$columns failed (exit $$result), see $$dir/bench.log"; \
+	        status=1; \
+	    fi; \
+	done; exit $$status
+
+# The bench fails on the top's text as released, in which every tile keeps
+# its own default of four columns.
+.PHONY: columns-test-released
+columns-test-released: $(TOP_SOURCES)/released
+	@! $(MAKE) --no-print-directory columns-test COLUMNS_RTL_DIR=$(TOP_SOURCES)/rtl COLUMNS_VALUES=6 \
+	    COLUMNS_BUILD=build/columns/released
+	@echo "PASS: the bench fails at six columns on the text as released"
+
+# Equivalence of the current RTL, at its default of four columns, with the
+# netlists of every release, which were built from the text as released. The
+# tile stays the hard block of each release's own Liberty view. Its RTL text
+# is read too, since a parameter on a cell of the library is refused without
+# it, and the library cell then takes its place.
+COLUMNS_EQUIV_DIR = build/columns/equiv
+COLUMNS_EQUIV_CLOCKS = clk ring_clk
+COLUMNS_EQUIV_BUDGET = 1800
+COLUMNS_EQUIV_RTL = $(TOP_RTL) rtl/mxu_tile.v
+COLUMNS_EQUIV_ECO_RTL = $(ECO_RTL) $(ECO_SOURCES)/rtl/mxu_tile.v
+COLUMNS_EQUIV_ENV = DESIGN=$(TOP) EQUIV_CLOCKS="$(COLUMNS_EQUIV_CLOCKS)" EQUIV_BUDGET=$(COLUMNS_EQUIV_BUDGET) EQUIV_DROP_NETLIST_PORTS=1
+
+# In a final netlist the chains run from the top's flops through lockup
+# latches into each tile, where the RTL links the tiles alone. The tiles'
+# scan inputs are therefore tied low on both sides there. With scan enable
+# held low the tile reads none of them, as its own check shows, and the
+# scan shift simulation covers the chains.
+COLUMNS_EQUIV_CHAIN_PINS = mxu_tile/scan_in
+
+# name, netlist, RTL files, tile view, hint folders, pins tied low. The
+# layouts are never prerequisites, so that no check starts a layout run, and
+# a missing input fails the check instead.
+define columns_equiv
+	@rm -f $(COLUMNS_EQUIV_DIR)/$(1)/verdict
+	@for input in $(2) $(4) $(5); do \
+	    test -e $$input || { echo "FAIL: $(1) cannot run, $$input is missing"; exit 1; }; \
+	done
+	@echo "columns equivalence $(1): $(2)"
+	@start=$$(date +%s); status=0; \
+	env $(COLUMNS_EQUIV_ENV) EQUIV_TIE_LOW="$(6)" $(EQUIV_RUN) $(COLUMNS_EQUIV_DIR)/$(1) $(2) "$(3)" "$(SS_LIBS) $(4)" \
+	    "$(SCAN_OUTPUTS)" $(SCAN_ENABLE) "$(5)" || status=$$?; \
+	echo "$(1): $$(cat $(COLUMNS_EQUIV_DIR)/$(1)/verdict 2>/dev/null || echo 'no verdict') in $$(($$(date +%s) - start)) s"; \
+	exit $$status
+endef
+
+COLUMNS_EQUIV_CHECKS = check-columns-equiv-1.0-synth check-columns-equiv-1.0 check-columns-equiv-1.1 check-columns-equiv-1.2
+.PHONY: check-columns-equiv check-columns-equiv-bad columns-equiv-bad-run $(COLUMNS_EQUIV_CHECKS)
+check-columns-equiv:
+	@status=0; for check in $(COLUMNS_EQUIV_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || status=1; \
+	done; exit $$status
+
+# Release 1.0: the synthesized netlist, and the final one with its chains
+check-columns-equiv-1.0-synth:
+	$(call columns_equiv,release-1.0-synth,$(TOP_NETLIST),$(COLUMNS_EQUIV_RTL),$(TILE_SS_LIB),$(TOP_RESULTS)/synth/stages,)
+
+check-columns-equiv-1.0:
+	$(call columns_equiv,release-1.0,$(TOP_RESULTS)/$(TOP).v,$(COLUMNS_EQUIV_RTL),$(TILE_SS_LIB),$(TOP_RESULTS)/synth/stages,$(COLUMNS_EQUIV_CHAIN_PINS))
+
+# Release 1.1 is an ECO on release 1.0's layout, yet the hints of its own
+# synthesis fit it best. With release 1.0's alone the check took three times
+# as long.
+check-columns-equiv-1.1: $(ECO_SOURCES)/patched
+	$(call columns_equiv,release-1.1,$(ECO_RESULTS)/$(TOP).v,$(COLUMNS_EQUIV_ECO_RTL),$(TILE_SS_LIB),$(ECO_RESULTS)/synth/stages,$(COLUMNS_EQUIV_CHAIN_PINS))
+
+# Release 1.2, the 1.1 GHz grade, with its own tile
+check-columns-equiv-1.2: $(ECO_SOURCES)/patched
+	$(call columns_equiv,release-1.2,$(TOP_1100_RESULTS)/$(TOP).v,$(COLUMNS_EQUIV_ECO_RTL),$(TILE_1100_RESULTS)/mxu_tile_ss.lib,$(TOP_1100_RESULTS)/synth/stages,$(COLUMNS_EQUIV_CHAIN_PINS))
+
+# Release 1.0's final netlist against release 1.1's RTL, which adds the weight
+# guard, must be found different. No answer fails this target as well.
+check-columns-equiv-bad: $(ECO_SOURCES)/patched
+	@if $(MAKE) --no-print-directory columns-equiv-bad-run; then \
+	    echo "FAIL: release 1.0's netlist passed against release 1.1's RTL"; exit 1; fi
+	@test "$$(cat $(COLUMNS_EQUIV_DIR)/bad/verdict 2>/dev/null)" = different || { \
+	    echo "FAIL: the planted difference was not found"; exit 1; }
+	@echo "PASS: release 1.0's netlist differs from release 1.1's RTL"
+
+columns-equiv-bad-run:
+	$(call columns_equiv,bad,$(TOP_RESULTS)/$(TOP).v,$(COLUMNS_EQUIV_ECO_RTL),$(TILE_SS_LIB),$(TOP_RESULTS)/synth/stages,$(COLUMNS_EQUIV_CHAIN_PINS))
