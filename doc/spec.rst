@@ -410,13 +410,22 @@ the defaults, each by the drain rule.
      - ``test_mode`` = 1, ``scan_en`` = 1
    * - ``capture``
      - ``clk`` 10 ns, ``ring_clk`` replaced by ``clk``
-     - ``test_mode`` = 1, ``scan_en`` = 0
+     - ``test_mode`` = 1; ``scan_en`` timed as an input of ``clk``
 
 In test mode a clock mux hands the ring flops to ``clk``, so one clock serves
 every chain. Clock gates take ``scan_en`` as their test enable, so they are
 transparent in shift. In capture mode the ring and core flops share one clock,
 so the paths between them are real one-cycle paths, and they are timed for
 setup and hold in that mode without the asynchronous bounds of ``func``.
+
+``scan_en`` changes twice in every pattern, from shift to capture and back,
+and drives the scan mux of every chain flop and the test enable of every
+clock gate in both levels. Capture therefore times it as an input of ``clk``
+rather than holding it, with an input delay of at most 5 ns and at least 0
+against the mean clock arrival at the registers (at least 50 ps at a tile's
+pin), so its whole buffer tree is timed for setup and hold at SS and FF with
+the 5% OCV. The views carry its arcs, written with it free, beside the
+functional arcs of every other pin.
 
 Scan
 ----

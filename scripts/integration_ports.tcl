@@ -31,6 +31,7 @@ set groups {
     ring_outputs   to   {ring_in_ready ring_out_valid ring_out_data[*]}
     scan_in        from {scan_in[*]}
     scan_out       to   {scan_out[*]}
+    scan_en        from {scan_en}
     rst_n          from {rst_n}
     ring_rst_n     from {ring_rst_n}
 }

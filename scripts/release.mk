@@ -7,7 +7,7 @@ HANDOFF_1_0 = $(RELEASE)/handoff-1.0
 RELEASE_LOGS = $(RELEASE)/logs
 HANDOFF_LIBS = $(RELEASE)/libs
 
-.PHONY: release views-tile views-mxu views-update check-views check-views-bad
+.PHONY: release views-tile views-mxu views-update check-views check-views-bad check-views-no-scan-en
 
 # Packaged views
 # Each copy begins with a line that names its make target and script, in
@@ -43,7 +43,7 @@ TOP_SDC_FILES = $(foreach mode,$(TOP_MODES),$(TOP_SDC_DIR)/$(TOP)_$(mode).sdc)
 $(TOP_SDC_FILES) &: $(TOP_FINAL) $(TOP_SPEF) $(TOP_MODE_FILES) scripts/release_sdc.tcl
 	@mkdir -p $(TOP_SDC_DIR) $(RELEASE_LOGS)
 	@echo "$(TOP) constraints of $(TOP_MODES)"
-	@env $(TOP_STAGE_ENV) SPEF=$(TOP_SPEF) OUTPUT_DIR=$(TOP_SDC_DIR) $(PNR_RUN) scripts/release_sdc.tcl \
+	@env $(TOP_STAGE_ENV) SDC_SCAN_ENABLE_HELD=0 SPEF=$(TOP_SPEF) OUTPUT_DIR=$(TOP_SDC_DIR) $(PNR_RUN) scripts/release_sdc.tcl \
 	    > $(RELEASE_LOGS)/sdc_$(TOP).log 2>&1 || { tail -20 $(RELEASE_LOGS)/sdc_$(TOP).log; exit 1; }
 
 TOP_BUILT = $(VIEWS_BUILT)/$(TOP)
@@ -321,3 +321,17 @@ check-views-bad: $(VIEW_INPUTS)
 	@grep -q '^  over: setup act_valid to clk rise' $(VIEW_BAD_DIR)/mxu_tile_SS.txt
 	@grep -q '^view check mxu_tile SS, edited: FAIL, [0-9]* arcs, 1 over' $(VIEW_BAD_DIR)/mxu_tile_SS.txt
 	@echo "PASS: the view check fails on the edited arc"
+
+# The tile's SS view without scan_en's arcs, as the views stood before they
+# carried them for the test modes
+check-views-no-scan-en: $(VIEW_INPUTS)
+	@mkdir -p $(VIEW_BAD_DIR)
+	python3 tests/cases/liberty_drop_arcs.py $(call view_lib,mxu_tile,SS) $(VIEW_BAD_DIR)/mxu_tile_ss_no_scan_en.lib scan_en
+	$(call view_timing,mxu_tile,SS,$(VIEW_TILE_ENV),$(SS_LIBS))
+	@! python3 scripts/view_check.py --view $(VIEW_BAD_DIR)/mxu_tile_ss_no_scan_en.lib \
+	    --timing $(VIEW_CHECK_DIR)/mxu_tile_SS_netlist.csv --load $(VIEW_LOAD) --tolerance $(VIEW_TOLERANCE) \
+	    --output $(VIEW_BAD_DIR)/mxu_tile_SS_no_scan_en.csv --name "mxu_tile SS, no scan_en arcs" \
+	    > $(VIEW_BAD_DIR)/mxu_tile_SS_no_scan_en.txt 2>&1
+	@cat $(VIEW_BAD_DIR)/mxu_tile_SS_no_scan_en.txt
+	@grep -q '^  over: setup scan_en to clk rise, view none' $(VIEW_BAD_DIR)/mxu_tile_SS_no_scan_en.txt
+	@echo "PASS: the view check fails on a view without scan_en's arcs"

@@ -60,7 +60,7 @@ TOP_1100_SDC_FILES = $(foreach mode,$(TOP_MODES),$(TOP_1100_SDC_DIR)/$(TOP)_$(mo
 $(TOP_1100_SDC_FILES) &: $(TOP_1100_RESULTS)/6_final.odb $(TOP_1100_RESULTS)/$(TOP).spef $(TOP_1100_MODE_FILES) scripts/release_sdc.tcl
 	@mkdir -p $(TOP_1100_SDC_DIR) $(RELEASE_LOGS)
 	@echo "$(TOP_1100) constraints of $(TOP_MODES)"
-	@env $(TOP_STAGE_ENV) SPEF=$(TOP_1100_RESULTS)/$(TOP).spef OUTPUT_DIR=$(TOP_1100_SDC_DIR) $(PNR_RUN) scripts/release_sdc.tcl \
+	@env $(TOP_STAGE_ENV) SDC_SCAN_ENABLE_HELD=0 SPEF=$(TOP_1100_RESULTS)/$(TOP).spef OUTPUT_DIR=$(TOP_1100_SDC_DIR) $(PNR_RUN) scripts/release_sdc.tcl \
 	    > $(RELEASE_LOGS)/sdc_$(TOP_1100).log 2>&1 || { tail -20 $(RELEASE_LOGS)/sdc_$(TOP_1100).log; exit 1; }
 
 # Packaged views

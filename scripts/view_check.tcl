@@ -71,27 +71,35 @@ proc worst_path {args} {
 }
 
 # setup and hold of every input against each clock in turn, from a zero arrival
-foreach clock [all_clocks] {
-    set period [dict get $periods [get_name $clock]]
-    foreach port $inputs {
-        set_input_delay 0 -clock $clock [get_ports $port]
-    }
-    foreach port $inputs {
-        foreach transition {rise fall} {
-            set path [worst_path -${transition}_from [get_ports $port] -path_delay max -to $clock]
-            if {$path ne ""} {
-                puts $out "setup,$port,[get_name $clock],$transition,[expr {$period - [get_property $path slack]}]"
-            }
-            set path [worst_path -${transition}_from [get_ports $port] -path_delay min -to $clock]
-            if {$path ne ""} {
-                puts $out "hold,$port,[get_name $clock],$transition,[expr {-[get_property $path slack]}]"
+proc input_checks {inputs} {
+    foreach clock [all_clocks] {
+        set period [dict get $::periods [get_name $clock]]
+        foreach port $inputs {
+            set_input_delay 0 -clock $clock [get_ports $port]
+        }
+        foreach port $inputs {
+            foreach transition {rise fall} {
+                set path [worst_path -${transition}_from [get_ports $port] -path_delay max -to $clock]
+                if {$path ne ""} {
+                    puts $::out "setup,$port,[get_name $clock],$transition,[expr {$period - [get_property $path slack]}]"
+                }
+                set path [worst_path -${transition}_from [get_ports $port] -path_delay min -to $clock]
+                if {$path ne ""} {
+                    puts $::out "hold,$port,[get_name $clock],$transition,[expr {-[get_property $path slack]}]"
+                }
             }
         }
-    }
-    foreach port $inputs {
-        unset_input_delay -clock $clock [get_ports $port]
+        foreach port $inputs {
+            unset_input_delay -clock $clock [get_ports $port]
+        }
     }
 }
+input_checks $inputs
+
+# The views take the arcs of scan_en from a model written with it free.
+unset_case_analysis [get_ports scan_en]
+input_checks scan_en
+set_case_analysis 0 [get_ports scan_en]
 
 # clock to output, from the registers of each clock
 unset_timing_derate

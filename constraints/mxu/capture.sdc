@@ -14,8 +14,6 @@ set_timing_derate -late 1.05 -net_delay
 # one-cycle paths here, timed without the asynchronous bounds of the
 # functional mode. This is where a capture race between the two trees shows.
 set_case_analysis 1 [get_ports test_mode]
-# Scan enable is low, so every flop loads its functional input.
-set_case_analysis 0 [get_ports scan_en]
 
 # ring_clk is not selected in test mode, so it is held low.
 set_case_analysis 0 [get_ports ring_clk]
@@ -36,6 +34,19 @@ set_input_delay {*}$core -max 5000 [get_ports {scan_in[*]}]
 set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
 set_output_delay {*}$core -max 4500 [get_ports {scan_out[*]}]
 set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+
+# Scan enable is timed here as an input of the test clock, without case
+# analysis. It falls ahead of the capture edge and rises after it, and its
+# buffer tree reaches every scan mux and clock gate of both levels, so it
+# gets half the test period before the edge. The layouts of every release
+# were built with it held low here, as in func, and their stages keep it so
+# (SDC_SCAN_ENABLE_HELD = 1), so that they rebuild as released.
+if {[info exists ::env(SDC_SCAN_ENABLE_HELD)] && $::env(SDC_SCAN_ENABLE_HELD)} {
+    set_case_analysis 0 [get_ports scan_en]
+} else {
+    set_input_delay {*}$core -max 5000 [get_ports scan_en]
+    set_input_delay {*}$core -min 0 [get_ports scan_en]
+}
 
 # token and weight ports, results: their functional budgets
 set token_inputs [get_ports {tok_a_valid tok_a_data[*] tok_a_mask[*] tok_a_tag[*] tok_b_valid tok_b_data[*] tok_b_mask[*] tok_b_tag[*]}]

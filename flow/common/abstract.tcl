@@ -156,4 +156,72 @@ set_wire_values
 read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_constraints $sdc
-write_timing_model -library_name [file rootname [file tail $::env(OUTPUT)]] -cell_name $design $::env(OUTPUT)
+set library [file rootname [file tail $::env(OUTPUT)]]
+write_timing_model -library_name $library -cell_name $design $::env(OUTPUT)
+
+# scan_en's setup and hold arcs for the test modes
+# The functional constraints hold scan_en low, so the model above has no arc
+# for it. A second model is written with scan_en free, and its scan_en pin
+# takes the place of the first one's. Every other arc stays as written with
+# scan_en low, since with it free the scan inputs would get arcs to the scan
+# muxes that the functional mode never uses.
+proc group_end {text start} {
+    set depth 0
+    for {set index [string first "\{" $text $start]} {$index < [string length $text]} {incr index} {
+        switch -- [string index $text $index] {
+            "\{" {incr depth}
+            "\}" {
+                incr depth -1
+                if {$depth == 0} {
+                    return $index
+                }
+            }
+        }
+    }
+    error "abstract: a group at $start does not end"
+}
+proc group_at {text head} {
+    set start [string first $head $text]
+    if {$start < 0} {
+        error "abstract: no $head in the model"
+    }
+    return [list $start [group_end $text $start]]
+}
+unset_case_analysis [get_ports scan_en]
+set free_model [file rootname $::env(OUTPUT)]_scan_en.lib
+write_timing_model -library_name $library -cell_name $design $free_model
+set file [open $::env(OUTPUT)]
+set model [read $file]
+close $file
+set file [open $free_model]
+set free [read $file]
+close $file
+file delete $free_model
+
+# The two models number their table templates apart, so the templates of
+# the new pin come along under names of their own.
+lassign [group_at $free {pin("scan_en")}] free_first free_last
+set pin [string range $free $free_first $free_last]
+set arcs [regexp -all {timing\s*\(} $pin]
+if {$arcs == 0} {
+    error "abstract: scan_en has no arc with scan_en free"
+}
+set templates {}
+foreach name [lsort -unique [regexp -all -inline {template_[0-9]+} $pin]] {
+    lassign [group_at $free "lu_table_template($name)"] first last
+    set template [string range $free $first $last]
+    lappend templates [string map [list "($name)" "(scan_en_$name)"] $template]
+    set pin [regsub -all "\\($name\\)" $pin "(scan_en_$name)"]
+}
+lassign [group_at $model {pin("scan_en")}] first last
+set model [string replace $model $first $last $pin]
+set last_template [string last "lu_table_template(" $model]
+if {$last_template < 0} {
+    error "abstract: the model has no table template"
+}
+set insert [expr {[group_end $model $last_template] + 1}]
+set model [string replace $model $insert $insert "[string index $model $insert]  [join $templates "\n  "]\n"]
+set file [open $::env(OUTPUT) w]
+puts -nonewline $file $model
+close $file
+puts "abstract: scan_en carries $arcs timing groups, [llength $templates] table templates"

@@ -23,6 +23,30 @@ if {[catch {read_constraints $::env(SDC_FILE)} message]} {
     utl::teeStringBegin
     check_setup -verbose
     set findings [string trim [utl::teeStringEnd]]
+
+    # A tile's views carry the arcs of scan_en for the test modes, written
+    # with it free, and every other arc as written with it low. Its tie in
+    # func and shift, which the timer warns of at the views' pins, therefore
+    # hides nothing. The warning passes only if it names the scan_en pin of
+    # every block instance and nothing else.
+    set blocks 0
+    foreach inst [$block getInsts] {
+        incr blocks [[$inst getMaster] isBlock]
+    }
+    set kept {}
+    foreach line [split $findings \n] {
+        if {[regexp {STA-3793\].*unseen here: (.*?)(?: and (\d+) more)?\.?$} $line -> names more]} {
+            set names [split [string map {", " ,} $names] ,]
+            set others [lsearch -all -inline -not -regexp $names {^[^/]+/scan_en$}]
+            set count [expr {[llength $names] + ($more eq "" ? 0 : $more)}]
+            if {[llength $others] == 0 && $count == $blocks} {
+                puts "check $mode: $count tied scan_en pins of block views, as written"
+                continue
+            }
+        }
+        lappend kept $line
+    }
+    set findings [string trim [join $kept \n]]
     set unconstrained 0
     regexp {There (?:are|is) (\d+) unconstrained endpoint} $findings -> unconstrained
     verdict "$mode unconstrained endpoints" [expr {$unconstrained == 0}] $unconstrained

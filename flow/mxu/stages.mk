@@ -169,11 +169,13 @@ top-checks: $(TOP_RESULTS)/4_3_place.odb
 	@grep -h -E '^(check|PASS|FAIL)' $(TOP_LOGS)/checks_func.log $(TOP_LOGS)/checks_shift.log $(TOP_LOGS)/checks_capture.log
 
 # Every stage from the clock tree on times the three modes at SS and FF,
-# with the tile's own Liberty at each corner.
+# with the tile's own Liberty at each corner. The stages hold scan_en low in
+# capture as well, as when the released layouts were built, and sign-off
+# times it there.
 TILE_FF_LIB = build/mxu_tile/mxu_tile_ff.lib
 TOP_MODE_ENV = MODES="func shift capture" SDC_FUNC=$(TOP_FUNC_SDC) SDC_SHIFT=$(TOP_SHIFT_SDC) \
     SDC_CAPTURE=$(TOP_CAPTURE_SDC) CORNERS="ss ff" LIB_FILES_SS="$(SS_LIBS) $(TILE_SS_LIB)" \
-    LIB_FILES_FF="$(FF_LIBS) $(TILE_FF_LIB)"
+    LIB_FILES_FF="$(FF_LIBS) $(TILE_FF_LIB)" SDC_SCAN_ENABLE_HELD=1
 TOP_MODE_FILES = $(TOP_FUNC_SDC) $(TOP_SHIFT_SDC) $(TOP_CAPTURE_SDC) $(TOP_SETUP) flow/common/reports.tcl \
     $(TOP_LIBS) $(FF_LIBS) $(TILE_FF_LIB) $(TILE_LEF)
 TOP_STAGE_ENV = $(TOP_ENV) $(TOP_MODE_ENV)
