@@ -4,10 +4,10 @@ CHECKS = build/checks
 CELL_MODELS = $(PLATFORM_DIR)/verilog/stdcell
 
 .PHONY: tile-record picture-record-path checks checks-placed check-xcheck check-xcheck-netlist check-xcheck-bad check-slvt check-slvt-placed \
-    check-slvt-bad check-flat check-flat-placed check-flat-bad check-clock-slew check-clock-slew-bad \
+    check-slvt-bad check-flat check-flat-placed check-flat-bad check-skew check-skew-bad check-clock-slew check-clock-slew-bad \
     check-record check-record-placed check-record-bad check-chains check-chains-bad report-block-clock-pins
 
-checks: check-xcheck check-xcheck-netlist check-slvt check-flat check-clock-slew check-record check-chains
+checks: check-xcheck check-xcheck-netlist check-slvt check-flat check-skew check-clock-slew check-record check-chains
 checks-placed: check-xcheck check-slvt-placed check-flat-placed check-record-placed
 
 # Views of both levels
@@ -105,7 +105,8 @@ check-slvt-bad:
 
 # Flat timing, clock insertion and skew
 # The specification's limits: 590 ps from the block's clock pin to any
-# register, and 100 ps of skew. Both hold for the core clock in func mode.
+# register, and 100 ps of skew with 5% OCV at SS. Both hold for the core
+# clock in func mode.
 INSERTION_LIMIT = 590
 SKEW_LIMIT = 100
 FLAT_ENV = FLAT_TOP=mxu FLAT_BLOCK=mxu_tile SS_LIBS="$(SS_LIBS)" FF_LIBS="$(FF_LIBS)" \
@@ -161,6 +162,35 @@ check-flat-bad:
 	    INSERTION_CLOCK=clk REPORT=$(FLAT_DIR)/bad_func.txt $(PNR_RUN) scripts/flat_timing.tcl > $(FLAT_DIR)/bad_func.log 2>&1
 	@grep -h -E '^(func |FAIL)' $(FLAT_DIR)/bad_func.log
 	@grep -q '^FAIL.*insertion at ss' $(FLAT_DIR)/bad_func.log
+
+# Clock skew with OCV over every pair of flops on clk, with the common part of
+# their clock paths credited, one corner a run. The limit holds at SS, and FF
+# is reported beside it.
+SKEW_PARASITICS_ss = ss block $(TILE_SPEF_SS) ss top $(TOP_SPEF_SS)
+SKEW_PARASITICS_ff = ff block $(TILE_SPEF_FF) ff top $(TOP_SPEF_FF)
+define skew_run
+	@mkdir -p $(FLAT_DIR)
+	@echo "flat skew $(1)"
+	@env $(FINAL_ENV) FLAT_CORNERS=$(1) PARASITICS="$(SKEW_PARASITICS_$(1))" MODE=func SDC_FILE=$(2) SKEW_CLOCK=clk \
+	    REPORT=$(FLAT_DIR)/$(3).txt $(PNR_RUN) scripts/flat_skew.tcl > $(FLAT_DIR)/$(3).log 2>&1 || true
+	@grep -h -E '^(func skew|PASS|FAIL|Error)' $(FLAT_DIR)/$(3).log || true
+endef
+
+check-skew:
+	$(call skew_run,ss,$(CHECK_FUNC_SDC),skew_ss)
+	$(call skew_run,ff,$(CHECK_FUNC_SDC),skew_ff)
+	@grep -q '^func skew clk ff .* with OCV' $(FLAT_DIR)/skew_ff.log || { echo "FAIL flat skew: no figure at ff"; exit 1; }
+	@grep -q '^PASS flat skew func ss' $(FLAT_DIR)/skew_ss.log
+
+# Final views with 20% of on-chip variation in place of 5%
+check-skew-bad:
+	@mkdir -p $(FLAT_DIR)
+	@echo "flat skew with 20% of on-chip variation"
+	@! env $(FINAL_ENV) FLAT_CORNERS=ss PARASITICS="$(SKEW_PARASITICS_ss)" MODE=func BASE_SDC=$(CHECK_FUNC_SDC) \
+	    SDC_FILE=tests/cases/flat_skew_derate.sdc SKEW_CLOCK=clk REPORT=$(FLAT_DIR)/bad_skew.txt \
+	    $(PNR_RUN) scripts/flat_skew.tcl > $(FLAT_DIR)/bad_skew.log 2>&1
+	@grep -h -E '^(func skew|FAIL)' $(FLAT_DIR)/bad_skew.log
+	@grep -q '^FAIL flat skew func ss' $(FLAT_DIR)/bad_skew.log
 
 # Clock slew at the registers of both levels through the hierarchy, at TT
 # Each level's sign-off run measures it with that level's own port drivers.

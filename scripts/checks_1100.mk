@@ -6,7 +6,7 @@ CHECKS_1100 = build/checks_1100
     check-1100-scan-shift check-1100-xcheck check-1100-xcheck-netlist check-1100-record check-1100-views \
     check-1100-lef-pins check-1100-lef-pins-tile check-1100-lef-pins-top tile-record-1100
 
-checks-1100: check-1100-arrival check-1100-flat check-1100-clock-slew check-1100-slvt check-1100-chains \
+checks-1100: check-1100-arrival check-1100-flat check-1100-skew check-1100-clock-slew check-1100-slvt check-1100-chains \
     check-1100-scan-shift check-1100-xcheck check-1100-xcheck-netlist check-1100-record check-1100-views \
     check-1100-lef-pins
 
@@ -86,6 +86,9 @@ GRADE_CHECK_MAKE = $(MAKE) --no-print-directory $(GRADE_CHECK_VARIABLES)
 
 check-1100-flat:
 	@+$(GRADE_CHECK_MAKE) check-flat
+
+check-1100-skew:
+	@+$(GRADE_CHECK_MAKE) check-skew
 
 check-1100-clock-slew:
 	@+$(GRADE_CHECK_MAKE) check-clock-slew

@@ -5,7 +5,7 @@ ECO_CHECKS = build/checks_eco
 .PHONY: checks-eco check-eco-four-state check-eco-clocks check-eco-clocks-bad check-eco-flat check-eco-clock-slew check-eco-record \
     check-eco-chains check-eco-xcheck-netlist check-eco-slvt
 
-checks-eco: check-eco-clocks check-eco-flat check-eco-clock-slew check-eco-record check-eco-chains check-eco-four-state \
+checks-eco: check-eco-clocks check-eco-flat check-eco-skew check-eco-clock-slew check-eco-record check-eco-chains check-eco-four-state \
     check-eco-xcheck-netlist check-eco-slvt
 
 # Views
@@ -86,6 +86,9 @@ ECO_CHECK_MAKE = $(MAKE) --no-print-directory $(ECO_CHECK_VARIABLES)
 
 check-eco-flat:
 	$(ECO_CHECK_MAKE) check-flat
+
+check-eco-skew:
+	$(ECO_CHECK_MAKE) check-skew
 
 check-eco-clock-slew:
 	$(ECO_CHECK_MAKE) check-clock-slew

@@ -1,4 +1,4 @@
-# Flat timing across both levels, and clock insertion and skew through the hierarchy
+# Flat timing across both levels, and clock insertion through the hierarchy
 
 source [file dirname [info script]]/flat_design.tcl
 
@@ -43,13 +43,9 @@ foreach instance $blocks {
 result [format "%s blocks %d with %d cells, registers in all %d" $mode [llength $blocks] $block_cells \
     [llength [all_registers -edge_triggered]]]
 
-# Clock insertion and skew
+# Clock insertion
 # Insertion is the latest late arrival at any register clock pin, derates
-# included. Skew is the spread of the rising arrivals at the register clock
-# pins with the derates taken off, as the limit is on nominal arrivals. The
-# skew report of the timer is not used for it: it pairs launch and capture
-# of each check, clock-gating checks included, whose gate pins sit upstream
-# of the gated trees, and so reads far more than the registers' spread.
+# included. Skew has a run of its own (flat_skew.tcl).
 proc rise_latency {clock corner} {
     set latency [captured {report_clock_latency -clock $clock -corner $corner -digits 2}]
     puts $::report $latency
@@ -68,23 +64,10 @@ if {$clock eq ""} {
 } else {
     foreach corner $corners {
         lassign [rise_latency $clock $corner] earliest latest
-        set insertion($corner) $latest
-        set first($corner) $earliest
-    }
-    set_timing_derate -early 1.0
-    set_timing_derate -late 1.0
-    foreach corner $corners {
-        lassign [rise_latency $clock $corner] earliest latest
-        set skew [expr {$latest - $earliest}]
         result [format "%s insertion %s %s %.1f ps (earliest %.1f ps), limit %s ps" \
-            $mode $clock $corner $insertion($corner) $first($corner) $::env(INSERTION_LIMIT)]
-        result [format "%s skew %s %s %.1f ps (nominal arrivals %.1f to %.1f ps), limit %s ps" \
-            $mode $clock $corner $skew $earliest $latest $::env(SKEW_LIMIT)]
-        if {$insertion($corner) > $::env(INSERTION_LIMIT)} {
+            $mode $clock $corner $latest $earliest $::env(INSERTION_LIMIT)]
+        if {$latest > $::env(INSERTION_LIMIT)} {
             lappend failures "insertion at $corner"
-        }
-        if {$skew > $::env(SKEW_LIMIT)} {
-            lappend failures "skew at $corner"
         }
     }
 }

@@ -236,6 +236,13 @@ name = "scan_out*"
 modes = ["shift", "capture"]
 output_ns = [0.0, 4.5]
 
+# scan_en is timed in capture alone, from the test clock's edge, and has
+# half the test period to reach every scan mux and clock gate of both levels
+[[timing.port]]
+name = "scan_en"
+modes = ["capture"]
+input_ns = [0.0, 5.0]
+
 [[timing.port]]
 name = "tok_*_ready"
 modes = ["shift", "capture"]
@@ -314,6 +321,17 @@ needs = ["build/mxu/mxu.v", "build/mxu/mxu.spef", "build/mxu/6_final.def", "buil
 says = "insertion at ss"
 
 [[fault]]
+name = "flat_skew_derate"
+build = "cat tests/faults/flat_skew_derate.sdc >> constraints/mxu/func.sdc"
+command = "make check-skew FINAL_VIEWS=flow"
+needs = ["build/mxu/mxu.v", "build/mxu/mxu.spef", "build/mxu/6_final.def", "build/mxu/mxu_chains.txt",
+    "build/mxu/mxu_block_chains.txt", "build/mxu/mxu_ss.lib", "build/mxu/mxu_tt.lib", "build/mxu/mxu_ff.lib",
+    "build/mxu_tile/mxu_tile.v", "build/mxu_tile/mxu_tile.spef", "build/mxu_tile/6_final.def",
+    "build/mxu_tile/mxu_tile_chains.txt", "build/mxu_tile/mxu_tile_ss.lib", "build/mxu_tile/mxu_tile_tt.lib",
+    "build/mxu_tile/mxu_tile_ff.lib", "build/mxu_tile/mxu_tile.lef"]
+says = "FAIL flat skew func ss"
+
+[[fault]]
 name = "flat_clock_slow_edge"
 patch = "tests/faults/clock_slow_edge.patch"
 command = "make check-clock-slew FINAL_VIEWS=flow"
@@ -378,6 +396,17 @@ built = "build/release/views/mxu/*.txt"
 [[fault]]
 name = "view_arc_shift"
 build = "python3 tests/cases/liberty_arc_shift.py build/mxu_tile/mxu_tile_ss.lib build/mxu_tile/mxu_tile_ss.lib act_valid setup_rising 60"
+command = "make check-views FINAL_VIEWS=flow"
+needs = ["build/mxu/mxu.v", "build/mxu/mxu.spef", "build/mxu/6_final.def", "build/mxu/mxu_chains.txt",
+    "build/mxu/mxu_block_chains.txt", "build/mxu/mxu_ss.lib", "build/mxu/mxu_tt.lib", "build/mxu/mxu_ff.lib",
+    "build/mxu_tile/mxu_tile.v", "build/mxu_tile/mxu_tile.spef", "build/mxu_tile/6_final.def",
+    "build/mxu_tile/mxu_tile_chains.txt", "build/mxu_tile/mxu_tile_ss.lib", "build/mxu_tile/mxu_tile_tt.lib",
+    "build/mxu_tile/mxu_tile_ff.lib", "build/mxu_tile/mxu_tile.lef"]
+says = "FAIL: view check"
+
+[[fault]]
+name = "view_no_scan_en"
+build = "python3 tests/cases/liberty_drop_arcs.py build/mxu_tile/mxu_tile_ss.lib build/mxu_tile/mxu_tile_ss.lib scan_en"
 command = "make check-views FINAL_VIEWS=flow"
 needs = ["build/mxu/mxu.v", "build/mxu/mxu.spef", "build/mxu/6_final.def", "build/mxu/mxu_chains.txt",
     "build/mxu/mxu_block_chains.txt", "build/mxu/mxu_ss.lib", "build/mxu/mxu_tt.lib", "build/mxu/mxu_ff.lib",

@@ -240,6 +240,13 @@ name = "scan_out*"
 modes = ["shift", "capture"]
 output_ns = [0.0, 4.5]
 
+# scan_en is timed in capture alone, from the test clock's edge, and has
+# half the test period to reach every scan mux and clock gate of both levels
+[[timing.port]]
+name = "scan_en"
+modes = ["capture"]
+input_ns = [0.0, 5.0]
+
 [[timing.port]]
 name = "tok_*_ready"
 modes = ["shift", "capture"]
@@ -317,6 +324,14 @@ command = "make check-1100-flat FINAL_VIEWS=flow"
 needs = ["build/mxu_1100/mxu.v", "build/mxu_1100/mxu.spef", "build/mxu_tile_1100/mxu_tile.v",
     "build/mxu_tile_1100/mxu_tile.spef"]
 says = "insertion at ss"
+
+[[fault]]
+name = "flat_skew_derate_1100"
+build = "cat tests/faults/flat_skew_derate.sdc >> constraints/mxu_1100/func.sdc"
+command = "make check-1100-skew FINAL_VIEWS=flow"
+needs = ["build/mxu_1100/mxu.v", "build/mxu_1100/mxu.spef", "build/mxu_tile_1100/mxu_tile.v",
+    "build/mxu_tile_1100/mxu_tile.spef"]
+says = "FAIL flat skew func ss"
 
 [[fault]]
 name = "flat_clock_slow_edge_1100"

@@ -239,6 +239,13 @@ name = "scan_out*"
 modes = ["shift", "capture"]
 output_ns = [0.0, 4.5]
 
+# scan_en is timed in capture alone, from the test clock's edge, and has
+# half the test period to reach every scan mux and clock gate of both levels
+[[timing.port]]
+name = "scan_en"
+modes = ["capture"]
+input_ns = [0.0, 5.0]
+
 [[timing.port]]
 name = "tok_*_ready"
 modes = ["shift", "capture"]
@@ -311,6 +318,14 @@ command = "make check-eco-clocks"
 needs = ["build/mxu/mxu.v", "build/mxu/mxu.spef", "build/mxu_eco/mxu.v", "build/mxu_eco/mxu.spef",
     "build/mxu_tile/mxu_tile_ss.lib", "build/mxu_tile/mxu_tile_tt.lib", "build/mxu_tile/mxu_tile_ff.lib"]
 says = "added flops behind a clock gate"
+
+[[fault]]
+name = "eco_flat_skew_derate"
+build = "cat tests/faults/flat_skew_derate.sdc >> constraints/mxu_eco/func.sdc"
+command = "make check-eco-skew"
+needs = ["build/mxu_eco/mxu.v", "build/mxu_eco/mxu.spef", "build/mxu_tile/mxu_tile.v", "build/mxu_tile/mxu_tile.spef",
+    "build/mxu_tile/mxu_tile_ss.lib", "build/mxu_tile/mxu_tile_tt.lib", "build/mxu_tile/mxu_tile_ff.lib"]
+says = "FAIL flat skew func ss"
 
 [[fault]]
 name = "eco_lef_pins_moved"

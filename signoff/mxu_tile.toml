@@ -31,7 +31,13 @@ modes = ["func"]
 [[timing.port]]
 name = "scan_in*"
 input_ns = [0.05, 5.0]
-modes = ["shift"]
+modes = ["shift", "capture"]
+
+# scan_en is timed in capture alone, and gets half the test period
+[[timing.port]]
+name = "scan_en"
+input_ns = [0.05, 5.0]
+modes = ["capture"]
 
 [[timing.port]]
 name = "psum*"
@@ -40,7 +46,7 @@ output_ns = [0.0, 0.55]
 [[timing.port]]
 name = "scan_out*"
 output_ns = [0.0, 4.5]
-modes = ["shift"]
+modes = ["shift", "capture"]
 
 [[mode]]
 name = "func"
@@ -49,6 +55,18 @@ sdc = ["constraints/mxu_tile/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/mxu_tile/shift.sdc"]
+
+# Capture times scan_en as an input of the test clock, with the scan and the
+# functional inputs of every flop, so it gets the shift clock's entry.
+[[mode]]
+name = "capture"
+sdc = ["constraints/mxu_tile/capture.sdc"]
+
+[[timing.clock]]
+name = "clk"
+modes = ["capture"]
+period_ns = 10.0
+uncertainty_ns = [0.01, 0.03]
 
 # Chains are stitched after the first global placement. scan_en already gates
 # the clock gates in the RTL, and the layout also takes it to every flop.
