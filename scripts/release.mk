@@ -178,7 +178,7 @@ ECO_SDC_FILES = $(foreach mode,$(TOP_MODES),$(ECO_SDC_DIR)/$(TOP)_$(mode).sdc)
 $(ECO_SDC_FILES) &: $(ECO_FINAL) $(ECO_SPEF) $(ECO_MODE_FILES) scripts/release_sdc.tcl
 	@mkdir -p $(ECO_SDC_DIR) $(RELEASE_LOGS)
 	@echo "$(ECO) constraints of $(TOP_MODES)"
-	@env $(ECO_STAGE_ENV) SPEF=$(ECO_SPEF) OUTPUT_DIR=$(ECO_SDC_DIR) $(PNR_RUN) scripts/release_sdc.tcl \
+	@env $(ECO_STAGE_ENV) SDC_SCAN_ENABLE_HELD=0 SPEF=$(ECO_SPEF) OUTPUT_DIR=$(ECO_SDC_DIR) $(PNR_RUN) scripts/release_sdc.tcl \
 	    > $(RELEASE_LOGS)/sdc_$(ECO).log 2>&1 || { tail -20 $(RELEASE_LOGS)/sdc_$(ECO).log; exit 1; }
 
 ECO_BUILT = $(VIEWS_BUILT)/$(ECO)

@@ -114,6 +114,8 @@ set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin 
 set_input_delay 5000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_spine_row_r0.captured[132]$_DFF_P_/CLK}] [get_ports {ring_rst_n}]
 set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_spine_row_r0.captured[132]$_DFF_P_/CLK}] [get_ports {rst_n}]
 set_input_delay 5000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_spine_row_r0.captured[132]$_DFF_P_/CLK}] [get_ports {rst_n}]
+set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_spine_row_r0.captured[132]$_DFF_P_/CLK}] [get_ports {scan_en}]
+set_input_delay 5000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_spine_row_r0.captured[132]$_DFF_P_/CLK}] [get_ports {scan_en}]
 set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_spine_row_r0.captured[132]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
 set_input_delay 5000.0000 -clock [get_clocks {clk}] -max -add_delay -reference_pin [get_pins {u_spine_row_r0.captured[132]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
 set_input_delay 0.0000 -clock [get_clocks {clk}] -min -add_delay -reference_pin [get_pins {u_spine_row_r0.captured[132]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
@@ -5013,7 +5015,6 @@ set_driving_cell -library asap7sc7p5t_INVBUF_RVT_SS_nldm_211120 -lib_cell BUFx2_
 set_driving_cell -library asap7sc7p5t_INVBUF_RVT_SS_nldm_211120 -lib_cell BUFx2_ASAP7_75t_R -pin {Y} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {wt_tile[1]}]
 set_driving_cell -library asap7sc7p5t_INVBUF_RVT_SS_nldm_211120 -lib_cell BUFx2_ASAP7_75t_R -pin {Y} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {wt_tile[0]}]
 set_case_analysis 0 [get_ports {ring_clk}]
-set_case_analysis 0 [get_ports {scan_en}]
 set_case_analysis 1 [get_ports {test_mode}]
 set_timing_derate -early 0.9500
 set_timing_derate -late 1.0500
