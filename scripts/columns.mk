@@ -109,3 +109,47 @@ check-columns-equiv-bad: $(ECO_SOURCES)/patched
 
 columns-equiv-bad-run:
 	$(call columns_equiv,bad,$(TOP_RESULTS)/$(TOP).v,$(COLUMNS_EQUIV_ECO_RTL),$(TILE_SS_LIB),$(TOP_RESULTS)/synth/stages,$(COLUMNS_EQUIV_CHAIN_PINS))
+
+# Gate-level bench of the top with a tile's netlist in all sixteen places.
+# The netlist has no COLUMNS parameter, so the top's text as released, which
+# at four columns is the current RTL (check-columns-equiv), instantiates it.
+# Every bench run must end in BENCH PASS.
+GATE_BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(r.replace(' ', ',') for r in json.load(open('$(1)'))['bench']['plusargs']))")
+GATE_BENCH_DIR = build/columns/gatesim
+
+# name, tile netlist, top RTL folder, bench, clock period (ns), design file
+define gate_bench
+	@test -n '$(SIM_RUN)' || { echo "SIM_RUN is not defined by the tool include"; exit 1; }
+	@for input in $(2) $(4); do test -s $$input || { echo "FAIL gate bench $(1): $$input is missing"; exit 1; }; done
+	@mkdir -p $(GATE_BENCH_DIR)/$(1)
+	@{ printf '%s\n' $(KIT_MODELS) $(FLAVOUR_MODELS) $(2); \
+	   printf '%s\n' $(filter-out %/mxu_tile.v,$(patsubst rtl/%,$(3)/%,$(TOP_RTL))); echo $(4); } > $(GATE_BENCH_DIR)/$(1)/files.f
+	@status=0; for run in $(or $(GATE_BENCH_ONLY),$(call GATE_BENCH_RUNS,$(6))); do \
+	    log=$(GATE_BENCH_DIR)/$(1)/$$(echo $$run | tr -c 'a-z0-9=\n' '_').log; \
+	    $(call SIM_RUN,$(GATE_BENCH_DIR)/$(1)/files.f,mxu_tb) $$(echo $$run | tr ',' ' ') +period_ns=$(5) > $$log 2>&1; \
+	    if [ $$? -eq 0 ] && tail -1 $$log | grep -q '^BENCH PASS'; then echo "gate bench $(1) $$run: pass"; \
+	    else echo "gate bench $(1) $$run: FAIL, see $$log"; status=1; fi; \
+	done; exit $$status
+endef
+
+.PHONY: check-tile-gatesim
+check-tile-gatesim: $(FLAVOUR_MODELS) $(TOP_SOURCES)/released
+	$(call gate_bench,tile-synth,build/mxu_tile/synth/mxu_tile.v,$(TOP_SOURCES)/rtl,tb/mxu_tb.sv,1,designs/mxu.json)
+	$(call gate_bench,tile-final,build/mxu_tile/mxu_tile.v,$(TOP_SOURCES)/rtl,tb/mxu_tb.sv,1,designs/mxu.json)
+
+# The grade's tile in release 1.1's top and bench at 909 ps
+.PHONY: check-tile-1100-gatesim
+check-tile-1100-gatesim: $(FLAVOUR_MODELS) $(ECO_RELEASED)/patched $(ECO_SOURCES)/patched
+	$(call gate_bench,tile-1100-synth,$(TILE_1100_RESULTS)/synth/mxu_tile.v,$(ECO_RELEASED)/rtl,$(ECO_BENCH),0.909,designs/mxu_1100.json)
+	$(call gate_bench,tile-1100-final,$(TILE_1100_RESULTS)/mxu_tile.v,$(ECO_RELEASED)/rtl,$(ECO_BENCH),0.909,designs/mxu_1100.json)
+
+# The same bench with every two-input AND of the tile's final netlist made an
+# OR must fail.
+.PHONY: check-tile-gatesim-bad
+check-tile-gatesim-bad: $(FLAVOUR_MODELS) $(TOP_SOURCES)/released
+	@mkdir -p $(GATE_BENCH_DIR)
+	sed 's/\bAND2x2_ASAP7_75t_\([LRS]*\) /OR2x2_ASAP7_75t_\1 /' build/mxu_tile/mxu_tile.v > $(GATE_BENCH_DIR)/tile_and_or.v
+	@! $(MAKE) --no-print-directory gate-bench-bad-run GATE_BENCH_ONLY=+test=workload
+	@echo "PASS: the gate bench fails on a tile netlist whose ANDs are ORs"
+gate-bench-bad-run:
+	$(call gate_bench,tile-bad,$(GATE_BENCH_DIR)/tile_and_or.v,$(TOP_SOURCES)/rtl,tb/mxu_tb.sv,1,designs/mxu.json)

@@ -84,17 +84,23 @@ reason = "each chain ends in a lockup latch, open while the clock is low, that h
 # Faults of the own checks
 # The stage rules would rebuild the routed tile from the flow scripts in a
 # fault's copy, so -o holds its databases as they are. The shift test reruns
-# only once its pass mark is removed.
+# only once its pass mark is removed. Past 3 GB the faults check's copy of
+# the project leaves out built files over 1 MB, so each fault names those
+# that its command reads.
 [[fault]]
 name = "tile_scan_swap"
 build = "python3 tests/faults/swap_scan_inputs.py build/mxu_tile/mxu_tile.v 'product_data[321]$_DFF_P_' 'product_data[219]$_DFF_P_'"
 command = "rm -f build/mxu_tile/scan_shift/passed && make scan-shift -o build/mxu_tile/6_final.odb -o build/mxu_tile/4_2_scan.odb"
+needs = ["build/mxu_tile/4_2_scan.odb", "build/mxu_tile/4_3_place.odb", "build/mxu_tile/4_3_place.def",
+    "build/mxu_tile/6_final.odb", "build/mxu_tile/mxu_tile.v", "build/mxu_tile/mxu_tile_chains.txt"]
 says = "scan_shift: FAIL"
 
 [[fault]]
 name = "tile_chain_balance"
 build = "python3 tests/faults/unbalance_chains.py build/mxu_tile/mxu_tile_chains.txt 15"
 command = "make check-floorplan -o build/mxu_tile/4_3_place.odb -o build/mxu_tile/4_2_scan.odb"
+needs = ["build/mxu_tile/4_2_scan.odb", "build/mxu_tile/4_3_place.odb", "build/mxu_tile/4_3_place.def",
+    "build/mxu_tile/6_final.odb", "build/mxu_tile/mxu_tile.v", "build/mxu_tile/mxu_tile_chains.txt"]
 says = "check chain balance: FAIL"
 
 # The committed hand-off views must equal the copies that make views-tile

@@ -381,7 +381,9 @@ signoff-mxu: $(TOP_GDS) $(TOP_FINAL) views-mxu top-libs
 # together), straight from signoff rather than through make, so that no two
 # makes write the same stamps; release 1.1's log is printed when both have
 # ended. The grade's top runs last, alone. The own checks read what the runs
-# write, so they come after them. A failing step still lets every other
+# write, so they come after them, with the bench at other widths, the
+# equivalence of every release's netlist with the RTL and the gate-level
+# bench of each tile netlist. A failing step still lets every other
 # step run, and the target fails at the end if any of them failed.
 SIGNOFF_INPUTS = gds views scan-shift views-tile top views-mxu eco views-eco $(ECO_SOURCES)/patched \
     tile-1100 top-1100 views-1100
@@ -401,4 +403,5 @@ signoff:
 	wait $$eco_run || status=1; cat build/signoff/$(ECO).log; \
 	echo "signoff run signoff/$(TOP_1100).toml"; \
 	signoff run signoff/$(TOP_1100).toml --out build/signoff/$(TOP_1100) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
-	for target in checks checks-eco check-lef-pins checks-1100; do $(MAKE) $$target || status=1; done; exit $$status
+	for target in checks checks-eco check-lef-pins checks-1100 columns-test check-columns-equiv check-tile-gatesim \
+	    check-tile-1100-gatesim; do $(MAKE) $$target || status=1; done; exit $$status
