@@ -6,7 +6,7 @@ ECO_CHECKS = build/checks_eco
     check-eco-chains check-eco-xcheck-netlist check-eco-slvt
 
 checks-eco: check-eco-clocks check-eco-flat check-eco-skew check-eco-clock-slew check-eco-record check-eco-chains check-eco-four-state \
-    check-eco-xcheck-netlist check-eco-slvt
+    check-eco-xcheck-netlist check-eco-slvt check-eco-views
 
 # Views
 # The flow's views of both tops and of the tile by default. Sign-off's can
@@ -104,6 +104,11 @@ check-eco-xcheck-netlist:
 
 check-eco-slvt:
 	$(ECO_CHECK_MAKE) check-slvt
+
+# The flow's Liberty views of the changed top against its final netlist and
+# SPEF, with the tile's views
+check-eco-views:
+	$(ECO_CHECK_MAKE) check-views FINAL_VIEWS=flow TOP_RESULTS=$(ECO_RESULTS) TOP_FUNC_SDC=$(ECO_FUNC_SDC)
 
 # Four-state bench of release 1.1
 # The patched bench's own no-X checks (no unknown res_* bit once every slot

@@ -272,7 +272,7 @@ VIEW_TILE_ENV = LEVEL=mxu_tile NETLIST=$(VIEW_NETLIST_mxu_tile) SDC_FILE=$(VIEW_
     PORT_CLOCKS="* clk" SKIP_PORTS=
 # The resets' paths are bounded by exceptions, which a timing model does not
 # carry, so their view arcs are plain setup arcs that nothing here matches.
-VIEW_TOP_ENV = LEVEL=$(TOP) NETLIST=$(VIEW_NETLIST_$(TOP)) SDC_FILE=$(TOP_FUNC_SDC) \
+VIEW_TOP_ENV = LEVEL=$(TOP) NETLIST=$(VIEW_NETLIST_$(TOP)) SDC_FILE=$(TOP_FUNC_SDC) SDC_PORT_DRIVERS=0 \
     PORT_CLOCKS="ring_* ring_clk * clk" SKIP_PORTS="rst_n ring_rst_n"
 # timing of level $(1) at corner $(2), into $(VIEW_CHECK_DIR)/$(1)_$(2)_netlist.csv
 define view_timing

@@ -128,8 +128,12 @@ $(ECO_GDS): $(ECO_RESULTS)/7_gds.sha
 	$(call eco_logged,$(KLAYOUT_PYTHON) scripts/def_to_gds.py $(ECO_RESULTS)/6_final.def $@ $(TOP_GDS_ARGS),7_gds)
 	@grep '^def_to_gds' $(ECO_LOGS)/7_gds.log
 
-# LEF abstract and the block's chains through the new top chains
-ECO_VIEW_ENV = $(ECO_STAGE_ENV) STAGE=6_final
+# LEF abstract and the block's chains through the new top chains. The
+# views are written with one corner loaded, from LIB_FILES: with the stages'
+# two corners every Liberty view took the slow corner's delays. The changed
+# top's constraints source release 1.0's, whose port drivers the view writer
+# would count into every arc, so SDC_PORT_DRIVERS leaves them out.
+ECO_VIEW_ENV = $(ECO_STAGE_ENV) STAGE=6_final CORNERS= SDC_PORT_DRIVERS=0
 ECO_BLOCK_CHAINS = $(ECO_RESULTS)/$(TOP)_block_chains.txt
 ECO_VIEWS = $(ECO_RESULTS)/$(TOP).lef $(ECO_BLOCK_CHAINS)
 eco-views: $(ECO_VIEWS)
