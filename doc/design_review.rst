@@ -12,6 +12,7 @@ layout run that covers it. The weight guard of release 1.1 was reviewed the
 same way before its RTL was written and added E1 to E5, and the 1.1 GHz
 grade of release 1.2 before its layout work, which added G1 to G9. Three of
 the grade's rows are not faults, and they give the reason in place of a fix.
+A reading of the released design against the requirements added D1 to D3.
 Bench runs are named by their ``+test=`` plusarg.
 
 .. list-table::
@@ -71,7 +72,10 @@ Bench runs are named by their ``+test=`` plusarg.
      - 5% OCV on unshared clock paths took 55 ps of the skew.
      - serious
      - With the split at the centre, about 200 ps of path is shared.
-     - flat timing run
+     - flat skew check with OCV (``make check-skew``), which finds the
+       paths parting at the trunk's centre after 128 ps and 107.5 ps of
+       skew at SS on release 1.0 and 108.7 ps on release 1.1, over the
+       limit and open; 89.3 ps on the grade (flow's extraction)
    * - R8
      - ``tok_b_ready`` had 170 ps between a 0.4 ns input and a 0.4 ns output
        budget.
@@ -379,3 +383,28 @@ Bench runs are named by their ``+test=`` plusarg.
      - minor
      - The specification and the integration notes say so.
      - integration notes, section The 1.1 GHz grade
+   * - D1
+     - At six columns a weight byte for column 4 reaches no multiplier, and
+       columns 4 and 5 of every slot read 0: the top builds every tile at
+       the tile's own default of four columns.
+     - serious
+     - The top passes ``COLUMNS`` to each tile. The layouts, built at four
+       columns, keep the top's text as released, which is proven equal.
+     - ``make columns-test`` at 6, 3 and 5 columns; ``make
+       check-columns-equiv``
+   * - D2
+     - ``scan_en`` changes twice in every pattern and reaches every scan mux
+       and clock gate of both levels, yet every mode held it constant, so
+       its tree was never timed and the views gave it no arc.
+     - serious
+     - Capture times it as an input of ``clk`` with 5 ns of the test
+       period, and the views carry its arcs.
+     - sign-off's capture mode at both levels; ``make check-views``
+   * - D3
+     - The skew limit includes the 5% OCV, but the flat check read nominal
+       arrivals, so a tree change that added OCV on unshared paths would
+       pass unseen (R7).
+     - serious
+     - The flat skew check takes derated launch and capture arrivals of
+       every flop pair, less the common path's pessimism.
+     - ``make check-skew`` and its planted fault

@@ -310,6 +310,14 @@ transparent. In capture they follow their functional enables. Both resets
 are ordinary inputs of ``clk`` in test mode and are held high while
 shifting.
 
+``scan_en`` is an input of ``clk`` like the other ports. The tester or the
+chip's test controller may change it from 0 to 5 ns after the mean clock
+arrival at the block's registers (see `Clock`_), at both its changes, and
+the block's own tree then reaches every scan mux and clock gate before the
+next edge. The Liberty views carry its setup and hold arcs against ``clk``,
+which the chip's test-mode timing should use; they also give arcs against
+``ring_clk``, which reaches the ring flops only in ``func``.
+
 Each tile chain ends in a lockup latch that is open while ``clk`` is low, so
 ``scan_out`` changes after the falling edge of ``clk``, and the tester gets
 4.5 ns of the second half of the cycle. Each of the top's chains passes two more lockup

@@ -502,8 +502,13 @@ Clock tree
 centre of the array. From there a balanced tree of equal arms reaches the four
 rows, and branches of equal delay reach each row's four tile clock pins
 through the channels. The top's own flops hang off the same tree at matching
-depth. Every register then shares the path to the centre (about 200 ps), so
-5% OCV costs about 35 ps of the 100 ps skew rather than 55.
+depth. Every register then shares the path to the centre, planned at about
+200 ps, so that 5% OCV costs about 35 ps of the 100 ps skew rather than 55.
+Skew is the worst pair of flops at SS, the launch's late arrival against the
+capture's early one, less the late minus early arrival at the pin where their
+clock paths part. In the built trees they part at the trunk's centre buffer
+after 128 ps, and releases 1.0 and 1.1 miss the limit on that measure (the
+README gives the figures).
 
 .. list-table::
    :header-rows: 1
