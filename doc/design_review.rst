@@ -73,9 +73,9 @@ Bench runs are named by their ``+test=`` plusarg.
      - serious
      - With the split at the centre, about 200 ps of path is shared.
      - flat skew check with OCV (``make check-skew``), which finds the
-       paths parting at the trunk's centre after 128 ps and 107.5 ps of
-       skew at SS on release 1.0 and 108.7 ps on release 1.1, over the
-       limit and open; 89.3 ps on the grade (flow's extraction)
+       paths parting at the trunk's centre after about 130 ps and 109.1 ps of
+       skew at SS on release 1.0 and 110.5 ps on release 1.1, over the
+       limit and open; 86.9 ps on the grade (run top-21)
    * - R8
      - ``tok_b_ready`` had 170 ps between a 0.4 ns input and a 0.4 ns output
        budget.

@@ -395,7 +395,8 @@ between the two partitions.
 The slacks below come from the top's final netlist with its parasitics and
 the tile's Liberty view of each corner, under the block's constraints of each
 mode, as the sign-off times it. Each cell gives SS then FF. The shift and
-capture modes gave the same slack for every group, so they share one column.
+capture modes gave the same slack for every group, so they share one column,
+but for ``scan_en``, which shift holds high and capture times.
 
 .. list-table:: Worst port slack, run top-14 (ps, SS / FF)
    :header-rows: 1
@@ -472,6 +473,12 @@ capture modes gave the same slack for every group, so they share one column.
      - not timed
      - 4,660.8 / 4,825.3
      - 122.1 / 40.8
+   * - ``scan_en``
+     - held low, 5 ns in capture
+     - not timed (held low)
+     - not timed (held low)
+     - 3,327.2 / 4,113.0 (capture, run top-21)
+     - 48.4 / 12.9 (capture, run top-21)
 
 In ``func`` each reset pin is bounded to 1 ns into the first stage of its
 synchroniser and has no hold check, because it is asynchronous. The chip's

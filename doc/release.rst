@@ -481,3 +481,28 @@ Weaknesses:
 - Sign-off's mutant draw of the grade's top leaves release 1.1's three
   survivors (30 of 30 and 17 of 20 caught), and that of its tile catches
   28 of 30 and 16 of 20, as release 1.0's tile.
+
+Changes to every release's views
+--------------------------------
+
+Three changes to the released design reach the views of every release.
+Their layouts and netlists are unchanged: releases 1.0, 1.1 and 1.2
+rebuilt with final netlists, LEF and chains equal to their hand-off
+manifests (run top-21).
+
+- ``rtl/mxu.v`` passes ``COLUMNS`` to every tile. At four columns it is
+  proven equal to every release's netlists (``make check-columns-equiv``),
+  and the layouts are built from the text as released.
+- ``scan_en`` is timed in capture as an input of ``clk`` with 5 ns of the
+  test period. Every Liberty view of both levels gains its setup and hold
+  arcs, and every top's capture SDC its input delays in place of its case
+  analysis. The chip's test-mode timing should read the new views.
+- Release 1.1's top Liberty views were written with the slow corner in
+  every corner, and with the port drivers counted into every arc. The new
+  ones are each of their own corner and pass the view check. The chip's
+  copies of release 1.1's top views must be replaced.
+
+No configuration is signed off on these views: the sign-off command
+cannot run the tiles' design, gate-level, power, drop and mutant checks
+with the ``COLUMNS`` override, and releases 1.0 and 1.1 miss the skew limit
+once it counts the 5% OCV (``signoff/pending``, README).

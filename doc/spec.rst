@@ -507,7 +507,7 @@ depth. Every register then shares the path to the centre, planned at about
 Skew is the worst pair of flops at SS, the launch's late arrival against the
 capture's early one, less the late minus early arrival at the pin where their
 clock paths part. In the built trees they part at the trunk's centre buffer
-after 128 ps, and releases 1.0 and 1.1 miss the limit on that measure (the
+after about 130 ps, and releases 1.0 and 1.1 miss the limit on that measure (the
 README gives the figures).
 
 .. list-table::

@@ -280,6 +280,15 @@ Area is the die area. A dash means the stage was not reached.
      - \-
      - 0
      - 60,501
+   * - top-21 (every release rebuilt in one working build after the COLUMNS, scan_en and skew changes, and signed off whole)
+     - a4973dc (release 1.1's top again on 1349f83, the grade's on b3e0555)
+     - all five configurations SIGNOFF OPEN: the tiles' 'tool:' rows, the tops' levels, the skew misses of releases 1.0 and 1.1, the grade's flat setup (``released_fixes.rst``)
+     - +18.7 (sign-off, release 1.0's top)
+     - 0
+     - +12.9 (sign-off, FF, ``scan_en`` in capture)
+     - \-
+     - 0
+     - 60,501
    * - grade-1 (tile at 909 ps, synthesized for 909 ps)
      - 5ede27b
      - routed, ECO
@@ -428,6 +437,9 @@ Records
   to its sign-off runs (grade-1 to grade-11), and
   ``release_1_2_manifest.csv``, its hand-off's manifest from the working
   build (``make release-1.2``).
+- ``released_fixes.rst``: run top-21, the changes to the released design
+  (``COLUMNS`` at the tiles, ``scan_en`` timed in capture, skew with OCV,
+  release 1.1's Liberty views) and the sign-off of every configuration.
 - ``release_1_1.rst``: the release runs of release 1.1 (top-17 to top-20),
   with short sign-off excerpts, and ``release_1_1_manifest.csv``, its hand-off's
   manifest as ``make release`` wrote it (``scripts/manifest.py``).

@@ -14,52 +14,76 @@ ring on its own clock.
 
 ## Status
 
-Releases 1.0, 1.1 and 1.2. Release 1.0 is the block that
-went to chip integration: both levels gave **SIGNOFF PASS** in every mode
-and corner in run top-14, a clean `make signoff SIGNOFF_ARGS=--record` of
-commit 2ead678, and in the release run on commit 77bd4d4 (`runs/README.rst`,
-`doc/release.rst`). Its RTL, bench and flow are frozen, and `make` still
-rebuilds its layout exactly (run top-15).
+Releases 1.0, 1.1 and 1.2. No configuration is signed off at present:
+in run top-21, the working build of commit a4973dc rebuilt and signed off
+whole with `make signoff SIGNOFF_ARGS=--record` after three changes to the
+released design, every configuration is **SIGNOFF OPEN**
+(`runs/released_fixes.rst`; release 1.1's top and the grade's were signed
+off again on commits 1349f83 and b3e0555):
 
-Release 1.1 corrects release 1.0's hand-off (Liberty views written from the
-SPEF that ships, and the committed tile-position record) and adds the
-weight guard: a tile adds zero to every sum until its weights were loaded
-and swapped since `rst_n`, and the ring register `ACTIVE_DEFINED` shows
-which tiles are loaded. The guard is a functional ECO on release 1.0's
-final top (`flow/mxu_eco/eco.tcl`, patches in `eco/`), with its own sign-off
-configuration `signoff/mxu_eco.toml` (run eco-10, `runs/eco.rst`). Its
-figures come from run top-20, the release run in one clean clone of commit
-ed71e59 (`runs/release_1_1.rst`), which gave **SIGNOFF PASS** for the tile,
-release 1.0's top and release 1.1's top, and `signoff run --release` on
-every configuration.
+- The top now passes `COLUMNS` to every tile. Before, each tile was built at
+  its own default of four columns whatever the top's width, so at 3, 5 or 6
+  columns weights landed in the wrong place and columns 4 and 5 read zero.
+  `make columns-test` checks the top at 6, 3 and 5 columns, one weight byte
+  and one activation lane at a time. The layouts of every release, built
+  at four columns, are still synthesized from the top's text as released
+  (`eco/columns.patch` taken out), since synthesis gives another netlist for
+  any change of text, and `make check-columns-equiv` proves the current RTL
+  equal to each release's netlists. Releases 1.0, 1.1 and 1.2 rebuilt with
+  final netlists equal to their manifests.
+- `scan_en` is timed in capture as an input of `clk`, with 5 ns of the
+  10 ns test period at both levels, and the Liberty views of every release
+  carry its arcs. It meets with 3.3 ns of setup slack at SS and 12.9 ps of
+  hold at FF on release 1.0's top, and 3.6 ps of hold on release 1.1's,
+  and misses hold by 4.0 ps at FF on the grade's.
+- Clock skew is measured with the 5% OCV, over every pair of flops with
+  the common path credited (`make check-skew`). Releases 1.0 and 1.1 miss
+  the 100 ps limit (109.1 and 110.5 ps at SS), and the grade meets it
+  (86.9 ps).
 
-Release 1.2 is the 1.1 GHz grade of release 1.1: the same function, ports,
-outline, pins and tile places, closed with `clk` at 909 ps, every other
-limit unchanged (configurations `signoff/mxu_tile_1100.toml` and
-`signoff/mxu_1100.toml`, stages in `flow/mxu_tile_1100` and
-`flow/mxu_1100`, runs in `runs/grade.rst`). Its figures come from run
-grade-11 (the top) and the tile of run grade-8, in the working build of
-commit 74bba1f, not from a clean checkout. The grade's tile gives
-**SIGNOFF PASS**. The grade's top passes every check of sign-off but one
-planted fault and is **SIGNOFF OPEN**: the project's flat timing over both levels misses by
-9.3 ps on one path, from the masks to `tok_b_ready`, which the top's own
-sign-off meets, and that check's planted fault cannot show a change from
-pass to fail while it fails (`signoff/pending`). The grade is therefore
-**not signed off** on flat timing. The release run for release 1.2 (a clean
-checkout's `make signoff` with every release rebuilt and compared with its
-manifest, then `signoff run --release`) was not made.
+Release 1.1's Liberty views of the top were also found written with the
+slow corner's delays in every corner, and with the port drivers counted in;
+they are corrected, and a view check of release 1.1 now passes.
 
-| Target | Limit | Release 1.0 (run top-14) | Release 1.1 top (run top-20) | Release 1.2 grade at 909 ps (runs grade-11, grade-8) |
+What keeps each configuration open (`signoff/pending`):
+
+- The sign-off command refuses a parameter override on a hardened block,
+  so with the new `mxu.v` both tiles' design, gate-level, power, drop and
+  mutant checks cannot run ('tool:' rows). Every other check of the tiles
+  passes. `make check-columns-equiv` and a gate-level bench of every tile
+  netlist (`make check-tile-gatesim`, `check-tile-1100-gatesim`, 46 runs)
+  stand in for the first two; nothing stands in for the tiles' power, drop
+  and mutants. The tops' levels checks stay open with the tiles' runs, and
+  the tops' power and drop now leave the tiles out (28.5 mW and 1.27% at
+  release 1.0's top, against 90.1 mW and 1.33% with them in run top-20).
+- Releases 1.0 and 1.1 miss the skew limit with OCV, and their skew faults
+  cannot show a change from pass to fail.
+- The grade misses flat setup by 9.3 ps on `tok_b_ready`, as before, and
+  `scan_en`'s hold in capture by 4.0 ps at FF, which its first run in top-21
+  found (FAIL, before the row was listed; OPEN in its second run).
+
+Release 1.0 is the block that went to chip integration; it gave **SIGNOFF
+PASS** in its release run on commit 77bd4d4 (`doc/release.rst`). Release 1.1
+adds the weight guard by a functional ECO on release 1.0's final top
+(`flow/mxu_eco/eco.tcl`, patches in `eco/`) and corrects release 1.0's
+hand-off; it gave **SIGNOFF PASS** in its release run, top-20, on commit
+ed71e59 (`runs/release_1_1.rst`). Release 1.2 is the 1.1 GHz grade of
+release 1.1: the same function, ports, outline, pins and tile places, with
+`clk` at 909 ps (`flow/mxu_tile_1100`, `flow/mxu_1100`, `runs/grade.rst`).
+Its release run (a clean checkout's `make signoff`, then `signoff run
+--release`) was not made, and top-21 is a working build.
+
+| Target | Limit | Release 1.0 (run top-21) | Release 1.1 top (run top-21) | Release 1.2 grade at 909 ps (run top-21) |
 |---|---|---|---|---|
 | Core clock | 1.0 GHz, SS, 5% OCV, 30 ps setup uncertainty | tile +36.6 ps; top +18.7 ps at SS (sign-off) | +14.2 ps at SS (sign-off) | 909 ps: tile +25.4 ps, top +3.4 ps at SS (sign-off); flat -9.3 ps on `tok_b_ready`, **open** |
-| Hold, SS, TT and FF | 10 ps uncertainty | tile +10.4 ps; top +18.9 ps at FF (sign-off); +10.4 ps flat, inside the tiles | +16.4 ps at FF (sign-off); +10.7 ps flat (flow's extraction) | tile +10.3 ps, top +9.7 ps at FF (sign-off); +4.2 ps flat |
+| Hold, SS, TT and FF | 10 ps uncertainty | tile +10.4 ps; top +12.9 ps at FF, `scan_en` in capture (+18.9 ps in func) (sign-off); +10.4 ps flat, inside the tiles | +3.6 ps at FF, `scan_en` in capture (+18.7 ps in func) at FF (sign-off); +10.7 ps flat (flow's extraction) | tile +10.3 ps; top **-4.0 ps at FF, `scan_en` in capture, open**, +9.7 ps in func (sign-off); +4.2 ps flat |
 | Throughput, non-colliding masks | 512 MACs per cycle | 512 MACs per cycle (bench, at the ports) | 512 (bench) | 512 (bench at 909 ps) |
 | Latency, acceptance to segment sums | at most 10 cycles | 8 cycles, fixed (bench) | 8 cycles (bench) | 8 cycles, 7.27 ns (bench) |
 | Clock insertion, pin to any flop | 590 ps | 477 ps at SS, 281 ps at FF (flat timing over both levels) | 475 ps at SS, 280 ps at FF (flat, flow's extraction) | 476 ps at SS, 291 ps at FF (flat); port and result registers within 4.3 ps of release 1.0's mean arrival |
-| Clock skew, nominal | 100 ps | 81.1 ps at SS, 43.6 ps at FF (flat timing) | 81.3 ps at SS, 46.4 ps at FF (flat, flow's extraction) | 64.7 ps at SS, 41.1 ps at FF (flat) |
+| Clock skew with 5% OCV, SS | 100 ps | **109.1 ps at SS, open**; 60.4 ps at FF; 80.8 ps of nominal spread (flat skew check) | **110.5 ps at SS, open**; 64.1 ps at FF (flat skew check) | 86.9 ps at SS, 58.4 ps at FF (flat skew check) |
 | Clock slew at the registers, TT | 60 ps | 28.6 ps (sign-off); 28.6 ps through the hierarchy (flat) | 30.8 ps (sign-off); 31.5 ps (flat) | 27.0 ps (sign-off); 28.0 ps (flat) |
 | SLVT share | at most 32% of cells | 6.4% of the block's cells | 6.4% | tile 14.7%, top 4.0%, block 12.3% |
-| Static IR drop | 1% tile, 2% top | tile 0.26%; top 1.33% VDD, 1.30% VSS at the feed pads | top 1.33% VDD, 1.29% VSS | tile 0.36%, top 1.37% |
+| Static IR drop | 1% tile, 2% top | tile 0.26%, top 1.33% in run top-20, on the same layouts; top-21 reads the top's grid without the tiles (1.27%), and the tiles' runs cannot build their activity (**open**, tool) | top 1.33% VDD, 1.29% VSS in run top-20 | tile 0.36%, top 1.37% in run grade-11 |
 | Tile utilization | 58% | 59.6% routed | the tile of release 1.0 | 59.1% placed, 60.6% routed |
 | Channels between tiles | at most 12 um | 11.99 um between columns, 11.94 um between rows | unchanged (frozen outline and tile places) | release 1.0's outline, pins and tile places |
 | Scan | 4 chains a tile and 4 in the top, within 10% | chains within 0.3%; block chains through all 16 tiles; shift simulation of the routed netlists passes (47,608 bits) | top chains 1,297 to 1,299 (0.2%); block shift passes (47,800 bits) | chains within 0.3%; block shift passes (47,800 bits) |
@@ -77,11 +101,21 @@ Closed:
 - RTL of both levels at full size, a reference model, and a self-checking
   testbench of eleven runs that pass in the sign-off bench check at both
   levels and in four-state simulation, with 100% line and branch coverage
-  and the mutant bars met (30 of 30 caught over all modules, 17 of 20 in
-  control logic).
-- The tile: SIGNOFF PASS in every mode and corner, rebuilt from a clean
-  checkout, with a scripted ECO stage and a scan shift simulation through
-  its four routed chains.
+  and the mutant bars met at the top (30 of 30 caught over all modules, 17
+  of 20 in control logic, before the tiles' runs became open).
+- `COLUMNS` reaches every tile: a bench of its own at 6, 3 and 5 columns
+  (`make columns-test`, which fails on the text as released), the
+  equivalence of the current RTL with every release's netlists at four
+  columns (`make check-columns-equiv`), and the released layouts rebuilt
+  from the text as released.
+- `scan_en` timed in capture at both levels with its budget in every
+  sign-off configuration and its arcs in every release's views, which the
+  view check compares (`make check-views-no-scan-en` shows it failing on a
+  view without them).
+- The tile: every sign-off check passes in every mode and corner but those
+  that the `COLUMNS` override keeps the command from running; rebuilt
+  exactly, with a scripted ECO stage and a scan shift simulation through its
+  four routed chains.
 - The top's floorplan with the far tiles' feeders in the column channels,
   root buffers for their weight bits, constraints in three modes, scan
   relinked by clock leaf, a clock tree with a buffer beside every tile's
@@ -126,7 +160,9 @@ Closed:
   453d4c5 (all 15 passed).
 - The own checks: block scan shift simulation through the four chains that
   run through the top and all sixteen tiles, four-state reset check of the
-  RTL and netlists, flat timing across both levels with insertion and skew,
+  RTL and netlists, flat timing across both levels with insertion, skew
+  with the 5% OCV over every pair of flops, the gate-level bench of every
+  tile netlist,
   the tile-position record, the SLVT share, the clock slew at every
   register of both levels at TT, chain balance, and the Liberty views
   against their extracted netlists. Each has a planted fault that sign-off's
@@ -134,14 +170,32 @@ Closed:
 
 Open:
 
+- The tiles' design, gate-level, power, drop and mutant checks ('tool:'
+  rows): the sign-off command cannot build a tile without its `COLUMNS`
+  parameter under the new `mxu.v`. With them the tops' levels checks, and
+  the tops' power and drop figures, which now leave the tiles out.
+- Clock skew with OCV of releases 1.0 and 1.1: 109.1 and 110.5 ps at SS
+  against 100 ps. The clock paths of a spine-row flop and a tile flop part
+  at the trunk's centre buffer after about 130 ps, not the 200 ps that the plan
+  counted, so the OCV acts on about 320 ps on each side. The released
+  layouts are kept; a tree that parts later would need a new clock stage
+  and a new layout of both tops. Their skew faults stay open with them.
 - Release 1.2 is not signed off on flat timing: the flat check over both
   levels misses by 9.3 ps at SS from the masks to `tok_b_ready`, and its
   planted fault cannot show a change while it fails (`signoff/pending`,
-  `runs/grade.rst`). The grade's top is SIGNOFF OPEN on that row alone.
+  `runs/grade.rst`).
+- Release 1.2's top misses `scan_en`'s hold in capture by 4.0 ps at FF, at
+  nine scan-mux selects of the port registers, whose clock the grade aims
+  42 ps after the mean arrival that the budget counts from. A delay on that
+  branch of the tree would mend it; no layout run has made it.
 - Release 1.2's release run was not made: no clean checkout has rebuilt
-  every release with `make signoff` and compared releases 1.0 and 1.1 with
-  their hand-off manifests, and `signoff run --release` was not run on the
-  grade. Its figures come from the working build.
+  every release with `make signoff`, and `signoff run --release` was not
+  run, which the open rows would refuse. In the working build of top-21
+  `make release-1.0`, `make release` and `make release-1.2` rebuilt every
+  hand-off: against the committed manifests only the Liberty views and the
+  capture SDC (`scan_en`), release 1.1's corrected views, and the GDS and
+  SPEF files, whose dates differ, hash otherwise; the GDS were not compared
+  with their dates left out, since the old files are gone.
 - The grade's thin margins: the top's setup +3.4 ps and hold +9.7 ps at
   sign-off, flat hold +4.2 ps inside the tiles, the weight port's inputs
   +2.2 ps on the flow's extraction; its near-west crossbar paths run 446 to
@@ -179,10 +233,11 @@ Known weaknesses:
   than 5 ns (the bench runs it at 7 and 13 ns) and says so otherwise, and
   the project's four-state check of release 1.1 runs only the guard and
   resets runs; the transfers run passed there when run by hand.
-- Clock skew at SS rose from 73.5 to 81.1 ps with the tiles' own clock
+- Nominal skew at SS rose from 73.5 to 81.1 ps with the tiles' own clock
   buffers. Their sharper edge makes the tiles' inner trees faster than the
   180 ps that the top's padding assumes, so the tiles' registers sit a
-  little early against the top's. It is 19 ps inside the limit.
+  little early against the top's, and the worst pair with OCV is such a
+  tile flop against a late spine-row flop.
 - The Liberty views of release 1.0 were written from the flow's
   extraction, which finds 6 to 10% more wire capacitance than sign-off's,
   and read the top's hold arcs up to 13 ps optimistic against the shipped
@@ -193,11 +248,23 @@ Known weaknesses:
 - The near-west tiles' crossbar paths run up to 647 um, behind a repeater
   chain that loops through both column channels (run top-15). They meet
   timing, with +57.8 ps at r3_c1 the thinnest.
-- A probe of the grade's view check, run on release 1.1's top as a stand-in,
-  found release 1.1's top Liberty views apart from its netlist and SPEF
-  (`res_sum[0]` clock-to-output 331 ps in the SS view against 606 ps
-  measured). No check of release 1.1's views exists, and the finding was not
-  looked into further; the grade's own views pass the view check.
+- Release 1.1's top Liberty views, as handed off in its release run, were
+  all written with the slow corner's delays, and with the port drivers
+  counted into every arc (the view check read `res_sum[0]` clock-to-output
+  593.6 ps in the SS view against 606.3 ps measured, and the fast view said
+  0.63 V). They are corrected in `views/mxu_eco/`, and `make
+  check-eco-views` passes at all three corners; the chip's copies of
+  release 1.1 need the new views.
+- The equivalence of the final netlists ties the tiles' `scan_in` pins low
+  on both sides, since the stitched chains reach the tiles through the
+  top's flops; the chains are covered by the scan shift simulation alone.
+  `test_mode`'s clock mux, glitches and crossings are not proven there.
+- The tops' Liberty views are written in `func`, so their `scan_en` arcs
+  to the ring flops are against `ring_clk`, which clocks them only in
+  `func`.
+- The patched release 1.1 RTL uses `active_defined` ahead of its
+  declaration (a synthesis warning, SV-003), in `eco/rtl.patch`, which is
+  frozen.
 - Cell counts are far below the estimates (6,067 a tile, about 131,000
   placed in all against 370,000). No logic was added to reach them.
 
@@ -209,7 +276,7 @@ which also says which tool runs each step.
 
 | Command | Does |
 |---|---|---|
-| `make ci` | the test command: model tests, lock, design, bench, coverage and mutants at both levels and for release 1.1's top, the tile flow through global placement with its checks, equivalence, early sign-off checks, floorplan and scan check; for the grade, lock and design, early checks of both levels and the floorplan check |
+| `make ci` | the test command: model tests, lock, design, bench, coverage and mutants at both levels and for release 1.1's top, the bench at other widths, the tile flow through global placement with its checks, equivalence, early sign-off checks, floorplan and scan check; for the grade, lock and design, early checks of both levels and the floorplan check |
 | `make` | the tile from RTL to GDS, views and scan shift simulation |
 | `make top` | the top to GDS, views, Liberty at SS, TT and FF, extraction (refused while the route has shorts), block scan shift simulation and picture |
 | `make eco` | release 1.1's top: the patched RTL and bench, their synthesis, the ECO stage on release 1.0's final top, fill, extraction, GDS, views, block scan shift and picture |
@@ -224,7 +291,11 @@ which also says which tool runs each step.
 | `make checks-placed` | the own checks on the placed design |
 | `make release` | release 1.1's hand-off in `build/release/handoff`, with its manifest and the LEF check against release 1.0 (`make release-1.0` gives release 1.0's) |
 | `make extraction` | sign-off's extraction of both levels alone, the SPEF that the hand-off ships |
-| `make check-views` | the hand-off Liberty views against timing of the hand-off netlists and SPEF, arc by arc |
+| `make check-views` | the hand-off Liberty views against timing of the hand-off netlists and SPEF, arc by arc (`make check-eco-views` for release 1.1's top) |
+| `make columns-test` | the top's bench at 6, 3 and 5 columns (`make columns-test-released` shows it failing on the text as released) |
+| `make check-columns-equiv` | the current RTL at four columns against the netlists of every release |
+| `make check-tile-gatesim`, `make check-tile-1100-gatesim` | every bench run with each tile netlist in all sixteen places |
+| `make check-skew` | clock skew with the 5% OCV over both levels (`check-eco-skew`, `check-1100-skew`) |
 | `make tile-record RECORD_RUN=NAME` | the tile-position record, `runs/tile_record.csv` (`make tile-record-eco` for release 1.1, `make tile-record-1100` for the grade) |
 | `make integration-figures` | the figures of the integration notes, from the build |
 
