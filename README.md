@@ -156,8 +156,10 @@ Closed:
   and `views/mxu_1100/`, compared at every sign-off run.
 - CI: `.ci/run` (which calls `make ci`) passed with an empty HOME in a
   fresh clone of commit 4966dfc, in about 20 minutes, with its ten steps (and
-  before that on commit 074b272), and with the grade's five steps on commit
-  453d4c5 (all 15 passed).
+  before that on commit 074b272), with the grade's five steps on commit
+  453d4c5 (all 15 passed), and with the bench at other widths and its
+  failing run on the text as released on commit 8a1714f (all 17 passed, in
+  26 minutes).
 - The own checks: block scan shift simulation through the four chains that
   run through the top and all sixteen tiles, four-state reset check of the
   RTL and netlists, flat timing across both levels with insertion, skew
