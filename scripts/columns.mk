@@ -4,7 +4,6 @@ COLUMNS_VALUES ?= 6 3 5
 COLUMNS_RTL_DIR ?= rtl
 COLUMNS_BUILD ?= build/columns
 COLUMNS_BENCH = tb/mxu_columns_tb.sv
-COLUMNS_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
 
 # One elaboration a width. The RTL folder can be pointed at a copy to replay
 # a fault. The bench prints COLUMNS PASS last, and anything else fails.
@@ -12,11 +11,11 @@ COLUMNS_MODELS = $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc
 columns-test: override THREADS = 4
 columns-test:
 	@test -n '$(SIM_RUN_PARAMS)' || { echo "SIM_RUN_PARAMS is not defined by the tool include"; exit 1; }
-	@test -n '$(COLUMNS_MODELS)' || { echo "no cell models under $(FLOW_HOME)"; exit 1; }
+	@test -n '$(filter-out %/empty.v,$(KIT_MODELS))' || { echo "no cell models under $(CELL_MODELS)"; exit 1; }
 	@status=0; for columns in $(COLUMNS_VALUES); do \
 	    dir=$(COLUMNS_BUILD)/$$columns; \
 	    mkdir -p $$dir; \
-	    { printf '%s\n' $(COLUMNS_MODELS); \
+	    { printf '%s\n' $(KIT_MODELS); \
 	      python3 -c "import json; print('\n'.join(json.load(open('designs/mxu.json'))['files']))" | sed 's#^rtl/#$(COLUMNS_RTL_DIR)/#'; \
 	      echo $(COLUMNS_BENCH); } > $$dir/files.f; \
 	    echo "columns $$columns, RTL from $(COLUMNS_RTL_DIR)"; \

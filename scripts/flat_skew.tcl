@@ -72,7 +72,6 @@ foreach sink $sinks {
             lappend children($node) $nodes
             set children($nodes) {}
             set name($nodes) $pin_name
-            set parent($nodes) $node
         }
         set node $child($node,$pin_name)
     }
@@ -89,8 +88,6 @@ foreach sink $sinks {
 # early arrival.
 set worst -1e30
 set worst_pair {}
-set latest -1e30
-set earliest 1e30
 for {set node $nodes} {$node >= 0} {incr node -1} {
     if {[info exists leaf($node)]} {
         lassign [arrivals [get_pins $name($node)]] late early
@@ -129,6 +126,8 @@ if {$worst_pair eq ""} {
 # Spread of the nominal arrivals, with the derates taken off
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
+set latest -1e30
+set earliest 1e30
 for {set node 1} {$node <= $nodes} {incr node} {
     if {[info exists leaf($node)]} {
         lassign [arrivals [get_pins $name($node)]] late early

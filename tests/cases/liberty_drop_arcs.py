@@ -3,20 +3,27 @@
 
 import sys
 
+
+def group_end(text, start):
+    """Index of the brace that closes the first group opened at or after start."""
+    depth = 0
+    for index in range(text.index("{", start), len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return index
+    sys.exit(f"a group at {start} does not end")
+
+
 source, target, pin = sys.argv[1:4]
 text = open(source).read()
 head = f'pin("{pin}") {{'
 start = text.find(head)
 if start < 0:
     sys.exit(f"no pin {pin} in {source}")
-depth = 0
-for end in range(start, len(text)):
-    if text[end] == "{":
-        depth += 1
-    elif text[end] == "}":
-        depth -= 1
-        if depth == 0:
-            break
+end = group_end(text, start)
 group = text[start:end + 1]
 kept = []
 dropped = 0
@@ -28,15 +35,7 @@ while True:
         break
     line_start = group.rfind("\n", 0, found) + 1
     kept.append(group[index:line_start])
-    depth = 0
-    for close in range(found, len(group)):
-        if group[close] == "{":
-            depth += 1
-        elif group[close] == "}":
-            depth -= 1
-            if depth == 0:
-                break
-    index = group.find("\n", close) + 1
+    index = group.find("\n", group_end(group, found)) + 1
     dropped += 1
 if not dropped:
     sys.exit(f"pin {pin} of {source} has no timing group")
