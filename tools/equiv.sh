@@ -68,12 +68,19 @@ clock_list=""
 for clock in $clocks; do
     clock_list="$clock_list${clock_list:+, }'$clock'"
 done
+# Every folder of the RTL is searched for included files.
 sources=""
+include_args=""
 for file in $rtl; do
     sources="$sources $(realpath "$file")"
+    folder=$(dirname "$(realpath "$file")")
+    case " $include_args " in
+        *" -I $folder "*) ;;
+        *) include_args="$include_args -I $folder" ;;
+    esac
 done
 
-gatesyn ref --top "$DESIGN" $lib_args $remove_args --findings "$work/in/ref.findings" \
+gatesyn ref --top "$DESIGN" $lib_args $remove_args $include_args --findings "$work/in/ref.findings" \
     -o "$work/in/ref.v" $sources > "$work/ref.log" 2>&1
 
 # Pins tied low on both sides drop out of the comparison.

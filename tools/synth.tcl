@@ -18,12 +18,17 @@ set_thread_count $::env(THREADS)
 # cells
 set_dont_use $::env(DONT_USE_CELLS)
 
-# sources
-set parameters {}
-if {[info exists ::env(COLUMNS)] && $::env(COLUMNS) ne ""} {
-    lappend parameters -parameter COLUMNS=$::env(COLUMNS)
+# sources: every folder of RTL_INCLUDE_DIRS is searched for included files,
+# and COLUMNS, where given, sets the macro MXU_COLUMNS that the top and every
+# tile read
+set options {}
+foreach dir $::env(RTL_INCLUDE_DIRS) {
+    lappend options -include $dir
 }
-read_rtl -top $top {*}$parameters {*}$::env(RTL_FILES)
+if {[info exists ::env(COLUMNS)] && $::env(COLUMNS) ne ""} {
+    lappend options -define MXU_COLUMNS=$::env(COLUMNS)
+}
+read_rtl -top $top {*}$options {*}$::env(RTL_FILES)
 if {$::env(RESET_INPUTS) ne ""} {
     set_reset_inputs $::env(RESET_INPUTS)
 }

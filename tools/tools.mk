@@ -35,5 +35,5 @@ GATE_SIM_RUN = $(SIM) sim --threads $(THREADS) -nospecify --seed 1 -f
 # simulation of a file list with the named top, four-state, cell timing off
 SIM_RUN = $(SIM) sim --threads $(THREADS) --timescale 1ns/1ps -nospecify -f $(1) --top $(2)
 
-# the same with parameters of the top, given as NAME=VALUE words
-SIM_RUN_PARAMS = $(call SIM_RUN,$(1),$(2)) $(addprefix -G,$(3))
+# the same with macros, given as NAME=VALUE words
+SIM_RUN_DEFINES = $(call SIM_RUN,$(1),$(2)) $(addprefix -D,$(3))
