@@ -58,6 +58,11 @@ endef
 
 # Synthesis
 RTL_FILES ?= rtl/cell_clock_gate.v rtl/$(DESIGN).v
+# Folders searched for included RTL, and the files there: the column count's
+# macro (rtl/mxu_columns.vh), which the top and every tile read
+RTL_INCLUDE_DIRS = rtl
+RTL_HEADER_NAMES = mxu_columns.vh
+RTL_HEADERS = $(addprefix rtl/,$(RTL_HEADER_NAMES))
 COLUMNS ?=
 SYNTH_EFFORT ?= medium
 RESET_INPUTS ?= rst
@@ -72,8 +77,8 @@ SYNTH_SETTINGS = $(SYNTH_VERSION) $(THREADS) $(COLUMNS) $(SYNTH_EFFORT) $(DONT_U
 
 synth: $(NETLIST)
 $(RESULTS)/1_synth.sha: FORCE
-	$(call stamp,$(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl $(PLATFORM_FILES),$(SYNTH_SETTINGS))
-SYNTH_ENV = SYNTH_DIR=$(SYNTH_DIR) SYNTH_LIBS="$(SS_LIBS)" RTL_FILES="$(RTL_FILES)" \
+	$(call stamp,$(RTL_FILES) $(RTL_HEADERS) $(SYNTH_SDC) tools/synth.tcl $(PLATFORM_FILES),$(SYNTH_SETTINGS))
+SYNTH_ENV = SYNTH_DIR=$(SYNTH_DIR) SYNTH_LIBS="$(SS_LIBS)" RTL_FILES="$(RTL_FILES)" RTL_INCLUDE_DIRS="$(RTL_INCLUDE_DIRS)" \
     SDC_FILE=$(SYNTH_SDC) SIGNOFF_SDC_DIR=/opt/signoff SYNTH_EFFORT=$(SYNTH_EFFORT) \
     COLUMNS=$(COLUMNS) RESET_INPUTS="$(RESET_INPUTS)"
 $(NETLIST): $(RESULTS)/1_synth.sha

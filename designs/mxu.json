@@ -16,7 +16,9 @@
     "rtl/mxu_ring_bridge.v",
     "rtl/mxu.v"
   ],
-  "inc": [],
+  "inc": [
+    "rtl"
+  ],
   "clocks": [
     {
       "port": "clk",
@@ -46,7 +48,9 @@
     "files": [
       "tb/mxu_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "rtl"
+    ],
     "data": [
       "tests/cases"
     ],

@@ -16,7 +16,9 @@
     "build/mxu_eco/src/rtl/mxu_ring_bridge.v",
     "build/mxu_eco/src/rtl/mxu.v"
   ],
-  "inc": [],
+  "inc": [
+    "build/mxu_eco/src/rtl"
+  ],
   "clocks": [
     {
       "port": "clk",
@@ -46,7 +48,9 @@
     "files": [
       "build/mxu_eco/src/tb/mxu_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "build/mxu_eco/src/rtl"
+    ],
     "data": [
       "tests/cases"
     ],

@@ -4,7 +4,9 @@
     "rtl/cell_clock_gate.v",
     "rtl/mxu_tile.v"
   ],
-  "inc": [],
+  "inc": [
+    "rtl"
+  ],
   "clocks": [
     {
       "port": "clk",
@@ -34,7 +36,9 @@
       "rtl/mxu.v",
       "tb/mxu_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "rtl"
+    ],
     "data": [
       "tests/cases"
     ],

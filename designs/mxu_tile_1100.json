@@ -4,7 +4,9 @@
     "rtl/cell_clock_gate.v",
     "rtl/mxu_tile.v"
   ],
-  "inc": [],
+  "inc": [
+    "rtl"
+  ],
   "clocks": [
     {
       "port": "clk",
@@ -34,7 +36,9 @@
       "build/mxu_eco/src/rtl/mxu.v",
       "build/mxu_eco/src/tb/mxu_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "build/mxu_eco/src/rtl"
+    ],
     "data": [
       "tests/cases"
     ],

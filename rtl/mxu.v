@@ -1,42 +1,45 @@
 // Top level of the matrix engine
 
-module mxu #(
-    parameter COLUMNS = 4
-) (
-    input  wire                    clk,
-    input  wire                    ring_clk,
-    input  wire                    rst_n,
-    input  wire                    ring_rst_n,
-    input  wire                    tok_a_valid,
-    output wire                    tok_a_ready,
-    input  wire [255:0]            tok_a_data,
-    input  wire [7:0]              tok_a_mask,
-    input  wire [7:0]              tok_a_tag,
-    input  wire                    tok_b_valid,
-    output wire                    tok_b_ready,
-    input  wire [255:0]            tok_b_data,
-    input  wire [7:0]              tok_b_mask,
-    input  wire [7:0]              tok_b_tag,
-    input  wire                    wt_valid,
-    output wire                    wt_ready,
-    input  wire [64*COLUMNS-1:0]   wt_data,
-    input  wire [3:0]              wt_tile,
-    input  wire                    wt_swap,
-    output wire [7:0]              res_valid,
-    output wire [63:0]             res_tag,
-    output wire [8*21*COLUMNS-1:0] res_sum,
-    input  wire                    ring_in_valid,
-    output wire                    ring_in_ready,
-    input  wire [47:0]             ring_in_data,
-    output wire                    ring_out_valid,
-    input  wire                    ring_out_ready,
-    output wire [47:0]             ring_out_data,
-    input  wire                    test_mode,
-    input  wire                    scan_en,
-    input  wire [3:0]              scan_in,
-    output wire [3:0]              scan_out
+`include "mxu_columns.vh"
+
+module mxu (
+    input  wire                         clk,
+    input  wire                         ring_clk,
+    input  wire                         rst_n,
+    input  wire                         ring_rst_n,
+    input  wire                         tok_a_valid,
+    output wire                         tok_a_ready,
+    input  wire [255:0]                 tok_a_data,
+    input  wire [7:0]                   tok_a_mask,
+    input  wire [7:0]                   tok_a_tag,
+    input  wire                         tok_b_valid,
+    output wire                         tok_b_ready,
+    input  wire [255:0]                 tok_b_data,
+    input  wire [7:0]                   tok_b_mask,
+    input  wire [7:0]                   tok_b_tag,
+    input  wire                         wt_valid,
+    output wire                         wt_ready,
+    input  wire [64*`MXU_COLUMNS-1:0]   wt_data,
+    input  wire [3:0]                   wt_tile,
+    input  wire                         wt_swap,
+    output wire [7:0]                   res_valid,
+    output wire [63:0]                  res_tag,
+    output wire [8*21*`MXU_COLUMNS-1:0] res_sum,
+    input  wire                         ring_in_valid,
+    output wire                         ring_in_ready,
+    input  wire [47:0]                  ring_in_data,
+    output wire                         ring_out_valid,
+    input  wire                         ring_out_ready,
+    output wire [47:0]                  ring_out_data,
+    input  wire                         test_mode,
+    input  wire                         scan_en,
+    input  wire [3:0]                   scan_in,
+    output wire [3:0]                   scan_out
 );
 
+    // Columns per tile come from a macro that every tile reads as well,
+    // because a hard block is instantiated without parameter overrides.
+    localparam COLUMNS = `MXU_COLUMNS;
     localparam PSUM_BITS = 19 * COLUMNS;
     localparam SLOT_BITS = 21 * COLUMNS;
 
@@ -373,9 +376,7 @@ module mxu #(
     wire [3:0] scan_r0_c3;
     wire [3:0] scan_r0_c2;
 
-    mxu_tile #(
-        .COLUMNS (COLUMNS)
-    ) u_tile_r0_c0 (
+    mxu_tile u_tile_r0_c0 (
         .clk       (clk),
         .rst       (core_reset),
         .enable    (tile_enable[0]),
@@ -390,9 +391,7 @@ module mxu #(
         .scan_out  (scan_r0_c0)
     );
 
-    mxu_tile #(
-        .COLUMNS (COLUMNS)
-    ) u_tile_r0_c1 (
+    mxu_tile u_tile_r0_c1 (
         .clk       (clk),
         .rst       (core_reset),
         .enable    (tile_enable[1]),
@@ -407,9 +406,7 @@ module mxu #(
         .scan_out  (scan_r0_c1)
     );
 
-    mxu_tile #(
-        .COLUMNS (COLUMNS)
-    ) u_tile_r0_c2 (
+    mxu_tile u_tile_r0_c2 (
         .clk       (clk),
         .rst       (core_reset),
         .enable    (tile_enable[2]),
@@ -424,9 +421,7 @@ module mxu #(
         .scan_out  (scan_r0_c2)
     );
 
-    mxu_tile #(
-        .COLUMNS (COLUMNS)
-    ) u_tile_r0_c3 (
+    mxu_tile u_tile_r0_c3 (
         .clk       (clk),
         .rst       (core_reset),
         .enable    (tile_enable[3]),
@@ -441,9 +436,7 @@ module mxu #(
         .scan_out  (scan_r0_c3)
     );
 
-    mxu_tile #(
-        .COLUMNS (COLUMNS)
-    ) u_tile_r1_c0 (
+    mxu_tile u_tile_r1_c0 (
         .clk       (clk),
         .rst       (core_reset),
         .enable    (tile_enable[4]),
@@ -458,9 +451,7 @@ module mxu #(
         .scan_out  (scan_r1_c0)
     );
 
-    mxu_tile #(
-        .COLUMNS (COLUMNS)
-    ) u_tile_r1_c1 (
+    mxu_tile u_tile_r1_c1 (
         .clk       (clk),
         .rst       (core_reset),
         .enable    (tile_enable[5]),
@@ -475,9 +466,7 @@ module mxu #(
         .scan_out  (scan_r1_c1)
     );
 
-    mxu_tile #(
-        .COLUMNS (COLUMNS)
-    ) u_tile_r1_c2 (
+    mxu_tile u_tile_r1_c2 (
         .clk       (clk),
         .rst       (core_reset),
         .enable    (tile_enable[6]),
@@ -492,9 +481,7 @@ module mxu #(
         .scan_out  (scan_r1_c2)
     );
 
-    mxu_tile #(
-        .COLUMNS (COLUMNS)
-    ) u_tile_r1_c3 (
+    mxu_tile u_tile_r1_c3 (
         .clk       (clk),
         .rst       (core_reset),
         .enable    (tile_enable[7]),
@@ -509,9 +496,7 @@ module mxu #(
         .scan_out  (scan_r1_c3)
     );
 
-    mxu_tile #(
-        .COLUMNS (COLUMNS)
-    ) u_tile_r2_c0 (
+    mxu_tile u_tile_r2_c0 (
         .clk       (clk),
         .rst       (core_reset),
         .enable    (tile_enable[8]),
@@ -526,9 +511,7 @@ module mxu #(
         .scan_out  (scan_r2_c0)
     );
 
-    mxu_tile #(
-        .COLUMNS (COLUMNS)
-    ) u_tile_r2_c1 (
+    mxu_tile u_tile_r2_c1 (
         .clk       (clk),
         .rst       (core_reset),
         .enable    (tile_enable[9]),
@@ -543,9 +526,7 @@ module mxu #(
         .scan_out  (scan_r2_c1)
     );
 
-    mxu_tile #(
-        .COLUMNS (COLUMNS)
-    ) u_tile_r2_c2 (
+    mxu_tile u_tile_r2_c2 (
         .clk       (clk),
         .rst       (core_reset),
         .enable    (tile_enable[10]),
@@ -560,9 +541,7 @@ module mxu #(
         .scan_out  (scan_r2_c2)
     );
 
-    mxu_tile #(
-        .COLUMNS (COLUMNS)
-    ) u_tile_r2_c3 (
+    mxu_tile u_tile_r2_c3 (
         .clk       (clk),
         .rst       (core_reset),
         .enable    (tile_enable[11]),
@@ -577,9 +556,7 @@ module mxu #(
         .scan_out  (scan_r2_c3)
     );
 
-    mxu_tile #(
-        .COLUMNS (COLUMNS)
-    ) u_tile_r3_c0 (
+    mxu_tile u_tile_r3_c0 (
         .clk       (clk),
         .rst       (core_reset),
         .enable    (tile_enable[12]),
@@ -594,9 +571,7 @@ module mxu #(
         .scan_out  (scan_r3_c0)
     );
 
-    mxu_tile #(
-        .COLUMNS (COLUMNS)
-    ) u_tile_r3_c1 (
+    mxu_tile u_tile_r3_c1 (
         .clk       (clk),
         .rst       (core_reset),
         .enable    (tile_enable[13]),
@@ -611,9 +586,7 @@ module mxu #(
         .scan_out  (scan_r3_c1)
     );
 
-    mxu_tile #(
-        .COLUMNS (COLUMNS)
-    ) u_tile_r3_c2 (
+    mxu_tile u_tile_r3_c2 (
         .clk       (clk),
         .rst       (core_reset),
         .enable    (tile_enable[14]),
@@ -628,9 +601,7 @@ module mxu #(
         .scan_out  (scan_r3_c2)
     );
 
-    mxu_tile #(
-        .COLUMNS (COLUMNS)
-    ) u_tile_r3_c3 (
+    mxu_tile u_tile_r3_c3 (
         .clk       (clk),
         .rst       (core_reset),
         .enable    (tile_enable[15]),

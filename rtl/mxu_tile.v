@@ -6,8 +6,10 @@
 // Every register group has its own clock gate, and a low enable holds the compute
 // pipeline while weight writes go on.
 
+`include "mxu_columns.vh"
+
 module mxu_tile #(
-    parameter COLUMNS = 4
+    parameter COLUMNS = `MXU_COLUMNS
 ) (
     input  wire                  clk,
     input  wire                  rst,

@@ -49,6 +49,7 @@ endif
 XCHECK_DIR = $(CHECKS)/xcheck
 XCHECK_BENCH = scripts/xcheck/xcheck_tb.sv
 XCHECK_RTL = $(wildcard rtl/*.v)
+XCHECK_HEADERS = $(wildcard rtl/*.vh)
 CLOCK_GATE_MODELS = $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 KIT_MODELS = $(wildcard $(CELL_MODELS)/asap7sc7p5t_*_RVT_TT_*.v) $(CELL_MODELS)/empty.v
 FLAVOUR_MODELS = $(CHECKS)/cells/models_L.v $(CHECKS)/cells/models_SL.v
@@ -60,18 +61,19 @@ $(CHECKS)/cells/models_%.v: $(KIT_MODELS)
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $(KIT_MODELS) > $@
 
 # The bench prints its verdict last, PASS or FAIL. A run that prints
-# neither, or whose simulator fails, fails the check.
+# neither, or whose simulator fails, fails the check. The third argument is
+# the folder of included RTL, where there is RTL.
 define xcheck_run
 	@test -n '$(SIM_RUN)' || { echo "SIM_RUN is not defined by the tool include"; exit 1; }
 	@mkdir -p $(XCHECK_DIR)
-	@printf '%s\n' $(2) $(XCHECK_BENCH) > $(XCHECK_DIR)/$(1).f
+	@printf '%s\n' $(addprefix +incdir+,$(3)) $(2) $(XCHECK_BENCH) > $(XCHECK_DIR)/$(1).f
 	@echo "four-state reset check $(1)"
 	@$(call SIM_RUN,$(XCHECK_DIR)/$(1).f,xcheck_tb) > $(XCHECK_DIR)/$(1).log 2>&1; echo $$? > $(XCHECK_DIR)/$(1).status
 	@grep -E 'known from|unknown|^XCHECK' $(XCHECK_DIR)/$(1).log || true
 endef
 
 check-xcheck:
-	$(call xcheck_run,rtl,$(XCHECK_RTL) $(KIT_MODELS))
+	$(call xcheck_run,rtl,$(XCHECK_RTL) $(KIT_MODELS),rtl)
 	@grep -q '^0$$' $(XCHECK_DIR)/rtl.status && grep -q '^XCHECK PASS' $(XCHECK_DIR)/rtl.log
 
 check-xcheck-netlist: $(FLAVOUR_MODELS)
@@ -85,9 +87,9 @@ XCHECK_BAD = $(XCHECK_DIR)/bad_rtl
 check-xcheck-bad:
 	@rm -rf $(XCHECK_BAD)
 	@mkdir -p $(XCHECK_BAD)
-	@cp $(XCHECK_RTL) $(XCHECK_BAD)/
+	@cp $(XCHECK_RTL) $(XCHECK_HEADERS) $(XCHECK_BAD)/
 	@patch -s -d $(XCHECK_BAD) -p1 < tests/cases/xcheck_ring_valid_reset.patch
-	$(call xcheck_run,bad,$(XCHECK_RTL:rtl/%=$(XCHECK_BAD)/%) $(KIT_MODELS))
+	$(call xcheck_run,bad,$(XCHECK_RTL:rtl/%=$(XCHECK_BAD)/%) $(KIT_MODELS),$(XCHECK_BAD))
 	@grep -q '^XCHECK FAIL' $(XCHECK_DIR)/bad.log
 
 # SLVT share: the specification's limit, per level and for the whole block

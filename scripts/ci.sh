@@ -53,7 +53,7 @@ function_level mxu_eco
 step function-eco function_result mxu_eco
 
 # The top at tile widths other than four, and the same bench failing on the
-# top's text as released, which kept every tile at four columns
+# tile's text as released, which kept every tile at four columns
 step columns make columns-test
 step columns-released make columns-test-released
 

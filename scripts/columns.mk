@@ -5,21 +5,22 @@ COLUMNS_RTL_DIR ?= rtl
 COLUMNS_BUILD ?= build/columns
 COLUMNS_BENCH = tb/mxu_columns_tb.sv
 
-# One elaboration a width. The RTL folder can be pointed at a copy to replay
-# a fault. The bench prints COLUMNS PASS last, and anything else fails.
+# One elaboration a width, with the macro MXU_COLUMNS set for the top, every
+# tile and the bench. The RTL folder can be pointed at a copy to replay a
+# fault. The bench prints COLUMNS PASS last, and anything else fails.
 .PHONY: columns-test
 columns-test: override THREADS = 4
 columns-test:
-	@test -n '$(SIM_RUN_PARAMS)' || { echo "SIM_RUN_PARAMS is not defined by the tool include"; exit 1; }
+	@test -n '$(SIM_RUN_DEFINES)' || { echo "SIM_RUN_DEFINES is not defined by the tool include"; exit 1; }
 	@test -n '$(filter-out %/empty.v,$(KIT_MODELS))' || { echo "no cell models under $(CELL_MODELS)"; exit 1; }
 	@status=0; for columns in $(COLUMNS_VALUES); do \
 	    dir=$(COLUMNS_BUILD)/$$columns; \
 	    mkdir -p $$dir; \
 	    { printf '%s\n' $(KIT_MODELS); \
-	      python3 -c "import json; print('\n'.join(json.load(open('designs/mxu.json'))['files']))" | sed 's#^rtl/#$(COLUMNS_RTL_DIR)/#'; \
+	      python3 scripts/file_list.py designs/mxu.json --rtl-dir $(COLUMNS_RTL_DIR) || exit 1; \
 	      echo $(COLUMNS_BENCH); } > $$dir/files.f; \
 	    echo "columns $$columns, RTL from $(COLUMNS_RTL_DIR)"; \
-	    $(call SIM_RUN_PARAMS,$$dir/files.f,mxu_columns_tb,COLUMNS=$$columns) > $$dir/bench.log 2>&1; \
+	    $(call SIM_RUN_DEFINES,$$dir/files.f,mxu_columns_tb,MXU_COLUMNS=$$columns) > $$dir/bench.log 2>&1; \
 	    result=$$?; \
 	    if [ $$result -eq 0 ] && tail -1 $$dir/bench.log | grep -q "^COLUMNS PASS at COLUMNS = $$columns:"; then \
 	        tail -1 $$dir/bench.log; \
@@ -30,24 +31,27 @@ columns-test:
 	    fi; \
 	done; exit $$status
 
-# The bench fails on the top's text as released, in which every tile keeps
-# its own default of four columns.
+# The bench fails on the tile's text as released, in which the tile keeps a
+# default of four columns of its own instead of the macro's.
+COLUMNS_RELEASED_RTL = $(COLUMNS_BUILD)/released/rtl
 .PHONY: columns-test-released
-columns-test-released: $(TOP_SOURCES)/released
-	@! $(MAKE) --no-print-directory columns-test COLUMNS_RTL_DIR=$(TOP_SOURCES)/rtl COLUMNS_VALUES=6 \
+columns-test-released:
+	@rm -rf $(COLUMNS_RELEASED_RTL)
+	@mkdir -p $(COLUMNS_RELEASED_RTL)
+	@cp rtl/* $(COLUMNS_RELEASED_RTL)/
+	patch -s -p1 -d $(dir $(COLUMNS_RELEASED_RTL)) < tests/cases/columns_tile_released.patch
+	@! $(MAKE) --no-print-directory columns-test COLUMNS_RTL_DIR=$(COLUMNS_RELEASED_RTL) COLUMNS_VALUES=6 \
 	    COLUMNS_BUILD=build/columns/released
-	@echo "PASS: the bench fails at six columns on the text as released"
+	@echo "PASS: the bench fails at six columns on the tile's text as released"
 
 # Equivalence of the current RTL, at its default of four columns, with the
-# netlists of every release, which were built from the text as released. The
-# tile stays the hard block of each release's own Liberty view. Its RTL text
-# is read too, since a parameter on a cell of the library is refused without
-# it, and the library cell then takes its place.
+# netlists of every release. The tile stays the hard block of each release's
+# own Liberty view.
 COLUMNS_EQUIV_DIR = build/columns/equiv
 COLUMNS_EQUIV_CLOCKS = clk ring_clk
 COLUMNS_EQUIV_BUDGET = 1800
-COLUMNS_EQUIV_RTL = $(TOP_RTL) rtl/mxu_tile.v
-COLUMNS_EQUIV_ECO_RTL = $(ECO_RTL) $(ECO_SOURCES)/rtl/mxu_tile.v
+COLUMNS_EQUIV_RTL = $(TOP_RTL)
+COLUMNS_EQUIV_ECO_RTL = $(ECO_RTL)
 COLUMNS_EQUIV_ENV = DESIGN=$(TOP) EQUIV_CLOCKS="$(COLUMNS_EQUIV_CLOCKS)" EQUIV_BUDGET=$(COLUMNS_EQUIV_BUDGET) EQUIV_DROP_NETLIST_PORTS=1
 
 # In a final netlist the chains run from the top's flops through lockup
@@ -109,10 +113,8 @@ check-columns-equiv-bad: $(ECO_SOURCES)/patched
 columns-equiv-bad-run:
 	$(call columns_equiv,bad,$(TOP_RESULTS)/$(TOP).v,$(COLUMNS_EQUIV_ECO_RTL),$(TILE_SS_LIB),$(TOP_RESULTS)/synth/stages,$(COLUMNS_EQUIV_CHAIN_PINS))
 
-# Gate-level bench of the top with a tile's netlist in all sixteen places.
-# The netlist has no COLUMNS parameter, so the top's text as released, which
-# at four columns is the current RTL (check-columns-equiv), instantiates it.
-# Every bench run must end in BENCH PASS.
+# Gate-level bench of the top with a tile's netlist in all sixteen places,
+# under the top's RTL. Every bench run must end in BENCH PASS.
 GATE_BENCH_RUNS = $(shell python3 -c "import json; print(' '.join(r.replace(' ', ',') for r in json.load(open('$(1)'))['bench']['plusargs']))")
 GATE_BENCH_DIR = build/columns/gatesim
 
@@ -121,7 +123,7 @@ define gate_bench
 	@test -n '$(SIM_RUN)' || { echo "SIM_RUN is not defined by the tool include"; exit 1; }
 	@for input in $(2) $(4); do test -s $$input || { echo "FAIL gate bench $(1): $$input is missing"; exit 1; }; done
 	@mkdir -p $(GATE_BENCH_DIR)/$(1)
-	@{ printf '%s\n' $(KIT_MODELS) $(FLAVOUR_MODELS) $(2); \
+	@{ printf '%s\n' +incdir+$(3) $(KIT_MODELS) $(FLAVOUR_MODELS) $(2); \
 	   printf '%s\n' $(filter-out %/mxu_tile.v,$(patsubst rtl/%,$(3)/%,$(TOP_RTL))); echo $(4); } > $(GATE_BENCH_DIR)/$(1)/files.f
 	@status=0; for run in $(or $(GATE_BENCH_ONLY),$(call GATE_BENCH_RUNS,$(6))); do \
 	    log=$(GATE_BENCH_DIR)/$(1)/$$(echo $$run | tr -c 'a-z0-9=\n' '_').log; \
@@ -132,23 +134,23 @@ define gate_bench
 endef
 
 .PHONY: check-tile-gatesim
-check-tile-gatesim: $(FLAVOUR_MODELS) $(TOP_SOURCES)/released
-	$(call gate_bench,tile-synth,build/mxu_tile/synth/mxu_tile.v,$(TOP_SOURCES)/rtl,tb/mxu_tb.sv,1,designs/mxu.json)
-	$(call gate_bench,tile-final,build/mxu_tile/mxu_tile.v,$(TOP_SOURCES)/rtl,tb/mxu_tb.sv,1,designs/mxu.json)
+check-tile-gatesim: $(FLAVOUR_MODELS)
+	$(call gate_bench,tile-synth,build/mxu_tile/synth/mxu_tile.v,rtl,tb/mxu_tb.sv,1,designs/mxu.json)
+	$(call gate_bench,tile-final,build/mxu_tile/mxu_tile.v,rtl,tb/mxu_tb.sv,1,designs/mxu.json)
 
 # The grade's tile in release 1.1's top and bench at 909 ps
 .PHONY: check-tile-1100-gatesim
-check-tile-1100-gatesim: $(FLAVOUR_MODELS) $(ECO_RELEASED)/patched $(ECO_SOURCES)/patched
-	$(call gate_bench,tile-1100-synth,$(TILE_1100_RESULTS)/synth/mxu_tile.v,$(ECO_RELEASED)/rtl,$(ECO_BENCH),0.909,designs/mxu_1100.json)
-	$(call gate_bench,tile-1100-final,$(TILE_1100_RESULTS)/mxu_tile.v,$(ECO_RELEASED)/rtl,$(ECO_BENCH),0.909,designs/mxu_1100.json)
+check-tile-1100-gatesim: $(FLAVOUR_MODELS) $(ECO_SOURCES)/patched
+	$(call gate_bench,tile-1100-synth,$(TILE_1100_RESULTS)/synth/mxu_tile.v,$(ECO_SOURCES)/rtl,$(ECO_BENCH),0.909,designs/mxu_1100.json)
+	$(call gate_bench,tile-1100-final,$(TILE_1100_RESULTS)/mxu_tile.v,$(ECO_SOURCES)/rtl,$(ECO_BENCH),0.909,designs/mxu_1100.json)
 
 # The same bench with every two-input AND of the tile's final netlist made an
 # OR must fail.
 .PHONY: check-tile-gatesim-bad
-check-tile-gatesim-bad: $(FLAVOUR_MODELS) $(TOP_SOURCES)/released
+check-tile-gatesim-bad: $(FLAVOUR_MODELS)
 	@mkdir -p $(GATE_BENCH_DIR)
 	sed 's/\bAND2x2_ASAP7_75t_\([LRS]*\) /OR2x2_ASAP7_75t_\1 /' build/mxu_tile/mxu_tile.v > $(GATE_BENCH_DIR)/tile_and_or.v
 	@! $(MAKE) --no-print-directory gate-bench-bad-run GATE_BENCH_ONLY=+test=workload
 	@echo "PASS: the gate bench fails on a tile netlist whose ANDs are ORs"
 gate-bench-bad-run:
-	$(call gate_bench,tile-bad,$(GATE_BENCH_DIR)/tile_and_or.v,$(TOP_SOURCES)/rtl,tb/mxu_tb.sv,1,designs/mxu.json)
+	$(call gate_bench,tile-bad,$(GATE_BENCH_DIR)/tile_and_or.v,rtl,tb/mxu_tb.sv,1,designs/mxu.json)

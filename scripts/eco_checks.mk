@@ -121,7 +121,7 @@ ECO_FOUR_STATE_RUNS = guard resets
 check-eco-four-state: $(ECO_SOURCES)/patched
 	@test -n '$(SIM_RUN)' || { echo "SIM_RUN is not defined by the tool include"; exit 1; }
 	@mkdir -p $(ECO_FOUR_STATE_DIR)
-	@{ printf '%s\n' $(KIT_MODELS); python3 -c "import json; print('\\n'.join(json.load(open('designs/$(ECO).json'))['files']))"; \
+	@{ printf '%s\n' $(KIT_MODELS); python3 scripts/file_list.py designs/$(ECO).json || exit 1; \
 	    echo $(ECO_BENCH); } > $(ECO_FOUR_STATE_DIR)/files.f
 	@status=0; for run in $(ECO_FOUR_STATE_RUNS); do \
 	    echo "four-state bench $$run"; \
@@ -135,7 +135,7 @@ check-eco-four-state: $(ECO_SOURCES)/patched
 .PHONY: check-eco-four-state-bad
 check-eco-four-state-bad: $(ECO_SOURCES)/patched
 	@mkdir -p $(ECO_FOUR_STATE_DIR)
-	@{ printf '%s\n' $(KIT_MODELS); python3 -c "import json; print('\\n'.join(json.load(open('designs/mxu.json'))['files']))"; \
+	@{ printf '%s\n' $(KIT_MODELS); python3 scripts/file_list.py designs/mxu.json || exit 1; \
 	    echo $(ECO_BENCH); } > $(ECO_FOUR_STATE_DIR)/files_release_1_0.f
 	@echo "four-state bench guard on release 1.0's RTL"
 	@! $(call SIM_RUN,$(ECO_FOUR_STATE_DIR)/files_release_1_0.f,mxu_tb) +test=guard +period_ns=1 > $(ECO_FOUR_STATE_DIR)/bad.log 2>&1

@@ -1,10 +1,12 @@
-// Weight and result layout of mxu at a tile width other than four columns
+// Weight and result layout of mxu at a tile width other than four columns,
+// set for the top, every tile and this bench by the macro MXU_COLUMNS
 `timescale 1ns/1ps
 
-module mxu_columns_tb #(
-  parameter int COLUMNS = 6
-);
+`include "mxu_columns.vh"
 
+module mxu_columns_tb;
+
+  localparam int COLUMNS = `MXU_COLUMNS;
   localparam int TILES = 16;
   localparam int SLOTS = 8;
   localparam int LANES = 8;
@@ -39,9 +41,7 @@ module mxu_columns_tb #(
   wire [47:0] ring_out_data;
   wire [3:0] scan_out;
 
-  mxu #(
-    .COLUMNS(COLUMNS)
-  ) dut (
+  mxu dut (
     .clk(clk),
     .ring_clk(ring_clk),
     .rst_n(rst_n),

@@ -50,30 +50,21 @@ TOP_RTL = rtl/cell_clock_gate.v rtl/cell_clock_mux.v rtl/cell_sync.v rtl/mxu_res
 TOP_RESET_INPUTS = rst_n ring_rst_n
 TOP_NETLIST = $(TOP_RESULTS)/synth/$(TOP).v
 
-# The layouts of every release are built from the top's RTL as released,
-# without the COLUMNS parameter that rtl/mxu.v now passes to each tile
-# (eco/columns.patch). Synthesis gives another netlist for any change of the
-# text, and at four columns both texts are equivalent (make check-columns-equiv).
-TOP_SOURCES = $(TOP_RESULTS)/sources
-TOP_SYNTH_RTL = $(patsubst rtl/%,$(TOP_SOURCES)/rtl/%,$(TOP_RTL))
-$(TOP_RESULTS)/0_sources.sha: FORCE
-	$(call stamp,eco/columns.patch $(wildcard rtl/*.v),)
-$(TOP_SOURCES)/released: $(TOP_RESULTS)/0_sources.sha
-	@rm -rf $(TOP_SOURCES)
-	@mkdir -p $(TOP_SOURCES)
-	@cp -r rtl $(TOP_SOURCES)/
-	patch -R -s -p1 -d $(TOP_SOURCES) < eco/columns.patch
-	@touch $@
-$(filter $(TOP_SOURCES)/%,$(TOP_SYNTH_RTL)): $(TOP_SOURCES)/released
+# The top's text, and the folder of the column count's macro beside it
+TOP_SYNTH_RTL = $(TOP_RTL)
+top_synth_include = $(patsubst %/,%,$(dir $(filter %/mxu.v,$(1))))
 TOP_WIRE_MARGIN = 170
 TOP_SYNTH_SETTINGS = $(SYNTH_VERSION) $(THREADS) $(COLUMNS) $(SYNTH_EFFORT) $(DONT_USE_CELLS) $(TOP_RESET_INPUTS) $(TOP_WIRE_MARGIN)
-TOP_SYNTH_ENV = DESIGN=$(TOP) SYNTH_DIR=$(TOP_RESULTS)/synth SYNTH_LIBS="$(TOP_LIBS)" CELL_LEFS="$(TOP_LEFS)" \
-    RTL_FILES="$(TOP_SYNTH_RTL)" SDC_FILE=$(TOP_FUNC_SDC) SIGNOFF_SDC_DIR=/opt/signoff SYNTH_EFFORT=$(SYNTH_EFFORT) \
+# synthesis environment of a top: its RTL files and its result folder
+top_synth_env = DESIGN=$(TOP) SYNTH_DIR=$(2) SYNTH_LIBS="$(TOP_LIBS)" CELL_LEFS="$(TOP_LEFS)" \
+    RTL_FILES="$(1)" RTL_INCLUDE_DIRS="$(call top_synth_include,$(1))" SDC_FILE=$(TOP_FUNC_SDC) \
+    SIGNOFF_SDC_DIR=/opt/signoff SYNTH_EFFORT=$(SYNTH_EFFORT) \
     COLUMNS=$(COLUMNS) RESET_INPUTS="$(TOP_RESET_INPUTS)" SDC_WIRE_MARGIN=$(TOP_WIRE_MARGIN)
+TOP_SYNTH_ENV = $(call top_synth_env,$(TOP_SYNTH_RTL),$(TOP_RESULTS)/synth)
 
 top-synth: $(TOP_NETLIST)
 $(TOP_RESULTS)/1_synth.sha: FORCE $(TOP_SYNTH_RTL) $(TILE_SS_LIB) $(TILE_LEF)
-	$(call stamp,$(TOP_SYNTH_RTL) $(TOP_FUNC_SDC) tools/synth.tcl $(PLATFORM_FILES) $(TILE_SS_LIB) $(TILE_LEF),$(TOP_SYNTH_SETTINGS))
+	$(call stamp,$(TOP_SYNTH_RTL) $(addprefix $(call top_synth_include,$(TOP_SYNTH_RTL))/,$(RTL_HEADER_NAMES)) $(TOP_FUNC_SDC) tools/synth.tcl $(PLATFORM_FILES) $(TILE_SS_LIB) $(TILE_LEF),$(TOP_SYNTH_SETTINGS))
 $(TOP_NETLIST): $(TOP_RESULTS)/1_synth.sha
 	$(call top_logged,env $(TOP_SYNTH_ENV) $(SYNTH_RUN),1_synth)
 	@cat $(TOP_RESULTS)/synth/reports/summary.txt

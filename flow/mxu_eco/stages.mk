@@ -17,19 +17,15 @@ define eco_logged
 endef
 
 # Patched sources
-ECO_PATCHES = eco/columns.patch eco/rtl.patch eco/tb.patch
+ECO_PATCHES = eco/rtl.patch eco/tb.patch
 ECO_RTL = $(patsubst rtl/%,$(ECO_SOURCES)/rtl/%,$(TOP_RTL))
 ECO_BENCH = $(ECO_SOURCES)/tb/mxu_tb.sv
-
-# Synthesis reads the patched RTL as released, without the COLUMNS parameter
-# that rtl/mxu.v now passes to each tile, as the top's does.
-ECO_RELEASED = $(ECO_RESULTS)/released
-ECO_SYNTH_RTL = $(patsubst rtl/%,$(ECO_RELEASED)/rtl/%,$(TOP_RTL))
+ECO_SYNTH_RTL = $(ECO_RTL)
 
 .PHONY: eco-sources
-eco-sources: $(ECO_SOURCES)/patched $(ECO_RELEASED)/patched
+eco-sources: $(ECO_SOURCES)/patched
 $(ECO_RESULTS)/0_sources.sha: FORCE
-	$(call stamp,$(ECO_PATCHES) $(wildcard rtl/*.v) tb/mxu_tb.sv,)
+	$(call stamp,$(ECO_PATCHES) $(wildcard rtl/*.v) $(RTL_HEADERS) tb/mxu_tb.sv,)
 $(ECO_SOURCES)/patched: $(ECO_RESULTS)/0_sources.sha
 	@rm -rf $(ECO_SOURCES)
 	@mkdir -p $(ECO_SOURCES)
@@ -37,27 +33,18 @@ $(ECO_SOURCES)/patched: $(ECO_RESULTS)/0_sources.sha
 	patch -s -p1 -d $(ECO_SOURCES) < eco/rtl.patch
 	patch -s -p1 -d $(ECO_SOURCES) < eco/tb.patch
 	@touch $@
-$(ECO_RTL) $(ECO_BENCH): $(ECO_SOURCES)/patched
-
-$(ECO_RELEASED)/patched: $(ECO_RESULTS)/0_sources.sha
-	@rm -rf $(ECO_RELEASED)
-	@mkdir -p $(ECO_RELEASED)
-	@cp -r rtl $(ECO_RELEASED)/
-	patch -R -s -p1 -d $(ECO_RELEASED) < eco/columns.patch
-	patch -s -p1 -d $(ECO_RELEASED) < eco/rtl.patch
-	@touch $@
-$(ECO_SYNTH_RTL): $(ECO_RELEASED)/patched
+$(ECO_RTL) $(ECO_BENCH) $(addprefix $(ECO_SOURCES)/rtl/,$(RTL_HEADER_NAMES)): $(ECO_SOURCES)/patched
 
 # Synthesis of the patched RTL, with the top's settings. Its netlist is the
 # reference of the equivalence checks and the source of the new registers'
 # names. The layout does not read it: the ECO stage adds its cells by hand.
 ECO_NETLIST = $(ECO_RESULTS)/synth/$(TOP).v
-ECO_SYNTH_ENV = $(subst RTL_FILES="$(TOP_SYNTH_RTL)",RTL_FILES="$(ECO_SYNTH_RTL)",$(subst SYNTH_DIR=$(TOP_RESULTS)/synth,SYNTH_DIR=$(ECO_RESULTS)/synth,$(TOP_SYNTH_ENV)))
+ECO_SYNTH_ENV = $(call top_synth_env,$(ECO_SYNTH_RTL),$(ECO_RESULTS)/synth)
 
 .PHONY: eco-synth
 eco-synth: $(ECO_NETLIST)
-$(ECO_RESULTS)/1_synth.sha: FORCE $(ECO_RELEASED)/patched $(TILE_SS_LIB) $(TILE_LEF)
-	$(call stamp,$(ECO_SYNTH_RTL) $(TOP_FUNC_SDC) tools/synth.tcl $(PLATFORM_FILES) $(TILE_SS_LIB) $(TILE_LEF),$(TOP_SYNTH_SETTINGS))
+$(ECO_RESULTS)/1_synth.sha: FORCE $(ECO_SOURCES)/patched $(TILE_SS_LIB) $(TILE_LEF)
+	$(call stamp,$(ECO_SYNTH_RTL) $(addprefix $(ECO_SOURCES)/rtl/,$(RTL_HEADER_NAMES)) $(TOP_FUNC_SDC) tools/synth.tcl $(PLATFORM_FILES) $(TILE_SS_LIB) $(TILE_LEF),$(TOP_SYNTH_SETTINGS))
 $(ECO_NETLIST): $(ECO_RESULTS)/1_synth.sha
 	$(call eco_logged,env $(ECO_SYNTH_ENV) $(SYNTH_RUN),1_synth)
 	@cat $(ECO_RESULTS)/synth/reports/summary.txt
