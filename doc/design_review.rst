@@ -388,10 +388,13 @@ Bench runs are named by their ``+test=`` plusarg.
        columns 4 and 5 of every slot read 0: the top builds every tile at
        the tile's own default of four columns.
      - serious
-     - The top passes ``COLUMNS`` to each tile. The layouts, built at four
-       columns, keep the top's text as released, which is proven equal.
+     - The macro ``MXU_COLUMNS`` (``rtl/mxu_columns.vh``) sizes the top and
+       every tile, and no tile takes a parameter, as a hardened block must
+       not. At four columns synthesis gives every release's netlists byte
+       for byte, so the layouts read the current RTL.
      - ``make columns-test`` at 6, 3 and 5 columns; ``make
-       check-columns-equiv``
+       check-columns-equiv``; sign-off's design, gate-level, power, drop and
+       mutant checks of both tiles
    * - D2
      - ``scan_en`` changes twice in every pattern and reaches every scan mux
        and clock gate of both levels, yet every mode held it constant, so

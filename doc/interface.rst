@@ -3,8 +3,10 @@ Nephrite-MXU interface
 
 This is what a user sees at the ports and registers of ``mxu``. It is meant to
 be complete enough to verify the block from. Widths are given for
-``COLUMNS`` = 4, the value in use, with the general form where it differs. Function and
-timing behind these tables are described in the specification.
+``COLUMNS`` = 4, the value in use, with the general form where it differs.
+``COLUMNS`` is set by the macro ``MXU_COLUMNS`` in ``rtl/mxu_columns.vh``, 4 by
+default, which the top and every tile read; ``mxu`` has no parameter. Function
+and timing behind these tables are described in the specification.
 
 Ports of mxu
 ------------

@@ -485,14 +485,17 @@ Weaknesses:
 Changes to every release's views
 --------------------------------
 
-Three changes to the released design reach the views of every release.
-Their layouts and netlists are unchanged: releases 1.0, 1.1 and 1.2
-rebuilt with final netlists, LEF and chains equal to their hand-off
-manifests (run top-21).
+Three changes to the released design apply to every release, and the last
+two reach its views. Their layouts and netlists are unchanged: releases
+1.0, 1.1 and 1.2 rebuilt with final netlists, LEF and chains equal to their
+hand-off manifests (run top-21), and synthesis of the RTL with the column
+macro gives every release's netlists byte for byte (run top-22).
 
-- ``rtl/mxu.v`` passes ``COLUMNS`` to every tile. At four columns it is
-  proven equal to every release's netlists (``make check-columns-equiv``),
-  and the layouts are built from the text as released.
+- ``COLUMNS`` is set by the macro ``MXU_COLUMNS`` in ``rtl/mxu_columns.vh``,
+  which the top and every tile read, and no tile takes a parameter. At four
+  columns synthesis of the new text gives every release's netlists byte for
+  byte, so the layouts read it, and ``make check-columns-equiv`` proves it
+  equal to every release's netlists. The views are unchanged by it.
 - ``scan_en`` is timed in capture as an input of ``clk`` with 5 ns of the
   test period. Every Liberty view of both levels gains its setup and hold
   arcs, and every top's capture SDC its input delays in place of its case
@@ -502,7 +505,8 @@ manifests (run top-21).
   ones are each of their own corner and pass the view check. The chip's
   copies of release 1.1's top views must be replaced.
 
-No configuration is signed off on these views: the sign-off command
-cannot run the tiles' design, gate-level, power, drop and mutant checks
-with the ``COLUMNS`` override, and releases 1.0 and 1.1 miss the skew limit
-once it counts the 5% OCV (``signoff/pending``, README).
+Both tiles are signed off on these views (**SIGNOFF PASS**, run top-22,
+with their gate-level, power, drop and mutant checks). The tops are not:
+releases 1.0 and 1.1 miss the skew limit once it counts the 5% OCV, and the
+grade misses flat setup and ``scan_en``'s hold in capture at FF
+(``signoff/pending``, README).

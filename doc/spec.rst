@@ -17,7 +17,9 @@ Sizes
 -----
 
 A tile is 8 K-lanes by ``COLUMNS`` output columns. ``COLUMNS`` is the size
-parameter of the design and may be 3 to 6. Widths below are given at
+of the design and may be 3 to 6. It is set by the macro ``MXU_COLUMNS`` in
+``rtl/mxu_columns.vh``, 4 by default, which the top and every tile read, so
+that no tile is given a parameter of its own. Widths below are given at
 ``COLUMNS`` = 4, the value in use (see `Choice of COLUMNS`_).
 
 .. list-table::

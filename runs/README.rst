@@ -289,6 +289,15 @@ Area is the die area. A dash means the stage was not reached.
      - \-
      - 0
      - 60,501
+   * - top-22 (the column count from one macro; every configuration signed off again on the layouts of top-21)
+     - 33471ba
+     - both tiles SIGNOFF PASS; releases 1.0 and 1.1 SIGNOFF OPEN on their skew faults alone; the grade OPEN on its flat setup and ``scan_en`` hold (``columns_macro.rst``)
+     - +18.7 (sign-off, release 1.0's top)
+     - 0
+     - +12.9 (sign-off, FF, ``scan_en`` in capture)
+     - \-
+     - 0
+     - 60,501
    * - grade-1 (tile at 909 ps, synthesized for 909 ps)
      - 5ede27b
      - routed, ECO
@@ -440,6 +449,9 @@ Records
 - ``released_fixes.rst``: run top-21, the changes to the released design
   (``COLUMNS`` at the tiles, ``scan_en`` timed in capture, skew with OCV,
   release 1.1's Liberty views) and the sign-off of every configuration.
+- ``columns_macro.rst``: run top-22, the column count set by one macro
+  that the top and every tile read, and the sign-off of every
+  configuration with the tiles' gate-level, power, drop and mutant checks.
 - ``release_1_1.rst``: the release runs of release 1.1 (top-17 to top-20),
   with short sign-off excerpts, and ``release_1_1_manifest.csv``, its hand-off's
   manifest as ``make release`` wrote it (``scripts/manifest.py``).

@@ -12,7 +12,7 @@ mxu,exceptions,19
 mxu,hold_slack_ns,0.012896
 mxu,max_delays_ns,6
 mxu,period_ns,1
-mxu,power_mw,28.4525
+mxu,power_mw,90.0959
 mxu,setup_slack_ns,0.018726
 mxu,synth_cells,14965
 mxu,timed_endpoints,47903
@@ -30,7 +30,7 @@ mxu_1100,exceptions,23
 mxu_1100,hold_slack_ns,-0.003995
 mxu_1100,max_delays_ns,5.909
 mxu_1100,period_ns,0.909
-mxu_1100,power_mw,29.9854
+mxu_1100,power_mw,97.9074
 mxu_1100,setup_slack_ns,0.003444
 mxu_1100,synth_cells,15144
 mxu_1100,timed_endpoints,48575
@@ -48,7 +48,7 @@ mxu_eco,exceptions,21
 mxu_eco,hold_slack_ns,0.003617
 mxu_eco,max_delays_ns,6
 mxu_eco,period_ns,1
-mxu_eco,power_mw,28.0727
+mxu_eco,power_mw,89.7161
 mxu_eco,setup_slack_ns,0.014193
 mxu_eco,synth_cells,15306
 mxu_eco,timed_endpoints,48575
@@ -65,6 +65,7 @@ mxu_tile,excepted_endpoints,0
 mxu_tile,exceptions,2
 mxu_tile,hold_slack_ns,0.010439
 mxu_tile,period_ns,1
+mxu_tile,power_mw,3.85271
 mxu_tile,setup_slack_ns,0.036614
 mxu_tile,synth_cells,6067
 mxu_tile,timed_endpoints,8442
@@ -81,6 +82,7 @@ mxu_tile_1100,excepted_endpoints,0
 mxu_tile_1100,exceptions,2
 mxu_tile_1100,hold_slack_ns,0.010285
 mxu_tile_1100,period_ns,0.909
+mxu_tile_1100,power_mw,4.24513
 mxu_tile_1100,setup_slack_ns,0.025408
 mxu_tile_1100,synth_cells,6067
 mxu_tile_1100,timed_endpoints,8442

@@ -14,23 +14,25 @@ ring on its own clock.
 
 ## Status
 
-Releases 1.0, 1.1 and 1.2. No configuration is signed off at present:
-in run top-21, the working build of commit a4973dc rebuilt and signed off
-whole with `make signoff SIGNOFF_ARGS=--record` after three changes to the
-released design, every configuration is **SIGNOFF OPEN**
-(`runs/released_fixes.rst`; release 1.1's top and the grade's were signed
-off again on commits 1349f83 and b3e0555):
+Releases 1.0, 1.1 and 1.2. In run top-22, on commit 33471ba, both tiles
+give **SIGNOFF PASS** and the three tops **SIGNOFF OPEN**
+(`runs/columns_macro.rst`). The five runs were started with `--record` in
+the working build, in the order that `make signoff` takes, on the layouts
+of run top-21 (`runs/released_fixes.rst`), which rebuilt every release
+after three changes to the released design:
 
-- The top now passes `COLUMNS` to every tile. Before, each tile was built at
-  its own default of four columns whatever the top's width, so at 3, 5 or 6
-  columns weights landed in the wrong place and columns 4 and 5 read zero.
-  `make columns-test` checks the top at 6, 3 and 5 columns, one weight byte
-  and one activation lane at a time. The layouts of every release, built
-  at four columns, are still synthesized from the top's text as released
-  (`eco/columns.patch` taken out), since synthesis gives another netlist for
-  any change of text, and `make check-columns-equiv` proves the current RTL
-  equal to each release's netlists. Releases 1.0, 1.1 and 1.2 rebuilt with
-  final netlists equal to their manifests.
+- `COLUMNS` is set by the macro `MXU_COLUMNS` in `rtl/mxu_columns.vh`, 4 by
+  default, which the top and every tile read. `mxu.v` has no parameter and
+  instantiates every tile without one, as the sign-off command requires of
+  a hardened block. Before, each tile was built at its own default of four
+  columns whatever the top's width, so at 3, 5 or 6 columns weights landed
+  in the wrong place and columns 4 and 5 read zero. `make columns-test`
+  checks the top at 6, 3 and 5 columns, one weight byte and one activation
+  lane at a time. At four columns synthesis of the current RTL gives every
+  release's netlists byte for byte, so the layouts read it, and `make
+  check-columns-equiv` proves it equal to each release's netlists.
+  `eco/columns.patch`, the earlier form of this change, is no longer read by
+  the build; it applies to the RTL of commit c468b36.
 - `scan_en` is timed in capture as an input of `clk`, with 5 ns of the
   10 ns test period at both levels, and the Liberty views of every release
   carry its arcs. It meets with 3.3 ns of setup slack at SS and 12.9 ps of
@@ -47,20 +49,17 @@ they are corrected, and a view check of release 1.1 now passes.
 
 What keeps each configuration open (`signoff/pending`):
 
-- The sign-off command refuses a parameter override on a hardened block,
-  so with the new `mxu.v` both tiles' design, gate-level, power, drop and
-  mutant checks cannot run ('tool:' rows). Every other check of the tiles
-  passes. `make check-columns-equiv` and a gate-level bench of every tile
-  netlist (`make check-tile-gatesim`, `check-tile-1100-gatesim`, 46 runs)
-  stand in for the first two; nothing stands in for the tiles' power, drop
-  and mutants. The tops' levels checks stay open with the tiles' runs, and
-  the tops' power and drop now leave the tiles out (28.5 mW and 1.27% at
-  release 1.0's top, against 90.1 mW and 1.33% with them in run top-20).
-- Releases 1.0 and 1.1 miss the skew limit with OCV, and their skew faults
-  cannot show a change from pass to fail.
-- The grade misses flat setup by 9.3 ps on `tok_b_ready`, as before, and
-  `scan_en`'s hold in capture by 4.0 ps at FF, which its first run in top-21
-  found (FAIL, before the row was listed; OPEN in its second run).
+- Releases 1.0 and 1.1 (`mxu`, `mxu_eco`): their skew faults alone. Both
+  miss the skew limit with OCV in the own skew check, so its planted faults
+  cannot show a change from pass to fail. Every sign-off check passes, the
+  levels check on the tiles' runs among them, and the tops' power and drop
+  count the tiles again: 90.1 mW and 1.33% at release 1.0's top, 89.7 mW
+  and 1.33% at release 1.1's.
+- The grade (`mxu_1100`) misses `scan_en`'s hold in capture by 4.0 ps at
+  FF in sign-off (its slack check), and flat setup over both levels by
+  9.3 ps on `tok_b_ready` in the own flat check, whose planted fault
+  therefore cannot show a change. Its levels check passes on its tile's
+  run, and its power and drop count the tiles (97.9 mW, 1.37%).
 
 Release 1.0 is the block that went to chip integration; it gave **SIGNOFF
 PASS** in its release run on commit 77bd4d4 (`doc/release.rst`). Release 1.1
@@ -71,9 +70,9 @@ ed71e59 (`runs/release_1_1.rst`). Release 1.2 is the 1.1 GHz grade of
 release 1.1: the same function, ports, outline, pins and tile places, with
 `clk` at 909 ps (`flow/mxu_tile_1100`, `flow/mxu_1100`, `runs/grade.rst`).
 Its release run (a clean checkout's `make signoff`, then `signoff run
---release`) was not made, and top-21 is a working build.
+--release`) was not made, and top-21 and top-22 are working builds.
 
-| Target | Limit | Release 1.0 (run top-21) | Release 1.1 top (run top-21) | Release 1.2 grade at 909 ps (run top-21) |
+| Target | Limit | Release 1.0 (run top-22) | Release 1.1 top (run top-22) | Release 1.2 grade at 909 ps (run top-22) |
 |---|---|---|---|---|
 | Core clock | 1.0 GHz, SS, 5% OCV, 30 ps setup uncertainty | tile +36.6 ps; top +18.7 ps at SS (sign-off) | +14.2 ps at SS (sign-off) | 909 ps: tile +25.4 ps, top +3.4 ps at SS (sign-off); flat -9.3 ps on `tok_b_ready`, **open** |
 | Hold, SS, TT and FF | 10 ps uncertainty | tile +10.4 ps; top +12.9 ps at FF, `scan_en` in capture (+18.9 ps in func) (sign-off); +10.4 ps flat, inside the tiles | +3.6 ps at FF, `scan_en` in capture (+18.7 ps in func) at FF (sign-off); +10.7 ps flat (flow's extraction) | tile +10.3 ps; top **-4.0 ps at FF, `scan_en` in capture, open**, +9.7 ps in func (sign-off); +4.2 ps flat |
@@ -83,7 +82,7 @@ Its release run (a clean checkout's `make signoff`, then `signoff run
 | Clock skew with 5% OCV, SS | 100 ps | **109.1 ps at SS, open**; 60.4 ps at FF; 80.8 ps of nominal spread (flat skew check) | **110.5 ps at SS, open**; 64.1 ps at FF (flat skew check) | 86.9 ps at SS, 58.4 ps at FF (flat skew check) |
 | Clock slew at the registers, TT | 60 ps | 28.6 ps (sign-off); 28.6 ps through the hierarchy (flat) | 30.8 ps (sign-off); 31.5 ps (flat) | 27.0 ps (sign-off); 28.0 ps (flat) |
 | SLVT share | at most 32% of cells | 6.4% of the block's cells | 6.4% | tile 14.7%, top 4.0%, block 12.3% |
-| Static IR drop | 1% tile, 2% top | tile 0.26%, top 1.33% in run top-20, on the same layouts; top-21 reads the top's grid without the tiles (1.27%), and the tiles' runs cannot build their activity (**open**, tool) | top 1.33% VDD, 1.29% VSS in run top-20 | tile 0.36%, top 1.37% in run grade-11 |
+| Static IR drop | 1% tile, 2% top | tile 0.26%; top 1.33% VDD, 1.30% VSS, with the tiles' power (sign-off) | top 1.33% VDD, 1.29% VSS (sign-off) | tile 0.36%; top 1.37% VDD, 1.31% VSS, with the tiles' power (sign-off) |
 | Tile utilization | 58% | 59.6% routed | the tile of release 1.0 | 59.1% placed, 60.6% routed |
 | Channels between tiles | at most 12 um | 11.99 um between columns, 11.94 um between rows | unchanged (frozen outline and tile places) | release 1.0's outline, pins and tile places |
 | Scan | 4 chains a tile and 4 in the top, within 10% | chains within 0.3%; block chains through all 16 tiles; shift simulation of the routed netlists passes (47,608 bits) | top chains 1,297 to 1,299 (0.2%); block shift passes (47,800 bits) | chains within 0.3%; block shift passes (47,800 bits) |
@@ -101,21 +100,23 @@ Closed:
 - RTL of both levels at full size, a reference model, and a self-checking
   testbench of eleven runs that pass in the sign-off bench check at both
   levels and in four-state simulation, with 100% line and branch coverage
-  and the mutant bars met at the top (30 of 30 caught over all modules, 17
-  of 20 in control logic, before the tiles' runs became open).
-- `COLUMNS` reaches every tile: a bench of its own at 6, 3 and 5 columns
-  (`make columns-test`, which fails on the text as released), the
-  equivalence of the current RTL with every release's netlists at four
-  columns (`make check-columns-equiv`), and the released layouts rebuilt
-  from the text as released.
+  and the mutant bars met at both levels (top: 30 of 30 caught over all
+  modules, 17 of 20 in control logic; tile: 28 of 30 and 16 of 20; run
+  top-22).
+- `COLUMNS` reaches every tile through one macro: a bench of its own at 6,
+  3 and 5 columns (`make columns-test`; `make columns-test-released` shows
+  it failing on the tile's text as released), the equivalence of the
+  current RTL with every release's netlists at four columns (`make
+  check-columns-equiv`), and synthesis of the current RTL giving every
+  release's netlists byte for byte.
 - `scan_en` timed in capture at both levels with its budget in every
   sign-off configuration and its arcs in every release's views, which the
   view check compares (`make check-views-no-scan-en` shows it failing on a
   view without them).
-- The tile: every sign-off check passes in every mode and corner but those
-  that the `COLUMNS` override keeps the command from running; rebuilt
-  exactly, with a scripted ECO stage and a scan shift simulation through its
-  four routed chains.
+- The tile: **SIGNOFF PASS** (run top-22), with its gate-level, power
+  (3.85 mW), drop (0.26%) and mutant checks; rebuilt exactly, with a
+  scripted ECO stage and a scan shift simulation through its four routed
+  chains.
 - The top's floorplan with the far tiles' feeders in the column channels,
   root buffers for their weight bits, constraints in three modes, scan
   relinked by clock leaf, a clock tree with a buffer beside every tile's
@@ -147,7 +148,7 @@ Closed:
   released scripts and add the operand buses by plan, the lockup latches by
   their tile pins, `tok_b_ready`'s start registers beside its logic, the
   clock gates' aim at release 1.0's arrival and the ECO's slew headroom;
-  its tile signed off (**SIGNOFF PASS**, run grade-8); its top passing
+  its tile signed off (**SIGNOFF PASS**, runs grade-8 and top-22); its top passing
   every sign-off check but the planted fault of the flat check; its own
   checks (clock arrival against release 1.0, flat timing, clock slew, SLVT
   share, chains, block scan shift, four-state checks, tile-position record
@@ -159,7 +160,8 @@ Closed:
   before that on commit 074b272), with the grade's five steps on commit
   453d4c5 (all 15 passed), and with the bench at other widths and its
   failing run on the text as released on commit 8a1714f (all 17 passed, in
-  26 minutes).
+  26 minutes), and on commit 33471ba, with the column macro (all 17 passed,
+  in about 35 minutes beside two sign-off runs).
 - The own checks: block scan shift simulation through the four chains that
   run through the top and all sixteen tiles, four-state reset check of the
   RTL and netlists, flat timing across both levels with insertion, skew
@@ -172,10 +174,6 @@ Closed:
 
 Open:
 
-- The tiles' design, gate-level, power, drop and mutant checks ('tool:'
-  rows): the sign-off command cannot build a tile without its `COLUMNS`
-  parameter under the new `mxu.v`. With them the tops' levels checks, and
-  the tops' power and drop figures, which now leave the tiles out.
 - Clock skew with OCV of releases 1.0 and 1.1: 109.1 and 110.5 ps at SS
   against 100 ps. The clock paths of a spine-row flop and a tile flop part
   at the trunk's centre buffer after about 130 ps, not the 200 ps that the plan
@@ -235,6 +233,12 @@ Known weaknesses:
   than 5 ns (the bench runs it at 7 and 13 ns) and says so otherwise, and
   the project's four-state check of release 1.1 runs only the guard and
   resets runs; the transfers run passed there when run by hand.
+- The tiles leave 2 of 30 and 4 of 20 mutants of sign-off's draw, each a
+  clock-gate enable held open (`op_valid` or `prod_valid` stuck at 1, or
+  `rst` stuck at 0 in the valid gate's enable). The product and sum
+  registers then load more often than they need, which none of the
+  bench's runs shows at the block's ports; only the tile's power would
+  (`runs/columns_macro.rst`).
 - Nominal skew at SS rose from 73.5 to 81.1 ps with the tiles' own clock
   buffers. Their sharper edge makes the tiles' inner trees faster than the
   180 ps that the top's padding assumes, so the tiles' registers sit a
@@ -294,7 +298,7 @@ which also says which tool runs each step.
 | `make release` | release 1.1's hand-off in `build/release/handoff`, with its manifest and the LEF check against release 1.0 (`make release-1.0` gives release 1.0's) |
 | `make extraction` | sign-off's extraction of both levels alone, the SPEF that the hand-off ships |
 | `make check-views` | the hand-off Liberty views against timing of the hand-off netlists and SPEF, arc by arc (`make check-eco-views` for release 1.1's top) |
-| `make columns-test` | the top's bench at 6, 3 and 5 columns (`make columns-test-released` shows it failing on the text as released) |
+| `make columns-test` | the top's bench at 6, 3 and 5 columns, set by the macro (`make columns-test-released` shows it failing on the tile's text as released) |
 | `make check-columns-equiv` | the current RTL at four columns against the netlists of every release |
 | `make check-tile-gatesim`, `make check-tile-1100-gatesim` | every bench run with each tile netlist in all sixteen places |
 | `make check-skew` | clock skew with the 5% OCV over both levels (`check-eco-skew`, `check-1100-skew`) |
@@ -308,8 +312,11 @@ grade's top, then the own checks. Before the grade was added, in a clean
 checkout of commit ed71e59, it took 118 minutes and gave SIGNOFF PASS for
 all three configurations and a pass of every own check (run top-20).
 Release 1.0 alone, in a clean checkout of commit 2ead678, took 103 minutes
-(run top-14). With the grade it has not been run whole: the grade's two
-sign-off runs took about 19 and 43 minutes in the working build.
+(run top-14). With the grade it was run whole in the working build of run
+top-21, not from a clean checkout. In run top-22 the five runs, started by
+hand in the same order, took 13 and 19 minutes (the tiles, side by side),
+70 and 77 minutes (the tops of releases 1.0 and 1.1, side by side) and
+54 minutes (the grade's top, beside the end of the other two).
 
 `build/` is a scratch folder and is never committed.
 
@@ -317,9 +324,9 @@ sign-off runs took about 19 and 43 minutes in the working build.
 
 | Folder | Contents |
 |---|---|---|
-| `rtl/` | Verilog of both levels, one module per file |
+| `rtl/` | Verilog of both levels, one module per file, and the column count's macro (`mxu_columns.vh`) |
 | `tb/` | the testbench |
-| `eco/` | release 1.1's RTL and bench changes, as patches that make applies to copies |
+| `eco/` | release 1.1's RTL and bench changes, as patches that make applies to copies; `columns.patch`, an earlier form of the column change, which the build no longer reads (it applies to the RTL of commit c468b36) |
 | `model/` | the reference model and the generator of its replay case |
 | `tests/cases/`, `tests/faults/` | inputs that the project writes itself, and the planted faults of the own checks |
 | `constraints/` | SDC of each level and mode |
