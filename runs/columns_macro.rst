@@ -56,6 +56,13 @@ as released, with ``eco/columns.patch`` taken out, are no longer built.
 unchanged, and no layout stage ran again. ``eco/columns.patch`` stays in
 the tree; it applies to the RTL of commit c468b36.
 
+A fresh clone of commit b3e42fe, with an empty build folder, then rebuilt
+every layout with ``make``, ``make top``, ``make eco``, ``make tile-1100``
+and ``make top-1100`` in 64 minutes (8 threads). Each level's synthesized
+and final netlist, final DEF, LEF, chains, SPEF and, where compared, its
+SS Liberty view hashed equal to the working build's, for the tile, the
+tops of releases 1.0 and 1.1, and the grade's tile and top.
+
 Equivalence and benches
 -----------------------
 

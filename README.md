@@ -30,7 +30,9 @@ after three changes to the released design:
   checks the top at 6, 3 and 5 columns, one weight byte and one activation
   lane at a time. At four columns synthesis of the current RTL gives every
   release's netlists byte for byte, so the layouts read it, and `make
-  check-columns-equiv` proves it equal to each release's netlists.
+  check-columns-equiv` proves it equal to each release's netlists. A fresh
+  clone of commit b3e42fe rebuilt all five layouts with final netlists,
+  DEF, LEF, chains and SPEF equal to the working build's.
   `eco/columns.patch`, the earlier form of this change, is no longer read by
   the build; it applies to the RTL of commit c468b36.
 - `scan_en` is timed in capture as an input of `clk`, with 5 ns of the
