@@ -49,7 +49,6 @@ endif
 XCHECK_DIR = $(CHECKS)/xcheck
 XCHECK_BENCH = scripts/xcheck/xcheck_tb.sv
 XCHECK_RTL = $(wildcard rtl/*.v)
-XCHECK_HEADERS = $(wildcard rtl/*.vh)
 CLOCK_GATE_MODELS = $(CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_220101.v
 KIT_MODELS = $(wildcard $(CELL_MODELS)/asap7sc7p5t_*_RVT_TT_*.v) $(CELL_MODELS)/empty.v
 FLAVOUR_MODELS = $(CHECKS)/cells/models_L.v $(CHECKS)/cells/models_SL.v
@@ -87,7 +86,7 @@ XCHECK_BAD = $(XCHECK_DIR)/bad_rtl
 check-xcheck-bad:
 	@rm -rf $(XCHECK_BAD)
 	@mkdir -p $(XCHECK_BAD)
-	@cp $(XCHECK_RTL) $(XCHECK_HEADERS) $(XCHECK_BAD)/
+	@cp $(XCHECK_RTL) $(RTL_HEADERS) $(XCHECK_BAD)/
 	@patch -s -d $(XCHECK_BAD) -p1 < tests/cases/xcheck_ring_valid_reset.patch
 	$(call xcheck_run,bad,$(XCHECK_RTL:rtl/%=$(XCHECK_BAD)/%) $(KIT_MODELS),$(XCHECK_BAD))
 	@grep -q '^XCHECK FAIL' $(XCHECK_DIR)/bad.log

@@ -50,9 +50,11 @@ TOP_RTL = rtl/cell_clock_gate.v rtl/cell_clock_mux.v rtl/cell_sync.v rtl/mxu_res
 TOP_RESET_INPUTS = rst_n ring_rst_n
 TOP_NETLIST = $(TOP_RESULTS)/synth/$(TOP).v
 
-# The top's text, and the folder of the column count's macro beside it
+# The top's text, and the folder of the column count's macro beside it with
+# the headers there
 TOP_SYNTH_RTL = $(TOP_RTL)
 top_synth_include = $(patsubst %/,%,$(dir $(filter %/mxu.v,$(1))))
+top_synth_headers = $(addprefix $(call top_synth_include,$(1))/,$(RTL_HEADER_NAMES))
 TOP_WIRE_MARGIN = 170
 TOP_SYNTH_SETTINGS = $(SYNTH_VERSION) $(THREADS) $(COLUMNS) $(SYNTH_EFFORT) $(DONT_USE_CELLS) $(TOP_RESET_INPUTS) $(TOP_WIRE_MARGIN)
 # synthesis environment of a top: its RTL files and its result folder
@@ -64,7 +66,7 @@ TOP_SYNTH_ENV = $(call top_synth_env,$(TOP_SYNTH_RTL),$(TOP_RESULTS)/synth)
 
 top-synth: $(TOP_NETLIST)
 $(TOP_RESULTS)/1_synth.sha: FORCE $(TOP_SYNTH_RTL) $(TILE_SS_LIB) $(TILE_LEF)
-	$(call stamp,$(TOP_SYNTH_RTL) $(addprefix $(call top_synth_include,$(TOP_SYNTH_RTL))/,$(RTL_HEADER_NAMES)) $(TOP_FUNC_SDC) tools/synth.tcl $(PLATFORM_FILES) $(TILE_SS_LIB) $(TILE_LEF),$(TOP_SYNTH_SETTINGS))
+	$(call stamp,$(TOP_SYNTH_RTL) $(call top_synth_headers,$(TOP_SYNTH_RTL)) $(TOP_FUNC_SDC) tools/synth.tcl $(PLATFORM_FILES) $(TILE_SS_LIB) $(TILE_LEF),$(TOP_SYNTH_SETTINGS))
 $(TOP_NETLIST): $(TOP_RESULTS)/1_synth.sha
 	$(call top_logged,env $(TOP_SYNTH_ENV) $(SYNTH_RUN),1_synth)
 	@cat $(TOP_RESULTS)/synth/reports/summary.txt

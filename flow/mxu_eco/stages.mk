@@ -33,7 +33,7 @@ $(ECO_SOURCES)/patched: $(ECO_RESULTS)/0_sources.sha
 	patch -s -p1 -d $(ECO_SOURCES) < eco/rtl.patch
 	patch -s -p1 -d $(ECO_SOURCES) < eco/tb.patch
 	@touch $@
-$(ECO_RTL) $(ECO_BENCH) $(addprefix $(ECO_SOURCES)/rtl/,$(RTL_HEADER_NAMES)): $(ECO_SOURCES)/patched
+$(ECO_RTL) $(ECO_BENCH) $(call top_synth_headers,$(ECO_RTL)): $(ECO_SOURCES)/patched
 
 # Synthesis of the patched RTL, with the top's settings. Its netlist is the
 # reference of the equivalence checks and the source of the new registers'
@@ -44,7 +44,7 @@ ECO_SYNTH_ENV = $(call top_synth_env,$(ECO_SYNTH_RTL),$(ECO_RESULTS)/synth)
 .PHONY: eco-synth
 eco-synth: $(ECO_NETLIST)
 $(ECO_RESULTS)/1_synth.sha: FORCE $(ECO_SOURCES)/patched $(TILE_SS_LIB) $(TILE_LEF)
-	$(call stamp,$(ECO_SYNTH_RTL) $(addprefix $(ECO_SOURCES)/rtl/,$(RTL_HEADER_NAMES)) $(TOP_FUNC_SDC) tools/synth.tcl $(PLATFORM_FILES) $(TILE_SS_LIB) $(TILE_LEF),$(TOP_SYNTH_SETTINGS))
+	$(call stamp,$(ECO_SYNTH_RTL) $(call top_synth_headers,$(ECO_SYNTH_RTL)) $(TOP_FUNC_SDC) tools/synth.tcl $(PLATFORM_FILES) $(TILE_SS_LIB) $(TILE_LEF),$(TOP_SYNTH_SETTINGS))
 $(ECO_NETLIST): $(ECO_RESULTS)/1_synth.sha
 	$(call eco_logged,env $(ECO_SYNTH_ENV) $(SYNTH_RUN),1_synth)
 	@cat $(ECO_RESULTS)/synth/reports/summary.txt
