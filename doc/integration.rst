@@ -275,7 +275,7 @@ zero to every sum instead of an undefined share, and the ring register
 ``ACTIVE_DEFINED`` (0x08) shows which tiles are loaded. Boot code, and the
 recovery after a warm reset of the core alone, loads every tile that
 ``TILE_ENABLE`` names, reads ``ACTIVE_DEFINED`` until those tiles' bits are
-set, and only then releases traffic. For 75 ns after ``rst_n`` falls a read
+set, and only then releases traffic. For 89 ns after ``rst_n`` falls a read
 can still return the bits from before the reset, so recovery code reads the
 register only after that. A zeroed share still gives a wrong sum, so the
 register must be checked, not only the results.

@@ -253,7 +253,8 @@ Addresses not listed read as zero and ignore writes.
 The configuration registers take effect in the core only through a transfer
 (see the specification). A read returns the ring-side register, which can be
 ahead of the core. Counter reads return the ring-side mirror, which lags the
-core by at most 70 ns.
+core by at most 84 ns. The figure allows for both synchronisers resolving one
+cycle late.
 
 Where requests meet
 -------------------
@@ -286,7 +287,7 @@ Where requests meet
    * - Ring write then read of one register
      - the read returns the written value (beats are handled in ring order)
    * - Counter read while the counter counts
-     - a value the counter held within the 70 ns before the read (zero is also allowed in the first 100 ns after ``ring_rst_n``)
+     - a value the counter held within the 84 ns before the read (the figure allows for both synchronisers resolving one cycle late; zero is also allowed in the first 100 ns after ``ring_rst_n``)
    * - ``rst_n`` during a token, weight or configuration transfer
      - beats already accepted are dropped; no port accepts while the core is in reset; the core reloads the full configuration from the ring before its readies rise
    * - ``ring_rst_n`` during a ring beat or configuration transfer
@@ -355,10 +356,11 @@ listed here, and everything else above holds for both releases.
        adds zero to every sum
 
 ``ACTIVE_DEFINED`` is read from a mirror that lags the core by at most
-70 ns, as the counters are, and reads zero in the first 100 ns after
+84 ns, as the counters are (the figure allows for both synchronisers
+resolving one cycle late), and reads zero in the first 100 ns after
 ``ring_rst_n``. A write to it is ignored. Software loads every tile that it
 enables, reads ``ACTIVE_DEFINED`` until the bits of those tiles are set, and
-only then sends tokens. For 75 ns after ``rst_n`` falls a read can still
+only then sends tokens. For 89 ns after ``rst_n`` falls a read can still
 return the bits from before the reset, so recovery code reads the register
 only after that.
 

@@ -286,8 +286,9 @@ snapshot of all four, the ring side copies it into its mirror, acknowledges,
 and the core takes the next. The loop keeps running through a core reset, so
 the mirror shows the cleared counters soon after ``rst_n``. A ring read of a
 counter returns the mirror at once, so it never waits. The value returned is
-one that the counter held at some core edge in the 70 ns before the ring edge
-at which the read beat is processed. The mirror is cleared by ``ring_rst_n``,
+one that the counter held at some core edge in the 84 ns before the ring edge
+at which the read beat is processed. The figure allows for both synchronisers
+resolving one cycle late. The mirror is cleared by ``ring_rst_n``,
 so in the first 100 ns after that reset ends a read may return zero instead.
 
 Register ring

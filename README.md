@@ -228,10 +228,10 @@ Known weaknesses:
   top leaves the same three in sign-off's draw. Two further draws of it
   (seeds 2 and 3) left five more in seed 3: one, a transfer register that
   takes later writes, is now caught by the transfers run; the mirror's copy
-  condition stuck at either level stays inside the 70 ns lag in a zero-delay
-  simulation; the core's tile enables not cleared by `rst_n` are never used
-  before the next load; bit 27 of the conflict counter needs 2^27
-  conflicts. The transfers run's new part runs only with a core slower
+  condition stuck at either level stays inside the bench's 70 ns lag check
+  in a zero-delay simulation; the core's tile enables not cleared by `rst_n`
+  are never used before the next load; bit 27 of the conflict counter needs
+  2^27 conflicts. The transfers run's new part runs only with a core slower
   than 5 ns (the bench runs it at 7 and 13 ns) and says so otherwise, and
   the project's four-state check of release 1.1 runs only the guard and
   resets runs; the transfers run passed there when run by hand.
