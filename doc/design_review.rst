@@ -401,8 +401,10 @@ Bench runs are named by their ``+test=`` plusarg.
        its tree was never timed and the views gave it no arc.
      - serious
      - Capture times it as an input of ``clk`` with 5 ns of the test
-       period, and the views carry its arcs.
-     - sign-off's capture mode at both levels; ``make check-views``
+       period, and the views carry its arcs. The grade's ECO stage puts
+       buffers ahead of the branches of its tree that were short of hold.
+     - sign-off's capture mode at both levels (the grade's in run
+       grade-12); ``make check-views``
    * - D3
      - The skew limit includes the 5% OCV, but the flat check read nominal
        arrivals, so a tree change that added OCV on unshared paths would

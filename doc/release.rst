@@ -365,7 +365,9 @@ grade's top is release 1.1's RTL synthesized afresh at 909 ps, on release
   that keeps their mean arrival at release 1.0's, at the tree stage and
   again at the ECO on extracted wires;
 - slew headroom at the ECO by threshold swaps of the drivers of nets near
-  the limit.
+  the limit;
+- ``scan_en``'s hold in capture at the ECO: buffers ahead of each buffer of
+  its tree that drives a scan select short of the hold margin at FF.
 
 ``make release-1.2`` builds the grade's hand-off into
 ``build/release/handoff-1.2`` with its manifest, after checking the LEF of
@@ -377,7 +379,9 @@ Release 1.2 figures
 ~~~~~~~~~~~~~~~~~~~
 
 From run grade-11 in the working build of commit 74bba1f (``runs/grade.rst``),
-with the tile of run grade-8. The flat figures read sign-off's extraction.
+with the tile of run grade-8, and for the top's sign-off, whose hold now
+includes ``scan_en`` in capture, from run grade-12 on commit 287d325. The
+flat figures read sign-off's extraction.
 
 .. list-table::
    :header-rows: 1
@@ -392,7 +396,7 @@ with the tile of run grade-8. The flat figures read sign-off's extraction.
      - sign-off
    * - Hold at SS, TT and FF
      - 10 ps uncertainty
-     - tile +10.3 ps, top +9.7 ps at FF; +4.2 ps flat, inside the tiles
+     - tile +10.3 ps, top +9.7 ps at FF in every mode, ``scan_en`` in capture included; +4.2 ps flat, inside the tiles
      - sign-off and flat timing
    * - Flat setup over both levels
      - met
@@ -469,6 +473,10 @@ Weaknesses:
 
 - The top's setup margin at sign-off is +3.4 ps, and its hold at FF +9.7
   ps, the thinnest of the block; flat hold inside the tiles is +4.2 ps.
+- ``scan_en``'s hold in capture is met by five buffers that the ECO puts
+  ahead of two buffers of its tree (run grade-12). Every stage before it
+  holds ``scan_en`` low in capture, as release 1.0's stages do, so the
+  clock tree and the repair do not see those paths.
 - The near-west crossbar paths run 446 to 463 um against roughly 200 to
   250 um of Manhattan distance. They meet timing with +238.7 ps at r3_c1.
 - The weight port's inputs keep +2.2 ps on the flow's extraction.
@@ -508,5 +516,6 @@ macro gives every release's netlists byte for byte (run top-22).
 Both tiles are signed off on these views (**SIGNOFF PASS**, run top-22,
 with their gate-level, power, drop and mutant checks). The tops are not:
 releases 1.0 and 1.1 miss the skew limit once it counts the 5% OCV, and the
-grade misses flat setup and ``scan_en``'s hold in capture at FF
-(``signoff/pending``, README).
+grade misses flat setup (``signoff/pending``, README). The grade's miss of
+``scan_en``'s hold in capture at FF (-4.0 ps in run top-22) is mended at its
+ECO (run grade-12).

@@ -415,6 +415,15 @@ Area is the die area. A dash means the stage was not reached.
      - 12 edges
      - 0
      - 60,501
+   * - grade-12 (grade-11's route, ``scan_en``'s hold in capture mended at the ECO)
+     - 149b1dd
+     - final, sign-off: every check but the flat check's planted fault
+     - +3.4 (sign-off); flat -9.3
+     - 0
+     - +9.7 (sign-off, FF, every mode; ``scan_en`` +32.1 on the flow's extraction); +4.2 flat
+     - 12 edges
+     - 0
+     - 60,501
 
 Rows tile-1, tile-2 and top-1 to top-4 were built at ``COLUMNS`` = 6.
 
@@ -443,7 +452,7 @@ Records
 - ``eco.rst``: the weight guard's ECO on the final top, runs eco-1 to
   eco-10, and the sign-off of eco-7 (top-16).
 - ``grade.rst``: the 1.1 GHz grade of release 1.2, from its trial at 909 ps
-  to its sign-off runs (grade-1 to grade-11), and
+  to its sign-off runs (grade-1 to grade-12), and
   ``release_1_2_manifest.csv``, its hand-off's manifest from the working
   build (``make release-1.2``).
 - ``released_fixes.rst``: run top-21, the changes to the released design

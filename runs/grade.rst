@@ -264,6 +264,58 @@ nothing, and such a run fails. They now run with the design check. A fresh
 clone of commit 453d4c5 then passed all 15 steps in 37 minutes, with a
 sign-off run sharing the machine.
 
+``scan_en``'s hold in capture (grade-12)
+----------------------------------------
+
+Once capture timed ``scan_en`` (run top-21, ``runs/released_fixes.rst``),
+sign-off read the grade's top 4.0 ps short of hold at FF at nine scan
+selects of ``u_issue``'s tag stages. Every stage holds ``scan_en`` low in
+capture, so that the layouts rebuild as built, and no repair saw these
+paths. grade-12 is grade-11's routed layout with one step added at the end
+of the grade's ECO stage (``flow/mxu_1100/eco.tcl``): ``scan_en`` is timed
+there as sign-off times it, and each buffer of its tree that drives a scan
+select or clock gate enable short of the ECO's 20 ps hold margin at FF gets
+BUFx2 cells in front of its input, beside it, until the estimate meets the
+margin. The new nets are routed incrementally and the layout extracted
+again. In the flow's extraction 41 of the 79 loads of ``load_slew64056``
+and 3 of the 9 of ``rebuffer64276`` were under the margin:
+
+.. code-block:: text
+
+   eco: 3 buffers ahead of load_slew64056, scan_en 27.4 ps at FF in the estimate
+   eco: 2 buffers ahead of rebuffer64276, scan_en 27.1 ps at FF in the estimate
+   eco: scan_en in capture at FF -6.3 ps before, 32.1 ps after, 5 buffers
+
+The route stayed clean, and every other scene's worst setup and hold on
+the flow's extraction is as before the step (``reports/6_3_scan_enable.txt``
+against ``reports/6_3_eco.txt``). The top has 33,578 placed cells (33,573
+before). Its LEF, SDC and chains are unchanged; its Liberty views change
+with the extraction. The grade's own checks (``make -k checks-1100``) gave
+the figures of run top-22 again, with flat setup still -9.3 ps.
+
+The layout was first built with the step before its comments were
+reworded and a check for an empty timing report added; the rebuild from
+commit 149b1dd gave the same final DEF, netlist, SPEF, LEF and chains.
+Sign-off of that layout, first with the pending row of the miss still
+listed, passed the slack check's every item and failed only on that row::
+
+   fail pending/hold/capture/FF: nothing fails under the pending row mxu_1100:slack:hold/capture/FF: remove the row
+   SIGNOFF FAIL mxu_1100 (not signed off): 29 passed; failed: slack; open: faults; not applicable: frozen, antenna, record
+
+With the row removed (commit 287d325), the whole run with ``--record``
+gave SIGNOFF OPEN on the flat check's planted fault alone. Capture's worst
+hold at FF is +9.7 ps, on the same ring-bridge registers as in func, and
+no ``scan_en`` path is among its five worst. Setup (+3.4 ps), power
+(97.91 mW) and drop (1.37%) are as in run top-22. Excerpts:
+
+.. code-block:: text
+
+   PASS  slack        54 of 54 items passed, 823 s
+   PASS  drc          3 of 3 items passed, 2824 s
+   PASS  routing      6 of 6 items passed, 3295 s
+   OPEN  faults       12 of 13 items passed, 61 s
+   SIGNOFF OPEN mxu_1100 (not signed off): 30 passed; open: faults; not applicable: frozen, antenna, record
+
 Not run: the release run of release 1.2, a clean checkout's ``make
 signoff`` with all five configurations followed by ``signoff run
 --release`` on each, and the comparison of releases 1.0 and 1.1 rebuilt

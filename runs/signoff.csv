@@ -22,19 +22,19 @@ mxu_1100,bench_latency_cycles,8
 mxu_1100,bench_macs_per_cycle,512
 mxu_1100,bench_window_end_ns,3919.8
 mxu_1100,bench_window_start_ns,279.8
-mxu_1100,cell_area_um2,4942.42
+mxu_1100,cell_area_um2,4942.78
 mxu_1100,core_area_um2,59971.1
 mxu_1100,die_area_um2,60501.2
 mxu_1100,excepted_endpoints,400
 mxu_1100,exceptions,23
-mxu_1100,hold_slack_ns,-0.003995
+mxu_1100,hold_slack_ns,0.009709
 mxu_1100,max_delays_ns,5.909
 mxu_1100,period_ns,0.909
-mxu_1100,power_mw,97.9074
-mxu_1100,setup_slack_ns,0.003444
+mxu_1100,power_mw,97.9075
+mxu_1100,setup_slack_ns,0.00344
 mxu_1100,synth_cells,15144
 mxu_1100,timed_endpoints,48575
-mxu_1100,wire_length_um,606532
+mxu_1100,wire_length_um,606553
 mxu_eco,bench_cycles,4483
 mxu_eco,bench_latency_cycles,8
 mxu_eco,bench_macs_per_cycle,512

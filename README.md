@@ -16,7 +16,10 @@ ring on its own clock.
 
 Releases 1.0, 1.1 and 1.2. In run top-22, on commit 33471ba, both tiles
 give **SIGNOFF PASS** and the three tops **SIGNOFF OPEN**
-(`runs/columns_macro.rst`). The five runs were started with `--record` in
+(`runs/columns_macro.rst`). In run grade-12, on commit 287d325, the
+grade's top was signed off again after its ECO stage mended `scan_en`'s
+hold in capture, and stays **SIGNOFF OPEN** on its flat setup alone
+(`runs/grade.rst`). The five runs were started with `--record` in
 the working build, in the order that `make signoff` takes, on the layouts
 of run top-21 (`runs/released_fixes.rst`), which rebuilt every release
 after three changes to the released design:
@@ -38,8 +41,11 @@ after three changes to the released design:
 - `scan_en` is timed in capture as an input of `clk`, with 5 ns of the
   10 ns test period at both levels, and the Liberty views of every release
   carry its arcs. It meets with 3.3 ns of setup slack at SS and 12.9 ps of
-  hold at FF on release 1.0's top, and 3.6 ps of hold on release 1.1's,
-  and misses hold by 4.0 ps at FF on the grade's.
+  hold at FF on release 1.0's top, and 3.6 ps of hold on release 1.1's.
+  On the grade's top it missed hold by 4.0 ps at FF in run top-22; the
+  grade's ECO stage now puts buffers ahead of the short branches of its
+  tree, and in run grade-12 every capture hold item met (+9.7 ps worst at
+  FF, on other paths).
 - Clock skew is measured with the 5% OCV, over every pair of flops with
   the common path credited (`make check-skew`). Releases 1.0 and 1.1 miss
   the 100 ps limit (109.1 and 110.5 ps at SS), and the grade meets it
@@ -57,11 +63,11 @@ What keeps each configuration open (`signoff/pending`):
   levels check on the tiles' runs among them, and the tops' power and drop
   count the tiles again: 90.1 mW and 1.33% at release 1.0's top, 89.7 mW
   and 1.33% at release 1.1's.
-- The grade (`mxu_1100`) misses `scan_en`'s hold in capture by 4.0 ps at
-  FF in sign-off (its slack check), and flat setup over both levels by
-  9.3 ps on `tok_b_ready` in the own flat check, whose planted fault
-  therefore cannot show a change. Its levels check passes on its tile's
-  run, and its power and drop count the tiles (97.9 mW, 1.37%).
+- The grade (`mxu_1100`) misses flat setup over both levels by 9.3 ps on
+  `tok_b_ready` in the own flat check, whose planted fault therefore
+  cannot show a change. Every other check passes in run grade-12, its
+  slack and levels checks among them, and its power and drop count the
+  tiles (97.9 mW, 1.37%).
 
 Release 1.0 is the block that went to chip integration; it gave **SIGNOFF
 PASS** in its release run on commit 77bd4d4 (`doc/release.rst`). Release 1.1
@@ -74,10 +80,10 @@ release 1.1: the same function, ports, outline, pins and tile places, with
 Its release run (a clean checkout's `make signoff`, then `signoff run
 --release`) was not made, and top-21 and top-22 are working builds.
 
-| Target | Limit | Release 1.0 (run top-22) | Release 1.1 top (run top-22) | Release 1.2 grade at 909 ps (run top-22) |
+| Target | Limit | Release 1.0 (run top-22) | Release 1.1 top (run top-22) | Release 1.2 grade at 909 ps (runs top-22 and grade-12) |
 |---|---|---|---|---|
 | Core clock | 1.0 GHz, SS, 5% OCV, 30 ps setup uncertainty | tile +36.6 ps; top +18.7 ps at SS (sign-off) | +14.2 ps at SS (sign-off) | 909 ps: tile +25.4 ps, top +3.4 ps at SS (sign-off); flat -9.3 ps on `tok_b_ready`, **open** |
-| Hold, SS, TT and FF | 10 ps uncertainty | tile +10.4 ps; top +12.9 ps at FF, `scan_en` in capture (+18.9 ps in func) (sign-off); +10.4 ps flat, inside the tiles | +3.6 ps at FF, `scan_en` in capture (+18.7 ps in func) at FF (sign-off); +10.7 ps flat (flow's extraction) | tile +10.3 ps; top **-4.0 ps at FF, `scan_en` in capture, open**, +9.7 ps in func (sign-off); +4.2 ps flat |
+| Hold, SS, TT and FF | 10 ps uncertainty | tile +10.4 ps; top +12.9 ps at FF, `scan_en` in capture (+18.9 ps in func) (sign-off); +10.4 ps flat, inside the tiles | +3.6 ps at FF, `scan_en` in capture (+18.7 ps in func) at FF (sign-off); +10.7 ps flat (flow's extraction) | tile +10.3 ps; top +9.7 ps at FF in every mode, `scan_en` in capture included (sign-off, grade-12; -4.0 ps in top-22); +4.2 ps flat |
 | Throughput, non-colliding masks | 512 MACs per cycle | 512 MACs per cycle (bench, at the ports) | 512 (bench) | 512 (bench at 909 ps) |
 | Latency, acceptance to segment sums | at most 10 cycles | 8 cycles, fixed (bench) | 8 cycles (bench) | 8 cycles, 7.27 ns (bench) |
 | Clock insertion, pin to any flop | 590 ps | 477 ps at SS, 281 ps at FF (flat timing over both levels) | 475 ps at SS, 280 ps at FF (flat, flow's extraction) | 476 ps at SS, 291 ps at FF (flat); port and result registers within 4.3 ps of release 1.0's mean arrival |
@@ -90,7 +96,7 @@ Its release run (a clean checkout's `make signoff`, then `signoff run
 | Scan | 4 chains a tile and 4 in the top, within 10% | chains within 0.3%; block chains through all 16 tiles; shift simulation of the routed netlists passes (47,608 bits) | top chains 1,297 to 1,299 (0.2%); block shift passes (47,800 bits) | chains within 0.3%; block shift passes (47,800 bits) |
 | Routing, DRC and LVS | clean | both levels clean | clean | clean |
 | Die (goal) | 1,914 um2 tile, 60,502 um2 top | 43.74 x 43.74 um = 1,913 um2; 245.97 x 245.97 um = 60,501 um2 | 60,501 um2, release 1.0's outline | 1,913 um2 and 60,501 um2, release 1.0's |
-| Cells | about 22,000 a tile, 370,000 in all (estimates) | tile 6,067 synthesized; top 14,965 synthesized, 35,297 placed | 784 added (96 flops, 200 gates, 488 repair buffers), none moved, removed or resized; 4,649 nets rerouted (sign-off's goals) | tile 6,067 synthesized (release 1.0's netlist), 6,976 placed; top 15,144 synthesized, 33,573 placed; 112,131 in all levels' logic |
+| Cells | about 22,000 a tile, 370,000 in all (estimates) | tile 6,067 synthesized; top 14,965 synthesized, 35,297 placed | 784 added (96 flops, 200 gates, 488 repair buffers), none moved, removed or resized; 4,649 nets rerouted (sign-off's goals) | tile 6,067 synthesized (release 1.0's netlist), 6,976 placed; top 15,144 synthesized, 33,578 placed (grade-12); 112,131 in all levels' logic |
 
 ## What is closed and what is open
 
@@ -149,9 +155,11 @@ Closed:
   release notes; the grade's own stage and constraint files, which run the
   released scripts and add the operand buses by plan, the lockup latches by
   their tile pins, `tok_b_ready`'s start registers beside its logic, the
-  clock gates' aim at release 1.0's arrival and the ECO's slew headroom;
+  clock gates' aim at release 1.0's arrival, the ECO's slew headroom and
+  its buffers for `scan_en`'s hold in capture;
   its tile signed off (**SIGNOFF PASS**, runs grade-8 and top-22); its top passing
-  every sign-off check but the planted fault of the flat check; its own
+  every sign-off check but the planted fault of the flat check (run
+  grade-12); its own
   checks (clock arrival against release 1.0, flat timing, clock slew, SLVT
   share, chains, block scan shift, four-state checks, tile-position record
   `runs/tile_record_1100.csv`, views, LEF of both levels against release
@@ -186,10 +194,11 @@ Open:
   levels misses by 9.3 ps at SS from the masks to `tok_b_ready`, and its
   planted fault cannot show a change while it fails (`signoff/pending`,
   `runs/grade.rst`).
-- Release 1.2's top misses `scan_en`'s hold in capture by 4.0 ps at FF, at
-  nine scan-mux selects of the port registers, whose clock the grade aims
-  42 ps after the mean arrival that the budget counts from. A delay on that
-  branch of the tree would mend it; no layout run has made it.
+- Release 1.2's top meets `scan_en`'s hold in capture only through the
+  five buffers that its ECO stage puts ahead of two buffers of the tree
+  (run grade-12). Every stage before it holds `scan_en` low in capture, as
+  release 1.0's stages do, so the clock tree and the repair do not see
+  those paths.
 - Release 1.2's release run was not made: no clean checkout has rebuilt
   every release with `make signoff`, and `signoff run --release` was not
   run, which the open rows would refuse. In the working build of top-21
