@@ -16,10 +16,7 @@ ring on its own clock.
 
 Releases 1.0, 1.1 and 1.2. In run top-22, on commit 33471ba, both tiles
 give **SIGNOFF PASS** and the three tops **SIGNOFF OPEN**
-(`runs/columns_macro.rst`). In run grade-12, on commit 287d325, the
-grade's top was signed off again after its ECO stage mended `scan_en`'s
-hold in capture, and stays **SIGNOFF OPEN** on its flat setup alone
-(`runs/grade.rst`). The five runs were started with `--record` in
+(`runs/columns_macro.rst`). The five runs were started with `--record` in
 the working build, in the order that `make signoff` takes, on the layouts
 of run top-21 (`runs/released_fixes.rst`), which rebuilt every release
 after three changes to the released design:
@@ -50,6 +47,12 @@ after three changes to the released design:
   the common path credited (`make check-skew`). Releases 1.0 and 1.1 miss
   the 100 ps limit (109.1 and 110.5 ps at SS), and the grade meets it
   (86.9 ps).
+
+In run grade-12, on commit 287d325, the grade's top was signed off again
+with `--record` after its ECO stage mended `scan_en`'s hold in capture, and
+stays **SIGNOFF OPEN** only on the planted fault of its own flat check,
+which fails without the fault (flat setup -9.3 ps; `runs/grade.rst`). Its
+figures in the table below come from that run where they say so.
 
 Release 1.1's Liberty views of the top were also found written with the
 slow corner's delays in every corner, and with the port drivers counted in;
