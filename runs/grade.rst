@@ -238,7 +238,11 @@ each gained elsewhere and left this path between -7 and -11 ps: the cone's
 start registers beside it (grade-7), the readies aimed 30 ps beyond their
 budget in layout (grade-8), and the start registers' far loads buffered
 apart (grade-9). The top's own sign-off meets the path. It stays open in
-``signoff/pending``.
+``signoff/pending``. A probe on grade-12's final layout, with wires
+estimated from placement, took the port buffer off ``tok_b_ready``: its
+AOI21x1 then drove the pin in 39.2 ps with 86 ps of slew, against about
+40 ps through the gate and the buffer, so the path gained about 3 ps and
+no layout run was made of it.
 
 Sign-off and CI
 ---------------
