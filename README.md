@@ -174,7 +174,8 @@ Closed:
   453d4c5 (all 15 passed), and with the bench at other widths and its
   failing run on the text as released on commit 8a1714f (all 17 passed, in
   26 minutes), and on commit 33471ba, with the column macro (all 17 passed,
-  in about 35 minutes beside two sign-off runs).
+  in about 35 minutes beside two sign-off runs), and on commit 2a31e24,
+  after the grade's ECO step for `scan_en` (all 17 passed, in 27 minutes).
 - The own checks: block scan shift simulation through the four chains that
   run through the top and all sixteen tiles, four-state reset check of the
   RTL and netlists, flat timing across both levels with insertion, skew
